@@ -1,0 +1,464 @@
+==================================
+Hoyoso-PGEN pattern generator
+==================================
+
+1. Design
+=========
+
+Hoyoso-PGEN is the vector pattern sequencer and banked vector memory of a
+64-channel tester pin-card ASIC in IHP SG13G2. It presents two vectors per
+vclk cycle on every channel at 125 MHz, which gives the card's
+250 Mvector/s. A pattern is a list of up to 1,024 vectors, each with one
+32-bit instruction at the same address. The sequencer at the top runs the
+instructions and broadcasts a vector-pair address each cycle. Four
+identical partitions read the addressed vectors from their own vector
+banks, expand repeats, translate each 4-bit channel state into formatter
+controls and compare the returning comparator levels against the expected
+state. Failing vectors are counted per channel and logged at the top.
+
+The design has two levels. The partition ``pgen_part`` holds the vector
+memory and the per-channel logic of one group of ``CHANNELS`` channels
+(16) and is hardened once and placed four times as ``u_part0`` to
+``u_part3``, west to east, for channel groups 0 to 3. The top ``pgen_top``
+holds the sequencer, the fail log, the AHB-Lite slave, clock and reset
+distribution and the memory BIST of its own six SRAMs.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The design has two clocks, which are asynchronous to each other.
+
+=========  ==========  ===========================================
+clock      period      domain
+=========  ==========  ===========================================
+vclk       8 ns        sequencer, partitions, fail log, MBIST
+hclk       10 ns       AHB slave, hclk registers, bridge hclk half
+=========  ==========  ===========================================
+
+Both clocks run at 40 ns in scan shift. Every SRAM is clocked by vclk on
+both its functional and its BIST clock pin.
+
+2.2 Resets
+----------
+
+``vrst_n`` and ``hrst_n`` are active low and asserted asynchronously. Each
+is released through a two-stage synchronizer in its own domain. The
+partitions get the synchronized vclk reset over two further register
+stages of equal depth, so all four leave reset in the same cycle. In
+``test_mode`` the reset pins reach the flops directly.
+
+Either reset can be asserted alone.
+
+* ``vrst_n`` alone stops a running pattern, empties the FIFOs, the packer
+  and the expect delay, clears the fail counters, the fail log pointers,
+  the cycle counter and every vclk register to its reset value, and keeps
+  the contents of every SRAM. While the vclk side is in reset the AHB
+  slave answers ERROR for every vclk target and serves the hclk registers.
+* ``hrst_n`` alone clears the AHB slave, the hclk registers and the hclk
+  half of the bridge. A running pattern continues.
+
+While the internal hclk reset is active, including the two hclk cycles
+after the pin is released, ``ahb_hreadyout`` is driven low, so that no
+transfer is accepted while the slave is in reset. A transfer started in
+the first cycle after the reset ends is extended until the slave can take
+it.
+
+2.3 Modes
+---------
+
+The test pins are static in each mode.
+
+=======  =========  =======  ========  ====================
+mode     test_mode  scan_en  mbist_en  clocks
+=======  =========  =======  ========  ====================
+func     0          0        0         vclk 8 ns, hclk 10 ns
+mbist    0          0        1         vclk 8 ns, hclk 10 ns
+shift    1          1        0         vclk and hclk 40 ns
+=======  =========  =======  ========  ====================
+
+3. Vector and instruction memory
+================================
+
+3.1 Vector banks
+----------------
+
+Each partition stores 1,024 vectors of 16 channels at 4 bits. Channel c of
+a vector is bits 4c+3 to 4c of its 64-bit word. Vector v lives in the even
+bank at word v/2 when v is even, and in the odd bank at word (v-1)/2 when
+v is odd. Each bank is two 256x64 SRAMs, and bank word bit 8 selects the
+SRAM (``u_vram_e0``/``u_vram_e1``, ``u_vram_o0``/``u_vram_o1``). A pair
+(v, v+1) that starts at any vector is read in one cycle, with the even
+bank at word (v+1)/2 rounded down and the odd bank at word v/2 rounded
+down. Addresses wrap modulo 1,024, so the pair that starts at 1,023 is
+(1023, 0).
+
+3.2 Instruction banks
+---------------------
+
+The instruction of vector v sits in the even or odd instruction bank by
+the same rule, in four 256x32 SRAMs at the top.
+
+3.3 Instruction format
+----------------------
+
+Every instruction has the same fields.
+
+=========  ======  ===========================================
+bits       field   use
+=========  ======  ===========================================
+31:28      op      operation
+27:26      sel     loop counter select
+25:16      target  branch target vector address
+15:0       field   repeat count, loop count or timeout
+=========  ======  ===========================================
+
+The repeat convention is that a vector whose repeat field is R is
+presented R + 1 times. Loop set and match-wait use the field for their own
+value, and their vector is presented once.
+
+======  ===========  ==================================================
+op      name         action
+======  ===========  ==================================================
+0       next         continue with the next vector
+1       jump         continue at target
+2       call         push this address + 1, continue at target
+3       return       pop the stack and continue at the popped address
+4       loop set     load counter sel with field (field 0 is an error)
+5       loop end     decrement counter sel; continue at target while the
+                     new value is not zero, else with the next vector
+6       match-wait   hold this vector until a match or a timeout of
+                     field cycles; next vector on a match, target on a
+                     timeout
+7       halt         stop after this vector
+8-15    (none)       error
+======  ===========  ==================================================
+
+Jump, call, return, a loop end that branches, match-wait and halt are flow
+changes. A loop end that falls through is not.
+
+3.4 Pair execution
+------------------
+
+Both instructions of a pair are executed. If slot 0 makes a flow change,
+slot 1 is discarded and not presented. Otherwise slot 1's flow change, if
+any, decides the next pair. Both slots may update different loop counters
+in one pair, and a loop set in one pair is seen by a loop end in the next
+pair. The stack is eight entries deep.
+
+These are errors, checked on the executed slots only: two loop operations
+on the same counter in one pair, a call with eight entries on the stack, a
+return with an empty stack, a loop set with field 0 and an opcode above 7.
+On an error the sequencer stops before issuing the pair, sets
+``STATUS.ERROR`` and records the code and the address of the slot that
+caused it (slot 0 for a counter conflict).
+
+=====  =========================
+code   error
+=====  =========================
+1      opcode above 7
+2      stack overflow
+3      stack underflow
+4      loop set of zero
+5      two operations on one counter
+=====  =========================
+
+4. Sequencer timing
+===================
+
+4.1 Next-address loop
+---------------------
+
+The instruction SRAMs latch a pair address at a vclk edge and give the
+pair 5.15 to 5.29 ns later at the slow corner. That is too late for the
+decode in the same cycle, so the pair is registered at the SRAM pins on the
+next edge, and the decode runs in the second cycle into the SRAMs' address
+pins. While a pair is decoded, the sequentially next pair is already being
+read. A flow change therefore discards that speculative pair (two slots),
+and a flow change in slot 0 also loses slot 1 (three slots in all).
+
+Cycle numbers below count vclk edges. The pair whose address the SRAMs
+latch at edge f is
+
+* registered at the SRAM pins at edge f + 1,
+* decoded in the following cycle, with the next pair address latched at
+  edge f + 2,
+* issued on the ``seq_`` bus at edge f + 2,
+* presented at the ``fmt_`` outputs at edge f + 9 at the earliest.
+
+A pattern starts with ``CTRL.START``. Cycle 0 of the pattern is the edge at
+which the SRAMs latch the pair at ``START_ADDR``, and the first vector is
+presented at the ``fmt_`` outputs at edge 9.
+
+4.2 Issue bus
+-------------
+
+The issue bus ``seq_`` carries one entry per cycle. Every partition gets
+it after the same register stages: the issue register in the sequencer, a
+retiming register at the top north of each partition, and the partition's
+input register.
+
+=============  =====  ===================================================
+signal         width  meaning
+=============  =====  ===================================================
+seq_valid      1      an entry is issued this cycle
+seq_addr       10     address of the first vector
+seq_two        1      1 for two vectors (addr, addr+1), 0 for one
+seq_repeat0    16     repeat field of the first vector
+seq_repeat1    16     repeat field of the second vector
+seq_hold       1      the last vector of the entry is held (match-wait)
+seq_start      1      a pattern starts: clear the fail counters
+seq_stop       1      the pattern ends early: empty FIFO and packer
+=============  =====  ===================================================
+
+An entry issued at edge i is read from the vector banks with the bank
+addresses latched at edge i + 3, registered at the SRAM pins at edge i + 4
+and written into the FIFO at edge i + 5. ``seq_start`` and ``seq_stop``
+travel with the same stages and act at edge i + 5, after every entry
+issued before them.
+
+4.3 Credits
+-----------
+
+The FIFO sends no full signal. The sequencer keeps a count of free FIFO
+entries, which starts at 16, falls by the number of vectors issued and
+rises by the number of vectors that the mirror in ``u_shadow`` takes out
+of its copy of the FIFO. An entry issues only when the count is at least
+its number of vectors. The mirror sees each entry at the same edge as the
+partitions, so the count covers every vector in flight. A decoded pair
+that cannot issue is held, with its SRAMs not read, until it can.
+
+4.4 Throughput rule
+-------------------
+
+A vector with repeat field R gives R spare slots. A flow change costs two
+slots when it is in slot 1 and three when it is in slot 0. Output is
+sustained at two vectors per cycle when, for every flow change, the spare
+slots of the vectors from the previous flow change's target up to and
+including the vector that makes the change sum to at least 3 for a change
+in slot 0 and at least 2 for a change in slot 1. A pattern that misses the
+rule loses the missing slots at the pins as filler slots. The first
+vectors after ``START`` are not sustained until the FIFO has filled.
+
+The FIFO depth of 16 follows from the credit loop. A vector counted out at
+a decode returns its credit seven cycles later at the earliest (issue,
+retiming, partition input, bank address, bank data, FIFO write and the
+count update), so 14 entries are in flight at two per cycle, and the
+remaining two entries hold the spare slots that hide a flow change.
+
+4.5 Match-wait
+--------------
+
+A match-wait vector is issued with ``seq_hold``. The packer presents it
+once for its own slot and then repeats it, marked, until the next entry
+reaches the FIFO. Every slot of a held vector carries a match mark through
+the expect delay. A marked slot matches when every channel compared in it
+meets its expected code in every partition.
+
+The sequencer issues nothing while it waits. On a match it latches the
+pair at the next vector's address 6 edges after the edge that samples the
+matching comparator levels at the partition's ``cmp_`` register, counting
+both edges. The next vector then reaches the ``fmt_`` outputs 9 edges
+later. Measured at the pins, the exit latency from the sampling edge to
+the first new vector at the ``fmt_`` outputs is therefore 14 edges.
+
+Without a match, the sequencer latches the pair at the target T + 3 edges
+after the match-wait pair was latched, where T is the field, and sets
+``STATUS.TIMEOUT``. A match and a timeout in the same cycle count as a
+match. A match is possible only when T is at least the expect delay plus
+11 cycles. Marked slots are never counted in the fail counters and never
+logged.
+
+4.6 Halt, stop and the stopped state
+------------------------------------
+
+A halt stops the sequencer after it issues the halt vector. ``CTRL.STOP``
+stops it at once and sends ``seq_stop``, which empties the FIFO and the
+packer. ``STATUS.STOPPED`` is set only when the sequencer is idle, the
+issue pipeline, the FIFO and the packer are empty, the last presented
+vector's compare result has returned and the fail log queue is written.
+Every access check, the status and the interrupt use this one condition.
+It is 1 after reset.
+
+5. Partition pipeline
+=====================
+
+5.1 FIFO and packer
+-------------------
+
+The FIFO holds single vectors: the 64-bit state word, the repeat field and
+the hold flag. It takes one or two vectors per cycle and gives up to two.
+An entry written at an edge can be taken by the packer in the cycle that
+follows.
+
+The packer presents two slots per cycle. It fills slot 0 and then slot 1
+from the stream of vectors, each repeated R + 1 times, in FIFO order. For
+example, vectors A with R = 2, B with R = 0 and C with R = 1 leave as
+(A, A), (A, B), (C, C). A vector whose presentations run past slot 1
+continues in slot 0 of the next cycle. A held vector is repeated after its
+own presentations for as long as the FIFO is empty. When no vector is
+available for a slot, the slot is a filler. The packer never waits to pair
+a lone vector.
+
+5.2 Filler slot
+---------------
+
+A filler slot keeps each channel's drive level and drive enable from that
+channel's previous slot, turns the strobe off, selects timing set 0 and
+compares nothing. The formatter's timing set 0 must therefore be set up
+so that it makes no pulse. Before the first vector after reset, drive
+level and drive enable are 0. After a halt or a stop every slot is a
+filler.
+
+5.3 State expansion
+-------------------
+
+Each partition has one 16-entry state map. Entry s gives the outputs of a
+channel whose state is s.
+
+=====  ===============  =================================================
+bits   field            meaning
+=====  ===============  =================================================
+0      drive level      ``fmt_drive_level``
+1      drive enable     ``fmt_drive_enable``
+2      strobe enable    ``fmt_strobe_enable``
+4:3    timing set       ``fmt_timing_set``
+6:5    expected code    0 low, 1 high, 2 between, 3 not compared
+=====  ===============  =================================================
+
+The reset values are as follows. Every other state is off.
+
+=====  =============  =======================
+state  reset value    meaning
+=====  =============  =======================
+0      0x62           drive low
+1      0x63           drive high
+2      0x0C           compare low
+3      0x2C           compare high
+4      0x4C           compare between
+5-15   0x60           off
+=====  =============  =======================
+
+Port bit 2c + s of a 1-bit ``fmt_`` port carries channel c in slot s;
+``fmt_timing_set`` bits 2(2c + s) + 1 and 2(2c + s) do the same. The
+outputs are registered.
+
+5.4 Expect delay and compare
+----------------------------
+
+The comparator inputs give a 2-bit code per channel and slot: high alone
+is code 1, low alone is code 0, neither is code 2, and both together never
+match. ``EXPECT_DELAY`` holds E - 1, where E is the round trip from the
+``fmt_`` output register to the ``cmp_`` input register, 1 to 16 cycles.
+The slots presented at edge t are compared with the levels sampled at edge
+t + E. A slot fails on a channel when its expected code is not "not
+compared" and differs from the sampled code. The delay is one value for
+all partitions, written by a broadcast, and the top keeps a copy.
+
+5.5 Fail return
+---------------
+
+A comparator level at a partition boundary reaches the sequencer's
+next-address choice within six edges.
+
+====  ==============================================  =====================
+edge  register                                        place
+====  ==============================================  =====================
+1     ``cmp_`` input register                         partition, south edge
+2     per-channel fail                                partition, compare
+3     ``fail_mask`` and ``fail_match`` outputs        partition, north edge
+4     retiming register                               top, north of the
+                                                      partition
+5     match and fail summary of four partitions       top, sequencer
+6     next pair address latched by the SRAMs          top, sequencer
+====  ==============================================  =====================
+
+``fail_mask`` bit 2c + s is 1 when channel c fails in slot s of an
+unmarked slot. ``fail_match`` bit s is 1 when slot s is marked and no
+compared channel in it fails. The compare stage keeps at least 1.5 ns of
+setup slack at the slow corner for a later per-channel expect inversion
+and mask.
+
+5.6 Fail counters
+-----------------
+
+Each channel has a 16-bit fail counter that counts its failing unmarked
+slots, up to two a cycle, and stops at 65,535. ``seq_start``, a write of
+the counter's register and ``vrst_n`` clear it.
+
+6. Fail log
+===========
+
+Every failing unmarked slot gives a 128-bit record, written to two
+512x64 SRAMs at the same index.
+
+==========  ======================================================
+bits        content
+==========  ======================================================
+63:0        channel mask, bit 16p + c for channel c of partition p
+111:64      cycle at which the slot was at the ``fmt_`` outputs
+121:112     vector address
+122         slot
+127:123     0
+==========  ======================================================
+
+Up to two records arise in a cycle, slot 0 first, and a queue of eight
+records takes bursts while the SRAMs write one record per cycle. The log
+holds a gap-free list of the first failing slots of a pattern. At the first
+record that the queue cannot take, or when 512 records are stored, logging
+stops, ``STATUS.FLOG_OVERFLOW`` is set and every later failing slot,
+including the one refused, is counted in ``FLOG_LOST``. The fail counters
+keep counting. ``START`` clears the log.
+
+7. Host interface
+=================
+
+7.1 AHB-Lite slave
+------------------
+
+The slave takes 32-bit word transfers in a 64 KB window on
+``ahb_haddr[15:0]``. Other sizes, unmapped addresses and refused accesses
+get a two-cycle ERROR response. Accesses to vclk targets pass the bridge
+and add wait states. The register tables and access rules are in the
+interface specification.
+
+7.2 Bridge
+----------
+
+The bridge carries one access at a time between hclk and vclk with a
+four-phase request and acknowledge through two-stage synchronizers. The
+address, write data and write flag are held in registers that no reset
+clears and that change only while the vclk half is idle. Either reset
+clears both halves, each through a synchronized copy of the other domain's
+reset. The vclk half takes that copy as a synchronous abort, so an access
+that the vclk half has accepted finishes and no other word is written. An
+access in flight when ``vrst_n`` is asserted ends with ERROR, and the hclk
+half starts a new request only from an idle handshake.
+
+8. Memory BIST
+==============
+
+Each SRAM is tested through its BIST port with March C- at vclk speed, in
+six elements and 10N operations with solid backgrounds:
+up-or-down (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
+up-or-down (r0). ``u_pbist`` tests the four vector SRAMs of its partition
+and ``u_tbist`` the six SRAMs of the top. ``mbist_en`` is synchronized in
+each controller. The controller holds the functional enable low, changes
+``A_BIST_EN`` only with an idle cycle on each side, runs the test once
+after ``mbist_en`` rises, and then holds ``mbist_done`` and, for any
+mismatch, ``mbist_fail`` until ``mbist_en`` falls. The top's outputs
+combine its own controller with the four partitions'. Entering MBIST
+stops a running pattern, and AHB memory accesses during MBIST get ERROR.
+The SRAM contents after MBIST are all zeros.
+
+9. Test
+=======
+
+Scan is full scan with muxed scan flops in chains of at most 700 flops,
+none mixing clock domains. Each partition has ``scan_in[7:0]`` and
+``scan_out[7:0]``, and the top passes partition p on ``scan_in[8p+7:8p]``
+and uses ``scan_in[39:32]`` for its own chains. Clock gates are
+``sg13g2_slgcp_1`` behind one wrapper, with ``scan_en`` on the test
+enable.

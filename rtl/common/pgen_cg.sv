@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// pgen_cg.sv : clock gate wrapper
+// ----------------------------------------------------------------------------
+
+module pgen_cg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

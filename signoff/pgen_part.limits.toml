@@ -1,0 +1,27 @@
+# pgen_part: the partition's limits from the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 44000                      # twice the planned 22,000
+
+[limits]
+ir_drop_pct = 1.5                  # half of the 3% per rail; the top takes the other half
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.0
+
+[[timing.clock]]
+name = "vclk"
+modes = ["func", "mbist"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "vclk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
