@@ -252,10 +252,13 @@ remaining two entries hold the spare slots that hide a flow change.
 --------------
 
 A match-wait vector is issued with ``seq_hold``. The packer presents it
-once for its own slot and then repeats it, marked, until the next entry
-reaches the FIFO. Every slot of a held vector carries a match mark through
+and then repeats it until the next entry reaches the FIFO. Every slot of a
+held vector, its first presentation included, carries a match mark through
 the expect delay. A marked slot matches when every channel compared in it
-meets its expected code in every partition.
+meets its expected code in every partition. The sequencer counts a match
+only from the summary cycle that is E + 12 cycles after the issue of the
+match-wait, so that marks of an earlier wait still in the return path
+cannot end a new one.
 
 The sequencer issues nothing while it waits. On a match it latches the
 pair at the next vector's address 6 edges after the edge that samples the
@@ -274,9 +277,19 @@ logged.
 4.6 Halt, stop and the stopped state
 ------------------------------------
 
+``START`` clears the loop counters to 0 and empties the stack. A loop end
+on a counter at 0 wraps it to 65,535 and branches. ``seq_start`` goes out
+with the first entry of the pattern, or alone with ``seq_valid`` low when
+the pattern ends before its first entry, so the fail counters are cleared
+at every start. ``START`` is ignored while the sequencer runs or MBIST is
+enabled.
+
 A halt stops the sequencer after it issues the halt vector. ``CTRL.STOP``
 stops it at once and sends ``seq_stop``, which empties the FIFO and the
-packer. ``STATUS.STOPPED`` is set only when the sequencer is idle, the
+packer. Every STOP sends ``seq_stop``, also when idle, and the rise of
+MBIST enable acts as a STOP. ``STATUS.ABORTED`` is set only when a pattern
+was running. An error in the pair after a match-wait exit leaves the held
+vector repeating until ``CTRL.STOP``. ``STATUS.STOPPED`` is set only when the sequencer is idle, the
 issue pipeline, the FIFO and the packer are empty, the last presented
 vector's compare result has returned and the fail log queue is written.
 Every access check, the status and the interrupt use this one condition.

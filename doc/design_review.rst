@@ -1,0 +1,81 @@
+==================================
+Hoyoso-PGEN design review
+==================================
+
+1. Result
+=========
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was worked through it afterwards. Each row gives the
+failing case, its severity, the fix now in the specification and the test
+or run that covers it. Bench runs are named by their ``+test`` argument.
+
+2. First review
+===============
+
+The first review found ten faults.
+
+===  ==========================================  ========  ==========================================  ==============================
+no.  failing case                                severity  fix                                         covered by
+===  ==========================================  ========  ==========================================  ==============================
+1    Nested loops whose inner loop end sits in   serious   Both slots execute, slot 0's flow change    ``+test=sequencer``, model
+     slot 1 behind a fall-through in slot 0                wins, two counters may change in one pair,  tests
+     were rejected as two flow changes in a                only two operations on one counter are an
+     pair.                                                 error.
+2    A flow change after short repeats (6 next,  serious   Throughput rule of at least three spare     ``+test=workload``,
+     7 repeat 3, 8 loop end to 6) drops output             slots before a slot-0 change and two        ``+test=short``
+     to 208 Mvector/s.                                     before a slot-1 change, FIFO depth derived
+                                                           from it.
+3    A late match-wait on a good device adds     serious   Held slots carry a match mark, give the     ``+test=match``
+     500 fails to the counter and 500 log                  match result and are neither counted nor
+     records.                                              logged.
+4    A loop set right before its loop end reads  minor     Zero flags come from each counter's next    ``+test=sequencer``
+     the old counter, so the body runs 65,537              value.
+     times.
+5    One reset alone during a bridge access      serious   Either reset clears both halves through     ``+test=resets``
+     replays or loses the next access.                     synchronized copies, an access in flight
+                                                           at vrst_n ends with ERROR, requests start
+                                                           only from an idle handshake.
+6    A pin failing both slots every cycle        serious   Queue of eight, gap-free log of the first   ``+test=flog``
+     leaves a log with gaps.                               failing slots, stop at the first refused
+                                                           record, overflow flag and lost count.
+7    MBIST entry during a pattern breaks the     minor     Synchronized mbist_en, functional enable    ``+test=mbist``
+     SRAMs' BIST enable rule, and AHB loads in             held low, idle cycle on each side of a
+     MBIST are lost with OKAY.                             BIST enable change, ERROR for memory
+                                                           accesses in MBIST.
+8    Partitions with unequal expect delays mix   minor     One broadcast expect delay with a copy at   ``+test=load``,
+     vectors in the fail summary.                          the top.                                    ``+test=flog``
+9    The next-address decode does not fit after  serious   The pair is registered at the SRAM pins     placed timing of ``pgen_top``
+     the instruction read (about -0.3 ns).                 and decoded in a second cycle into the      at the slow corner, runs/
+                                                           address pins, which get hold padding.
+10   At 62% the partition and the die do not     minor     Partitions of about 880 x 1,450 um, die     first synthesis and
+     fit the plan's outline and 7 mm2.                     about 3,600 x 1,930 um, cell area tracked   floorplan, floorplan check
+                                                           from the first synthesis.                   in CI
+===  ==========================================  ========  ==========================================  ==============================
+
+3. Second review
+================
+
+The second set of cases was found by reading the plan. Each was entered
+in the specification before the RTL was written.
+
+===  ==========================================  ========  ==========================================  ==============================
+no.  failing case                                severity  fix                                         covered by
+===  ==========================================  ========  ==========================================  ==============================
+11   A halt after a vector with repeat 60,000    serious   Stopped means sequencer idle, issue         ``+test=flog``, ``+test=load``
+     reports stopped while the vector is still             pipeline, FIFO and packer empty, the last
+     driven, so the host reads an incomplete               compare returned and the log queue
+     log or changes the state map in use.                  written, for every access check, status
+                                                           and interrupt.
+12   hrst_n just before the vclk half captures   serious   Payload registers have no reset and change  ``+test=resets``
+     a bridge request writes a mixed address               only while the vclk half is idle; the
+     or data.                                              other domain's reset is a synchronous
+                                                           abort that lets an accepted access finish.
+13   An AHB write in the first cycle after       serious   ``ahb_hreadyout`` is low while the          ``+test=resets``
+     hrst_n is released is acknowledged and                internal hclk reset is active.
+     lost.
+14   The formatter outputs are undefined when    minor     Filler slot defined: drive level and        ``+test=sequencer``,
+     the packer has one vector or none.                    enable held, strobe off, timing set 0, no   ``+test=short``
+                                                           compare or log; a lone vector never waits;
+                                                           the same after a halt.
+===  ==========================================  ========  ==========================================  ==============================

@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// part.f : source files of the partition, package first
+// ----------------------------------------------------------------------------
+
+// Package and common wrappers
+rtl/common/pgen_pkg.sv
+rtl/common/pgen_sram_256x64.sv
+rtl/common/pgen_cg.sv
+rtl/common/pgen_sync.sv
+rtl/common/pgen_march.sv
+
+// Partition
+rtl/part/pgen_vbank.sv
+rtl/part/pgen_vfifo.sv
+rtl/part/pgen_pack.sv
+rtl/part/pgen_expand.sv
+rtl/part/pgen_edelay.sv
+rtl/part/pgen_cmp.sv
+rtl/part/pgen_plslave.sv
+rtl/part/pgen_pbist.sv
+rtl/part/pgen_part.sv

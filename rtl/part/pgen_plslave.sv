@@ -1,0 +1,216 @@
+// ----------------------------------------------------------------------------
+// pgen_plslave.sv : pattern-load slave and partition registers
+// ----------------------------------------------------------------------------
+
+module pgen_plslave
+  import pgen_pkg::*;
+#(
+  parameter int COUNT_W = 16
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_enable,
+
+  // Pattern-load bus
+  input  logic                        pl_valid,
+  input  logic                        pl_write,
+  input  logic [PL_ADDR_W-1:0]        pl_addr,
+  input  logic [31:0]                 pl_wdata,
+  output logic                        pl_ack,
+  output logic [31:0]                 pl_rdata,
+
+  // Registers of the pipeline
+  output logic [16*MAP_W-1:0]         state_map,
+  output logic [DELAY_W-1:0]          expect_delay,
+  input  logic                        fifo_overflow,
+  input  logic [CHANNELS*COUNT_W-1:0] fail_count,
+  output logic [CHANNELS-1:0]         count_clear,
+
+  // Vector access
+  output logic                        vec_request,
+  output logic                        vec_write,
+  output logic [VADDR_W-1:0]          vec_addr,
+  output logic                        vec_half,
+  output logic [31:0]                 vec_wdata,
+  input  logic                        vec_grant,
+  input  logic                        vec_rvalid,
+  input  logic [31:0]                 vec_rdata
+);
+
+  localparam int VECTOR_SPACE = PL_ADDR_W - 1;
+
+  // State map after reset: drive low, drive high, compare low, high, between
+  localparam logic [MAP_W-1:0] MAP_RESET [16] = '{
+    7'h62, 7'h63, 7'h0C, 7'h2C, 7'h4C, 7'h60, 7'h60, 7'h60,
+    7'h60, 7'h60, 7'h60, 7'h60, 7'h60, 7'h60, 7'h60, 7'h60
+  };
+
+  // ==========================================================================
+  // Request register
+  // ==========================================================================
+
+  // The loader keeps one request in flight, so these fields hold until the
+  // acknowledge and also drive the vector access
+  logic                 req_valid;
+  logic                 req_write;
+  logic [PL_ADDR_W-1:0] req_addr;
+  logic [31:0]          req_wdata;
+  logic                 req_gclk;
+  logic                 vec_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid   <= 1'b0;
+      vec_pending <= 1'b0;
+    end else begin
+      req_valid   <= pl_valid;
+      vec_pending <= (pl_valid && pl_addr[VECTOR_SPACE]) || (vec_pending && !vec_grant);
+    end
+  end
+
+  pgen_cg u_req_cg (
+    .clk         (clk),
+    .enable      (pl_valid),
+    .test_enable (test_enable),
+    .gclk        (req_gclk)
+  );
+
+  always_ff @(posedge req_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_write <= 1'b0;
+      req_addr  <= '0;
+      req_wdata <= '0;
+    end else begin
+      req_write <= pl_write;
+      req_addr  <= pl_addr;
+      req_wdata <= pl_wdata;
+    end
+  end
+
+  assign vec_request = vec_pending;
+  assign vec_write   = req_write;
+  assign vec_addr    = req_addr[VADDR_W:1];
+  assign vec_half    = req_addr[0];
+  assign vec_wdata   = req_wdata;
+
+  // ==========================================================================
+  // Register decode
+  // ==========================================================================
+
+  logic       reg_access;
+  logic       reg_write;
+  logic [7:0] word;
+  logic       map_hit;
+  logic       delay_hit;
+  logic       count_hit;
+
+  assign reg_access = req_valid && !req_addr[VECTOR_SPACE];
+  assign reg_write  = reg_access && req_write;
+  assign word       = req_addr[7:0];
+  assign map_hit    = (word[7:4] == PREG_MAP[7:4]);
+  assign delay_hit  = (word == PREG_DELAY);
+  assign count_hit  = (word[7:4] == PREG_COUNT[7:4]);
+
+  // ==========================================================================
+  // State map and expect delay
+  // ==========================================================================
+
+  logic [MAP_W-1:0] map_entry [16];
+  logic [15:0]      map_gclk;
+  logic             delay_gclk;
+
+  for (genvar s = 0; s < 16; s++) begin : g_map
+    pgen_cg u_map_cg (
+      .clk         (clk),
+      .enable      (reg_write && map_hit && (word[3:0] == 4'(s))),
+      .test_enable (test_enable),
+      .gclk        (map_gclk[s])
+    );
+
+    logic [MAP_W-1:0] value;
+
+    always_ff @(posedge map_gclk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= MAP_RESET[s];
+      end else begin
+        value <= req_wdata[MAP_W-1:0];
+      end
+    end
+
+    assign map_entry[s]                = value;
+    assign state_map[s*MAP_W +: MAP_W] = value;
+  end
+
+  pgen_cg u_delay_cg (
+    .clk         (clk),
+    .enable      (reg_write && delay_hit),
+    .test_enable (test_enable),
+    .gclk        (delay_gclk)
+  );
+
+  always_ff @(posedge delay_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_delay <= '0;
+    end else begin
+      expect_delay <= req_wdata[DELAY_W-1:0];
+    end
+  end
+
+  // Any write of a counter clears it
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_clear
+    assign count_clear[c] = reg_write && count_hit && (word[3:0] == 4'(c));
+  end
+
+  // ==========================================================================
+  // Read data and acknowledge
+  // ==========================================================================
+
+  logic [31:0] reg_rdata;
+
+  // The reserved window and unmapped words read 0
+  always_comb begin
+    reg_rdata = '0;
+    case (word[7:4])
+      PREG_MAP[7:4]: begin
+        reg_rdata[MAP_W-1:0] = map_entry[word[3:0]];
+      end
+      PREG_DELAY[7:4]: begin
+        if (word == PREG_DELAY) begin
+          reg_rdata[DELAY_W-1:0] = expect_delay;
+        end
+        if (word == PREG_STATUS) begin
+          reg_rdata[0] = fifo_overflow;
+        end
+      end
+      PREG_COUNT[7:4]: begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (word[3:0] == 4'(c)) begin
+            reg_rdata[COUNT_W-1:0] = fail_count[c*COUNT_W +: COUNT_W];
+          end
+        end
+      end
+      default: begin
+        reg_rdata = '0;
+      end
+    endcase
+  end
+
+  // Registers answer two cycles after the request, vector writes at the grant
+  // and vector reads when the data is registered at the SRAM pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pl_ack   <= 1'b0;
+      pl_rdata <= '0;
+    end else begin
+      pl_ack <= reg_access || (vec_grant && req_write) || vec_rvalid;
+      if (reg_access && !req_write) begin
+        pl_rdata <= reg_rdata;
+      end else if (vec_rvalid) begin
+        pl_rdata <= vec_rdata;
+      end else begin
+        pl_rdata <= '0;
+      end
+    end
+  end
+
+endmodule
