@@ -1,0 +1,243 @@
+# -----------------------------------------------------------------------------
+# Makefile : implementation flow of the partition and the top
+# -----------------------------------------------------------------------------
+
+LEVEL        ?= pgen_part
+THREADS      ?= 4
+BUILD        ?= build
+PYTHON       ?= python3
+PICTURE_RESOLUTION ?= 1.0
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
+include tools/tools.mk
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: synth floorplan place abstract picture flow check-floorplan check-floorplan-bad clean FORCE
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF    := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export STDCELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export STDCELL_LIB_DIR := $(KIT_REF)/sg13g2_stdcell/lib
+export SRAM_DIR    := $(KIT_REF)/sg13g2_sram
+export RC_SCRIPT   := $(PLATFORM_DIR)/setRC.tcl
+
+# Cells kept out of synthesis: pads, probes, clock gates other than the wrapper's,
+# latches and delay cells, three-state drivers, and the scan flops that the swap adds
+export DONT_USE    := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
+                      sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+
+SDC_ROOT     ?= constraints
+MODES        := func mbist shift
+CORNERS      := slow typ fast
+
+pgen_part_FILE_LIST   ?= $(firstword $(wildcard rtl/part.f) rtl/files.f)
+pgen_part_MACROS      := RM_IHPSG13_1P_256x64_c2_bm_bist
+pgen_part_BLACK_BOXES :=
+pgen_part_BLOCKS      :=
+
+pgen_top_FILE_LIST    ?= rtl/files.f
+pgen_top_MACROS       := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+pgen_top_BLACK_BOXES  := pgen_part
+pgen_top_BLOCKS       := pgen_part
+
+# Partition views that a level places as blocks
+block_views   = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef \
+                  $(foreach corner,$(CORNERS),$(BUILD)/$(block)/abstract/$(block)_$(corner).lib))
+rtl_sources   = $(shell sed -e 's://.*::' -e '/^\s*[#+]/d' $($(1)_FILE_LIST) 2>/dev/null)
+mode_sdc      = $(SDC_ROOT)/$(1)/$(2).sdc
+sdc_files     = $(sort $(wildcard $(SDC_ROOT)/$(1)/*.sdc) $(call mode_sdc,$(1),flow))
+
+# -----------------------------------------------------------------------------
+# Signatures
+# -----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, never for their
+# dates alone: each signature file is rewritten only when its hash changes.
+
+define signature
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS) $(3)"; cat $(2) /dev/null; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+# Settings lines of one or more stages, by prefix
+settings_of = { grep -hE '^\s*set\s+($(1))_' flow/$(2).tcl || [ $$? -eq 1 ]; }
+
+$(BUILD)/%/sig/synth.sig: FORCE
+	$(call signature,$*,tools/synth.tcl $($*_FILE_LIST) $(call rtl_sources,$*) $(call sdc_files,$*),$($*_MACROS) $($*_BLACK_BOXES) $(DONT_USE))
+
+$(BUILD)/%/sig/floorplan.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,design|floorplan,$*) > $(@D)/floorplan.settings
+	$(call signature,$*,flow/common.tcl $(call stage_script,floorplan,$*) $(@D)/floorplan.settings $(call sdc_files,$*))
+
+$(BUILD)/%/sig/scan_swap.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,scan,$*) > $(@D)/scan_swap.settings
+	$(call signature,$*,flow/common.tcl flow/scan_swap.tcl $(@D)/scan_swap.settings)
+
+$(BUILD)/%/sig/pins.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,pins,$*) > $(@D)/pins.settings
+	$(call signature,$*,flow/common.tcl $(call stage_script,pins,$*) $(@D)/pins.settings)
+
+$(BUILD)/%/sig/grid.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,grid,$*) > $(@D)/grid.settings
+	$(call signature,$*,flow/common.tcl $(call stage_script,grid,$*) flow/check_macro_supply.tcl $(@D)/grid.settings)
+
+$(BUILD)/%/sig/global_place.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,place,$*) > $(@D)/global_place.settings
+	$(call signature,$*,flow/common.tcl flow/global_place.tcl $(@D)/global_place.settings)
+
+$(BUILD)/%/sig/scan_stitch.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,scan,$*) > $(@D)/scan_stitch.settings
+	$(call signature,$*,flow/common.tcl flow/scan_stitch.tcl $(@D)/scan_stitch.settings)
+
+$(BUILD)/%/sig/place.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,place,$*) > $(@D)/place.settings
+	$(call signature,$*,flow/common.tcl flow/place.tcl $(@D)/place.settings)
+
+$(BUILD)/%/sig/congestion.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,design|place,$*) > $(@D)/congestion.settings
+	$(call signature,$*,flow/common.tcl flow/report_congestion.tcl $(@D)/congestion.settings)
+
+$(BUILD)/%/sig/timing.sig: FORCE
+	$(call signature,$*,flow/common.tcl flow/report_timing.tcl $(call sdc_files,$*))
+
+$(BUILD)/%/sig/picture.sig: FORCE
+	$(call signature,$*,flow/common.tcl flow/picture.tcl,$(PICTURE_RESOLUTION))
+
+$(BUILD)/%/sig/abstract.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,abstract,$*) > $(@D)/abstract.settings
+	$(call signature,$*,flow/common.tcl flow/abstract.tcl $(@D)/abstract.settings $(call sdc_files,$*))
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+# A stage's script: the level's own where it has one
+stage_script  = $(firstword $(wildcard flow/$(1)_$(2).tcl) flow/$(1).tcl)
+
+# Environment of a layout session at level $(1)
+pnr_env       = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) FLOW_SDC=$(call mode_sdc,$(1),flow) \
+                MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)"
+
+# One layout stage: $(1) script, $(2) input database, $(3) output database
+define layout_stage
+	@mkdir -p $(@D)/logs $(@D)/reports
+	env $(call pnr_env,$*) INPUT=$(2) OUTPUT=$(3) \
+	    $(PNR_RUN) -log $(@D)/logs/$(basename $(notdir $(3))).log $(call stage_script,$(1),$*)
+endef
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/sig/synth.sig
+	@mkdir -p $(@D)/logs $(@D)/reports
+	env TOP=$* NETLIST=$@ REPORT_DIR=$(@D)/reports THREADS=$(THREADS) FILE_LIST=$($*_FILE_LIST) \
+	    SDC_FILE=$(call mode_sdc,$*,flow) SDC_READ_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	    BLACK_BOXES="$($*_BLACK_BOXES)" \
+	    STDCELL_LIB=$(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    MACRO_LIBS="$(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	    MACRO_LEFS="$(foreach macro,$($*_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	    $(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
+	$(PYTHON) flow/count_cells.py $@ $* > $(@D)/reports/synth_counts.txt
+
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/sig/floorplan.sig $$(call block_views,$$*)
+	$(call layout_stage,floorplan,$<,$@)
+
+$(BUILD)/%/2_2_scan_swap.odb: $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/sig/scan_swap.sig
+	$(call layout_stage,scan_swap,$<,$@)
+
+$(BUILD)/%/2_3_pins.odb: $(BUILD)/%/2_2_scan_swap.odb $(BUILD)/%/sig/pins.sig
+	$(call layout_stage,pins,$<,$@)
+
+$(BUILD)/%/2_4_grid.odb: $(BUILD)/%/2_3_pins.odb $(BUILD)/%/sig/grid.sig
+	$(call layout_stage,grid,$<,$@)
+
+$(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/2_4_grid.odb $(BUILD)/%/sig/global_place.sig
+	$(call layout_stage,global_place,$<,$@)
+
+$(BUILD)/%/3_2_scan_stitch.odb: $(BUILD)/%/3_1_global_place.odb $(BUILD)/%/sig/scan_stitch.sig
+	$(call layout_stage,scan_stitch,$<,$@)
+
+$(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_2_scan_stitch.odb $(BUILD)/%/sig/place.sig
+	$(call layout_stage,place,$<,$@)
+
+# Placed timing in every mode, each mode in a session of its own
+$(BUILD)/%/reports/timing_place.txt: $(BUILD)/%/3_3_place.odb $(BUILD)/%/sig/timing.sig
+	for mode in $(MODES); do \
+	  env $(call pnr_env,$*) INPUT=$< OUTPUT=$(@D)/timing_$$mode.txt MODE=$$mode MODE_SDC=$(SDC_ROOT)/$*/$$mode.sdc \
+	      $(PNR_RUN) -log $(BUILD)/$*/logs/timing_$$mode.log flow/report_timing.tcl || exit 1; \
+	done
+	cat $(foreach mode,$(MODES),$(@D)/timing_$(mode).txt) > $@
+	cat $@
+
+# Trial global route of the placed design
+$(BUILD)/%/reports/congestion.txt: $(BUILD)/%/3_3_place.odb $(BUILD)/%/sig/congestion.sig
+	env $(call pnr_env,$*) INPUT=$< OUTPUT=$@ \
+	    $(PNR_RUN) -log $(BUILD)/$*/logs/congestion.log flow/report_congestion.tcl
+	cat $@
+
+# Layout picture of the placed design
+$(BUILD)/%/reports/place.png: $(BUILD)/%/3_3_place.odb $(BUILD)/%/sig/picture.sig
+	env $(call pnr_env,$*) INPUT=$(BUILD)/$*/placed.def OUTPUT=$@ RESOLUTION=$(PICTURE_RESOLUTION) \
+	    $(VIEWER_RUN) -log $(BUILD)/$*/logs/picture.log flow/picture.tcl
+
+# Partition views: the LEF, then the Liberty of each corner in a session of its own
+PART := $(BUILD)/pgen_part
+
+$(PART)/abstract/pgen_part.lef: $(PART)/3_3_place.odb $(PART)/sig/abstract.sig
+	@mkdir -p $(@D)
+	env $(call pnr_env,pgen_part) INPUT=$< OUTPUT=$@ CORNER=slow VIEW=lef \
+	    $(PNR_RUN) -log $(PART)/logs/4_abstract_lef.log flow/abstract.tcl
+
+$(PART)/abstract/pgen_part_%.lib: $(PART)/3_3_place.odb $(PART)/sig/abstract.sig
+	@mkdir -p $(@D)
+	env $(call pnr_env,pgen_part) INPUT=$< OUTPUT=$@ CORNER=$* VIEW=lib \
+	    $(PNR_RUN) -log $(PART)/logs/4_abstract_$*.log flow/abstract.tcl
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+B := $(BUILD)/$(LEVEL)
+placed = $(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/reports/timing_place.txt $(BUILD)/$(1)/reports/congestion.txt
+
+synth: $(B)/1_synth.v
+
+floorplan: $(B)/2_4_grid.odb
+
+place: $(call placed,$(LEVEL))
+
+abstract: $(call block_views,pgen_top)
+
+picture: $(B)/reports/place.png
+
+flow: $(call placed,pgen_part) $(call block_views,pgen_top) $(call placed,pgen_top)
+
+check-floorplan: $(BUILD)/pgen_part/3_3_place.odb $(BUILD)/pgen_top/3_3_place.odb
+	$(foreach level,pgen_part pgen_top,env $(call pnr_env,$(level)) INPUT=$(BUILD)/$(level)/3_3_place.odb \
+	    $(PNR_RUN) -log $(BUILD)/$(level)/logs/check_floorplan.log flow/check_floorplan.tcl &&) true
+
+# The check must reject a known bad floorplan of each level, with faults found
+# in the design and not a failure to read it
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	$(foreach level,pgen_part pgen_top,! env $(call pnr_env,$(level)) BLOCKS= \
+	    INPUT=tests/cases/bad_floorplan_$(level).def $(PNR_RUN) -log $(BUILD)/check_floorplan_bad_$(level).log \
+	    flow/check_floorplan.tcl && grep -q "check_floorplan $(level): FAIL" $(BUILD)/check_floorplan_bad_$(level).log &&) true
+	@echo "check-floorplan-bad: both bad floorplans were rejected"
+
+clean:
+	rm -rf $(BUILD)/pgen_part $(BUILD)/pgen_top $(BUILD)/check_floorplan_bad_*.log
+
+FORCE:

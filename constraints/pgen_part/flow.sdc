@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# flow.sdc : pgen_part constraints, implementation variant with test pins free
+# ----------------------------------------------------------------------------
+
+set sdc_mode flow
+source [file join [file dirname [info script]] pgen_part.sdc]

@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# shift.sdc : pgen_part constraints, scan shift mode
+# ----------------------------------------------------------------------------
+
+set sdc_mode shift
+source [file join [file dirname [info script]] pgen_part.sdc]

@@ -1,0 +1,29 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl : partition LEF, or Liberty of one corner
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+# Views leave the clock's driving cell out, which would count in every arc
+set ::env(SDC_VIEWS) 1
+set corner $::env(CORNER)
+
+if {$::env(VIEW) eq "lef"} {
+  read_db $::env(INPUT)
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+
+  # TopMetal1 holds only the supply straps, which are pins: its blanket
+  # obstruction would stop the top's TopMetal2 vias onto them
+  set channel [open $::env(OUTPUT)]
+  set text [read $channel]
+  close $channel
+  regsub -all {\n\s*LAYER TopMetal1 ;\n\s*RECT[^;]*;(?=\n\s*(LAYER|END))} $text "" text
+  set channel [open $::env(OUTPUT) w]
+  puts -nonewline $channel $text
+  close $channel
+} else {
+  # One corner a session, or the fast view takes the slow clock-to-output
+  load_design $corner
+  estimate_parasitics -placement
+  write_timing_model -library_name ${level}_$corner -cell_name $level $::env(OUTPUT)
+}

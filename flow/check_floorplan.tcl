@@ -1,0 +1,412 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl : placed design against the floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+set design_file $::env(INPUT)
+
+if {[file extension $design_file] eq ".def"} {
+  read_lefs
+  read_def $design_file
+} else {
+  read_db $design_file
+}
+
+set block [ord::get_db_block]
+set faults {}
+
+proc fault {text} {
+  lappend ::faults $text
+  puts "FAIL  $text"
+}
+
+proc pass {text} {
+  puts "pass  $text"
+}
+
+proc box_area {box} {
+  return [expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set die [$block getDieArea]
+set die_width  [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+# Cells and macros over the level's own region: the core, less the
+# partitions, the channels between them and the keep-out at the top.
+
+set cell_area  0.0
+set macro_area 0.0
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  set area [box_area [$inst getBBox]]
+  if {[info exists floorplan_blocks] && [string match $floorplan_blocks [$inst getName]]} {
+    lappend partitions $inst
+  } elseif {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set region_area [box_area [$block getCoreArea]]
+if {[llength $partitions] > 0} {
+  set partitions [lsort -command compare_names $partitions]
+  set part_box [[lindex $partitions 0] getBBox]
+  set part_top [microns [$part_box yMax]]
+  lassign $floorplan_keepout_x keepout_x0 keepout_x1
+  set region_area [expr {$die_width * ($die_height - $part_top) - ($keepout_x1 - $keepout_x0) * $floorplan_keepout_depth}]
+}
+set utilization [expr {($cell_area + $macro_area) / $region_area}]
+set target $floorplan_utilization
+if {abs($target - 0.62) > 0.02} {
+  fault [format "utilization target %.2f is not about 0.62" $target]
+} elseif {$utilization < $target - 0.06 || $utilization > $target + 0.12} {
+  fault [format "placed utilization %.3f is far from the starting target %.2f" $utilization $target]
+} else {
+  pass [format "utilization %.3f (target %.2f at start)" $utilization $target]
+}
+
+# -----------------------------------------------------------------------------
+# Outline, partitions and keep-out (top)
+# -----------------------------------------------------------------------------
+
+if {[llength $partitions] > 0} {
+  set die_area [expr {$die_width * $die_height}]
+  if {$die_area > $floorplan_max_area} {
+    fault [format "die %.0f x %.0f um is %.3f mm2, over %.1f mm2" $die_width $die_height [expr {$die_area / 1e6}] \
+      [expr {$floorplan_max_area / 1e6}]]
+  } else {
+    pass [format "die %.0f x %.0f um, %.3f mm2" $die_width $die_height [expr {$die_area / 1e6}]]
+  }
+  set aspect [expr {$die_width / $die_height}]
+  if {$aspect < 1.6 || $aspect > 2.4} {
+    fault [format "die aspect %.2f is not about 2:1" $aspect]
+  } else {
+    pass [format "die aspect %.2f" $aspect]
+  }
+
+  if {[llength $partitions] != 4} {
+    fault "[llength $partitions] partitions, expected four"
+  }
+  set previous ""
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set south [microns [expr {[$box yMin] - [$die yMin]}]]
+    if {$south > 20.0} {
+      fault [format "%s stands %.1f um from the south edge" [$inst getName] $south]
+    }
+    if {$previous ne ""} {
+      set gap [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+      if {$gap < 0 || $gap > $floorplan_block_gap} {
+        fault [format "%s and %s are %.1f um apart" [$previous getName] [$inst getName] $gap]
+      } else {
+        pass [format "%s and %s are %.1f um apart" [$previous getName] [$inst getName] $gap]
+      }
+    }
+    set previous $inst
+  }
+
+  # Nothing of the level's own in the keep-out but TopMetal2
+  set keepout [list [dbu $keepout_x0] [expr {[$die yMax] - [dbu $floorplan_keepout_depth]}] [dbu $keepout_x1] [$die yMax]]
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[overlap $keepout [corners [$inst getBBox]]]} {
+      lappend intruders "cell [$inst getName]"
+    }
+  }
+  foreach row [$block getRows] {
+    if {[overlap $keepout [corners [$row getBBox]]]} {
+      lappend intruders "row [$row getName]"
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal2"} {
+          continue
+        }
+        if {[overlap $keepout [corners $sbox]]} {
+          lappend intruders "shape of [$net getName]"
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "TopMetal2" && [overlap $keepout [corners $box]]} {
+          lappend intruders "pin [$bterm getName]"
+        }
+      }
+    }
+  }
+  if {[llength $intruders] > 0} {
+    fault "keep-out holds [llength $intruders] objects, such as [lindex $intruders 0]"
+  } else {
+    pass "keep-out is empty"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Pin sides
+# -----------------------------------------------------------------------------
+
+set wrong {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set wanted north
+  foreach prefix $check_south_prefixes {
+    if {[string match ${prefix}* $name]} {
+      set wanted south
+    }
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  set box [$bterm getBBox]
+  set side other
+  if {[$box yMin] <= [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  }
+  if {$side ne $wanted} {
+    lappend wrong "$name on the $side edge"
+  }
+  incr counted
+}
+if {[llength $wrong] > 0} {
+  fault "[llength $wrong] pins off their edge, such as [lindex $wrong 0]"
+} else {
+  pass "$counted pins on their edges"
+}
+
+# -----------------------------------------------------------------------------
+# Macro orientation: each pair faces across its channel
+# -----------------------------------------------------------------------------
+
+# Side of a macro on which its signal pins lie
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  set x [expr {($sum_x / $count - [$box xMin]) / ([$box xMax] - [$box xMin])}]
+  set y [expr {($sum_y / $count - [$box yMin]) / ([$box yMax] - [$box yMin])}]
+  if {$x > 0.9} { return east }
+  if {$x < 0.1} { return west }
+  if {$y > 0.9} { return north }
+  if {$y < 0.1} { return south }
+  return none
+}
+
+foreach {pattern_a pattern_b} $check_facing_pairs {
+  set a [macros_matching $pattern_a]
+  set b [macros_matching $pattern_b]
+  if {[llength $a] != 1 || [llength $b] != 1} {
+    fault "no single pair of macros for $pattern_a and $pattern_b"
+    continue
+  }
+  set box_a [[lindex $a 0] getBBox]
+  set box_b [[lindex $b 0] getBBox]
+  set side_a [pin_side [lindex $a 0]]
+  set side_b [pin_side [lindex $b 0]]
+  if {[$box_a xMax] <= [$box_b xMin]} {
+    set facing [expr {$side_a eq "east" && $side_b eq "west"}]
+  } elseif {[$box_b xMax] <= [$box_a xMin]} {
+    set facing [expr {$side_a eq "west" && $side_b eq "east"}]
+  } elseif {[$box_a yMax] <= [$box_b yMin]} {
+    set facing [expr {$side_a eq "north" && $side_b eq "south"}]
+  } else {
+    set facing [expr {$side_a eq "south" && $side_b eq "north"}]
+  }
+  set names "[short_name [lindex $a 0]] pins $side_a, [short_name [lindex $b 0]] pins $side_b"
+  if {!$facing} {
+    fault "macros do not face each other: $names"
+  } else {
+    pass "macros face each other: $names"
+  }
+}
+if {$check_columns} {
+  foreach inst [macros_matching $check_column_macros] {
+    if {[pin_side $inst] ni {east west}} {
+      fault "[short_name $inst] does not stand as a column with pins on its side"
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set limits_file signoff/$level.limits.toml
+set limits [read [open $limits_file]]
+if {![regexp {top_layer\s*=\s*"([^"]+)"} $limits -> top_layer]} {
+  fault "no routing top layer in $limits_file"
+} elseif {[lindex $design_signal_layers end] ne $top_layer} {
+  fault "signal layers end on [lindex $design_signal_layers end], the limit is $top_layer"
+} else {
+  pass "signal layers [join $design_signal_layers -], limit $top_layer"
+}
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high [$bterm getName]
+      }
+    }
+  }
+}
+if {[llength $high] > 0} {
+  fault "[llength $high] signal pins above $top_layer, such as [lindex $high 0]"
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# Each chain is traced from its scan input through the scan data pins.
+
+proc is_sync_first_stage {inst} {
+  foreach pattern $::scan_sync_first_stage {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next flop of a chain, or the scan output, behind repair buffers and inverters
+proc scan_successor {net out_port} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $out_port} {
+        return [list "" 1]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list $inst 0]
+      }
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list "" 0]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set on_chains 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [expr {$scan_first_port + $chain}]
+  set bterm [$block findBTerm "scan_in\[$port\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fault "scan_in\[$port\] starts no chain"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set domains {}
+  set last ""
+  set ended 0
+  while {$length <= 2 * $scan_max_length} {
+    lassign [scan_successor $net "scan_out\[$port\]"] next ended
+    if {$next eq ""} {
+      break
+    }
+    incr length
+    set last $next
+    set domain [clock_root [$next findITerm CLK]]
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+    set net [[$next findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  incr on_chains $length
+  set text "chain $port: $length flops on [join $domains ,]"
+  if {!$ended} {
+    fault "$text, not ending at scan_out\[$port\]"
+  } elseif {$length > $scan_max_length} {
+    fault "$text, over $scan_max_length"
+  } elseif {[llength $domains] != 1} {
+    fault "$text, more than one clock domain"
+  } elseif {$last ne "" && [is_sync_first_stage $last]} {
+    fault "$text, ending on the first stage of a synchronizer"
+  } else {
+    pass $text
+  }
+}
+if {$on_chains != $scan_flops} {
+  fault "$on_chains of $scan_flops scan flops are on the chains"
+} else {
+  pass "all $scan_flops scan flops are on the chains"
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+if {[llength $faults] > 0} {
+  puts "check_floorplan $level: FAIL, [llength $faults] faults"
+  exit 1
+}
+puts "check_floorplan $level: PASS"

@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# grid_pgen_part.tcl : partition grid, rails to TopMetal1
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+load_design
+
+# Supply pins of cells and macros
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: rails and TopMetal1 straps, which are also the block's supply pins.
+# Metal5 carries only the via stacks: straps there would run along the rails
+# and leave them unjoined.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $grid_rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $grid_top_width -pitch $grid_top_pitch -offset $grid_top_offset \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Macro grid: the turned macros' Metal4 supply pins run east-west under the
+# core straps, which reach down to them by stacked vias. The strap pitch is
+# below the 38.8 um of the shortest pin band, so every band is crossed.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo $floorplan_macro_halo
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+
+pdngen
+
+# Proof that every macro supply pin and the grid are joined
+check_power_grid -net VDD -floorplanning -error_file $report_dir/grid_VDD.rpt
+check_power_grid -net VSS -floorplanning -error_file $report_dir/grid_VSS.rpt
+source flow/check_macro_supply.tcl
+
+save_design

@@ -1,0 +1,53 @@
+# -----------------------------------------------------------------------------
+# pgen_part.tcl : partition settings by stage
+# -----------------------------------------------------------------------------
+
+# Design
+set design_signal_layers       {Metal2 Metal5}
+set design_pin_layers          {Metal2 Metal4}
+
+# Floorplan
+set floorplan_utilization      0.62
+set floorplan_die_width        880.0
+set floorplan_core_inset       {2.40 2.52}
+set floorplan_height_step      3.78
+set floorplan_macro_halo       4.0
+set floorplan_back_gap         20.0
+# Columns west to east: bank pattern, then the orientation that turns its pins to the channel
+set floorplan_columns          {
+  *u_vram_e0*  R90
+  *u_vram_e1*  R270
+  *u_vram_o0*  R90
+  *u_vram_o1*  R270
+}
+
+# Scan
+set scan_chains                8
+set scan_max_length            700
+set scan_first_port            0
+set scan_swap                  {
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_sync_first_stage      {*sync_stage1*}
+
+# Pins
+set pins_south_groups          {fmt_drive_level fmt_drive_enable fmt_strobe_enable fmt_timing_set cmp_high cmp_low}
+set pins_min_distance          2
+
+# Grid
+set grid_rail_width            0.44
+set grid_top_width             2.20
+set grid_top_pitch             30.24
+set grid_top_offset            10.0
+
+# Placement
+set place_density              0.66
+set place_output_buffer        sg13g2_buf_4
+set place_route_adjustments    {Metal2 0.60 Metal3 0.45 Metal4 0.20 Metal5 0.15}
+
+# Checks
+set check_south_prefixes       {fmt_ cmp_}
+set check_facing_pairs         {*u_vram_e0* *u_vram_e1* *u_vram_o0* *u_vram_o1*}
+set check_columns              1
+set check_column_macros        *u_vram_*

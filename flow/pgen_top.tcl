@@ -1,0 +1,80 @@
+# -----------------------------------------------------------------------------
+# pgen_top.tcl : top settings by stage
+# -----------------------------------------------------------------------------
+
+# Design
+set design_signal_layers       {Metal2 TopMetal1}
+set design_pin_layers          {Metal2 Metal4}
+
+# Floorplan
+set floorplan_utilization      0.62
+set floorplan_die_width        3600.0
+set floorplan_core_inset       {4.80 5.04}
+set floorplan_height_step      3.78
+set floorplan_max_area         7.0e6
+set floorplan_blocks           u_part*
+set floorplan_block_south      10.0
+set floorplan_block_edge       10.0
+set floorplan_block_gap        40.0
+set floorplan_block_halo       4.0
+set floorplan_macro_halo       4.0
+# Process and temperature monitor: x from the west die edge, depth from the north edge
+set floorplan_keepout_x        {1900.0 2200.0}
+set floorplan_keepout_depth    200.0
+# Instruction banks as a 2 x 2 cluster: west column even, east column odd,
+# lower row turned so that both rows face the fetch and decode channel
+set floorplan_iram             {
+  *u_iram_e0*  MX  0 0
+  *u_iram_o0*  MX  1 0
+  *u_iram_e1*  R0  0 1
+  *u_iram_o1*  R0  1 1
+}
+set floorplan_iram_channel     60.0
+set floorplan_iram_gap         12.0
+set floorplan_sequencer_width  150.0
+# Fail log pair east of the keep-out, facing across its own channel
+set floorplan_flog             {
+  *u_flog_info*  MX  0
+  *u_flog_mask*  R0  1
+}
+set floorplan_flog_channel     90.0
+set floorplan_flog_west        60.0
+
+# Scan
+set scan_chains                8
+set scan_max_length            700
+set scan_first_port            32
+set scan_swap                  {
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_sync_first_stage      {*sync_stage1*}
+
+# Pins
+set pins_south_prefixes        {fmt_ cmp_}
+set pins_ahb_patterns          {ahb_*}
+set pins_ahb_region            {20.0 500.0}
+set pins_min_distance          2
+
+# Grid
+set grid_rail_width            0.44
+set grid_tm1_width             2.20
+set grid_tm1_pitch             75.60
+set grid_tm1_offset            13.60
+set grid_tm2_width             5.00
+set grid_tm2_pitch             60.00
+set grid_tm2_offset            20.00
+set grid_gap_spacing           2.00
+set grid_sram_m5_width         2.00
+set grid_sram_m5_pitch         20.16
+
+# Placement
+set place_density              0.66
+set place_output_buffer        sg13g2_buf_2
+set place_route_adjustments    {Metal2 0.60 Metal3 0.45 Metal4 0.20 Metal5 0.15 TopMetal1 0.15}
+
+# Checks
+set check_south_prefixes       {fmt_ cmp_}
+set check_facing_pairs         {*u_iram_e0* *u_iram_e1* *u_iram_o0* *u_iram_o1* *u_flog_info* *u_flog_mask*}
+set check_columns              0
+set check_column_macros        {}
