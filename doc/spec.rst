@@ -419,10 +419,12 @@ bits        content
 
 Up to two records arise in a cycle, slot 0 first, and a queue of eight
 records takes bursts while the SRAMs write one record per cycle. The log
-holds a gap-free list of the first failing slots of a pattern. At the first
-record that the queue cannot take, or when 512 records are stored, logging
-stops, ``STATUS.FLOG_OVERFLOW`` is set and every later failing slot,
-including the one refused, is counted in ``FLOG_LOST``. The fail counters
+holds a gap-free list of the first failing slots of a pattern. A record is
+refused when the queue cannot take it or when 512 records are stored. At
+the first refused record logging stops, ``STATUS.FLOG_OVERFLOW`` is set
+and every later failing slot, including the one refused, is counted in
+``FLOG_LOST`` (32 bits, saturating). Exactly 512 failing slots therefore
+fill the log without an overflow. The fail counters
 keep counting. ``START`` clears the log.
 
 7. Host interface

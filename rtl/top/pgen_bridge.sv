@@ -1,0 +1,184 @@
+// ----------------------------------------------------------------------------
+// pgen_bridge.sv : hclk to vclk access bridge
+// ----------------------------------------------------------------------------
+
+module pgen_bridge (
+  // hclk half
+  input  logic        hclk,
+  input  logic        hrst_n,
+  input  logic        host_start,
+  input  logic [13:0] host_addr,
+  input  logic        host_write,
+  input  logic [31:0] host_wdata,
+  output logic        host_ready,
+  output logic        host_busy,
+  output logic        host_done,
+  output logic        host_error,
+  output logic [31:0] host_rdata,
+  output logic        vclk_down,
+
+  // vclk half
+  input  logic        vclk,
+  input  logic        vrst_n,
+  input  logic        vclk_ready,
+  output logic        access_valid,
+  output logic [13:0] access_addr,
+  output logic        access_write,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic        access_error,
+  input  logic [31:0] access_rdata
+);
+
+  // ==========================================================================
+  // hclk half
+  // ==========================================================================
+
+  logic        request;
+  logic        host_alive;
+  logic        request_sync;
+  logic        ack;
+  logic        ack_sync;
+  logic        vclk_up;
+  logic        start;
+  logic [13:0] payload_addr;
+  logic        payload_write;
+  logic [31:0] payload_wdata;
+
+  // Acknowledge resets to 1, so that after hrst_n a new request waits until
+  // the vclk half is seen idle.
+  pgen_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  pgen_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_vclk_ready_sync (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (vclk_ready),
+    .q     (vclk_up)
+  );
+
+  assign host_ready = !request && !ack_sync && vclk_up;
+  assign start      = host_start && host_ready;
+  assign host_done  = request && (ack_sync || !vclk_up);
+  assign host_error = !vclk_up || access_error;
+  assign host_rdata = access_rdata;
+  assign host_busy  = request;
+  assign vclk_down  = !vclk_up;
+
+  // The vclk half sees the hclk reset through this flag, which stays low one
+  // cycle longer than the reset itself
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      host_alive <= 1'b0;
+    end else begin
+      host_alive <= 1'b1;
+    end
+  end
+
+  // Request, dropped at the acknowledge or when the vclk side goes into reset
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      request <= 1'b0;
+    end else if (start) begin
+      request <= 1'b1;
+    end else if (host_done) begin
+      request <= 1'b0;
+    end
+  end
+
+  // Payload, loaded only from an idle handshake and never reset
+  always_ff @(posedge hclk) begin
+    if (start) begin
+      payload_addr  <= host_addr;
+      payload_write <= host_write;
+      payload_wdata <= host_wdata;
+    end
+  end
+
+  // ==========================================================================
+  // vclk half
+  // ==========================================================================
+
+  logic host_up;
+  logic idle;
+  logic busy;
+  logic aborted;
+  logic released;
+
+  // Request resets to 1, so that after vrst_n a request still high from
+  // before the reset is never started again.
+  pgen_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
+    .clk   (vclk),
+    .rst_n (vrst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  pgen_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_host_sync (
+    .clk   (vclk),
+    .rst_n (vrst_n),
+    .d     (host_alive),
+    .q     (host_up)
+  );
+
+  assign access_valid = idle && request_sync && host_up;
+  assign access_addr  = payload_addr;
+  assign access_write = payload_write;
+  assign access_wdata = payload_wdata;
+
+  // Handshake states: idle, busy (accepted access running), ack, and a wait
+  // for the request to fall (all flags low) after a reset or an abort. A busy
+  // access that saw the hclk side reset finishes without an acknowledge. If
+  // the request also fell meanwhile, a request seen afterwards is a new one.
+  always_ff @(posedge vclk or negedge vrst_n) begin
+    if (!vrst_n) begin
+      idle     <= 1'b0;
+      busy     <= 1'b0;
+      ack      <= 1'b0;
+      aborted  <= 1'b0;
+      released <= 1'b0;
+    end else if (busy) begin
+      if (access_done) begin
+        busy     <= 1'b0;
+        aborted  <= 1'b0;
+        released <= 1'b0;
+        ack      <= host_up && request_sync && !aborted && !released;
+        idle     <= released || !request_sync;
+      end else begin
+        if (!host_up) begin
+          aborted <= 1'b1;
+        end
+        if (!request_sync) begin
+          released <= 1'b1;
+        end
+      end
+    end else if (ack) begin
+      if (!host_up || !request_sync) begin
+        ack  <= 1'b0;
+        idle <= host_up;
+      end
+    end else if (idle) begin
+      if (!host_up) begin
+        idle <= 1'b0;
+      end else if (request_sync) begin
+        idle <= 1'b0;
+        busy <= 1'b1;
+      end
+    end else if (host_up && !request_sync) begin
+      idle <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,283 @@
+// ----------------------------------------------------------------------------
+// pgen_flog.sv : fail log queue and its two SRAMs
+// ----------------------------------------------------------------------------
+
+module pgen_flog
+  import pgen_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_enable,
+
+  // Fail return and slot addresses
+  input  logic                      clear,
+  input  logic [DELAY_W-1:0]        expect_delay,
+  input  logic [PARTS*SLOTS-1:0]    fail_mask,
+  input  logic [VADDR_W-1:0]        slot_addr0,
+  input  logic [VADDR_W-1:0]        slot_addr1,
+  input  logic [CYCLE_W-1:0]        cycle,
+  input  logic                      mbist_active,
+
+  // Status
+  output logic                      empty,
+  output logic                      overflow,
+  output logic [9:0]                count,
+  output logic [31:0]               lost,
+
+  // Read port, used only while stopped
+  input  logic                      read_valid,
+  input  logic [8:0]                read_addr,
+  output logic                      read_ack,
+  output logic [127:0]              read_data,
+
+  // BIST port of both SRAMs
+  input  logic                      bist_en,
+  input  logic                      bist_men,
+  input  logic                      bist_wen,
+  input  logic                      bist_ren,
+  input  logic [8:0]                bist_addr,
+  input  logic [63:0]               bist_din,
+  input  logic [63:0]               bist_bm
+);
+
+  localparam int ADDR_STAGES = DELAY_MAX + 4;
+  localparam int INFO_W      = CYCLE_W + VADDR_W + 1;
+  localparam int MASK_W      = CHANNELS * PARTS;
+
+  // ==========================================================================
+  // Slot address delay
+  // ==========================================================================
+
+  // Stage k holds the shadow's slot pair of k + 1 cycles ago. A slot leaves
+  // the shadow one cycle before its fmt_ edge and its fail mask reaches the
+  // retiming register E + 3 cycles after that edge, so the tap is E + 4.
+  logic [2*VADDR_W-1:0] addr_stage [ADDR_STAGES];
+  logic [2*VADDR_W-1:0] addr_tap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < ADDR_STAGES; k++) begin
+        addr_stage[k] <= '0;
+      end
+    end else begin
+      addr_stage[0] <= {slot_addr1, slot_addr0};
+      for (int k = 1; k < ADDR_STAGES; k++) begin
+        addr_stage[k] <= addr_stage[k-1];
+      end
+    end
+  end
+
+  assign addr_tap = addr_stage[5'(expect_delay) + 5'd4];
+
+  // ==========================================================================
+  // Records of this cycle
+  // ==========================================================================
+
+  logic [MASK_W-1:0]  mask0;
+  logic [MASK_W-1:0]  mask1;
+  logic               fail0;
+  logic               fail1;
+  logic [CYCLE_W-1:0] fail_cycle;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        mask0[CHANNELS*p+c] = fail_mask[SLOTS*p+2*c];
+        mask1[CHANNELS*p+c] = fail_mask[SLOTS*p+2*c+1];
+      end
+    end
+  end
+
+  assign fail0 = |mask0;
+  assign fail1 = |mask1;
+
+  // The cycle counter runs whenever a fail can arrive, so the slot's cycle is
+  // taken from the count one cycle earlier, which keeps the subtraction off
+  // the queue's input path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_cycle <= '0;
+    end else begin
+      fail_cycle <= cycle - CYCLE_W'(expect_delay) - CYCLE_W'(3);
+    end
+  end
+
+  // The first record taken is slot 0's if it failed, else slot 1's
+  logic [MASK_W-1:0]  first_mask;
+  logic [INFO_W-1:0]  first_info;
+  logic [INFO_W-1:0]  second_info;
+
+  assign first_mask  = fail0 ? mask0 : mask1;
+  assign first_info  = {!fail0, fail0 ? addr_tap[VADDR_W-1:0] : addr_tap[2*VADDR_W-1:VADDR_W], fail_cycle};
+  assign second_info = {1'b1, addr_tap[2*VADDR_W-1:VADDR_W], fail_cycle};
+
+  // ==========================================================================
+  // Admission
+  // ==========================================================================
+
+  logic [3:0] queue_count;
+  logic [2:0] write_ptr;
+  logic [2:0] read_ptr;
+  logic [9:0] accepted;
+  logic       pop;
+  logic [3:0] room;
+  logic       take_first;
+  logic       take_second;
+  logic [1:0] taken;
+  logic [1:0] refused;
+  logic       log_full;
+
+  // A record is taken while the queue, after this cycle's SRAM write, has a
+  // free entry and the log has not reached its depth. The first record
+  // refused stops logging.
+  assign pop         = queue_count != 4'd0 && !mbist_active;
+  assign room        = 4'(FLOG_QUEUE) - queue_count + 4'(pop);
+  assign log_full    = accepted == 10'(FLOG_DEPTH);
+  assign take_first  = !overflow && !log_full && (fail0 || fail1) && room >= 4'd1;
+  assign take_second = !overflow && take_first && fail0 && fail1 && room >= 4'd2 && accepted != 10'(FLOG_DEPTH - 1);
+  assign taken       = 2'(take_first) + 2'(take_second);
+  assign refused     = 2'(fail0) + 2'(fail1) - taken;
+
+  logic [32:0] lost_sum;
+
+  assign lost_sum = {1'b0, lost} + 33'(refused);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      write_ptr   <= '0;
+      read_ptr    <= '0;
+      accepted    <= '0;
+      count       <= '0;
+      overflow    <= 1'b0;
+      lost        <= '0;
+    end else if (clear) begin
+      queue_count <= '0;
+      write_ptr   <= '0;
+      read_ptr    <= '0;
+      accepted    <= '0;
+      count       <= '0;
+      overflow    <= 1'b0;
+      lost        <= '0;
+    end else begin
+      queue_count <= queue_count + 4'(taken) - 4'(pop);
+      write_ptr   <= write_ptr + 3'(taken);
+      read_ptr    <= read_ptr + 3'(pop);
+      accepted    <= accepted + 10'(taken);
+      count       <= count + 10'(pop);
+      if (refused != 2'd0) begin
+        overflow <= 1'b1;
+      end
+      lost <= lost_sum[32] ? '1 : lost_sum[31:0];
+    end
+  end
+
+  assign empty = queue_count == 4'd0;
+
+  // ==========================================================================
+  // Queue of eight records
+  // ==========================================================================
+
+  // Entries are clock gated. Consecutive records go to entries of opposite
+  // parity, so each parity has one input multiplexer.
+  logic [MASK_W-1:0]     even_mask;
+  logic [MASK_W-1:0]     odd_mask;
+  logic [INFO_W-1:0]     even_info;
+  logic [INFO_W-1:0]     odd_info;
+  logic [FLOG_QUEUE-1:0] entry_load;
+  logic [MASK_W-1:0]     entry_mask [FLOG_QUEUE];
+  logic [INFO_W-1:0]     entry_info [FLOG_QUEUE];
+
+  assign even_mask = write_ptr[0] ? mask1 : first_mask;
+  assign odd_mask  = write_ptr[0] ? first_mask : mask1;
+  assign even_info = write_ptr[0] ? second_info : first_info;
+  assign odd_info  = write_ptr[0] ? first_info : second_info;
+
+  for (genvar i = 0; i < FLOG_QUEUE; i++) begin : g_entry
+    logic              entry_clk;
+    logic [MASK_W-1:0] stored_mask;
+    logic [INFO_W-1:0] stored_info;
+
+    assign entry_load[i] = (take_first && write_ptr == 3'(i)) || (take_second && write_ptr + 3'd1 == 3'(i));
+
+    pgen_cg u_cg (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_mask <= (i % 2 == 0) ? even_mask : odd_mask;
+      stored_info <= (i % 2 == 0) ? even_info : odd_info;
+    end
+
+    assign entry_mask[i] = stored_mask;
+    assign entry_info[i] = stored_info;
+  end
+
+  // ==========================================================================
+  // SRAMs
+  // ==========================================================================
+
+  logic        sram_men;
+  logic [8:0]  sram_addr;
+  logic [63:0] mask_dout;
+  logic [63:0] info_dout;
+  logic [63:0] info_din;
+  logic        read_issued;
+
+  assign sram_men  = (pop || read_valid) && !mbist_active;
+  assign sram_addr = pop ? count[8:0] : read_addr;
+  assign info_din  = {{(64-INFO_W){1'b0}}, entry_info[read_ptr]};
+
+  pgen_sram_512x64 u_flog_mask (
+    .clk       (clk),
+    .men       (sram_men),
+    .wen       (pop),
+    .ren       (!pop),
+    .addr      (sram_addr),
+    .din       (entry_mask[read_ptr]),
+    .bm        ('1),
+    .dout      (mask_dout),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
+  );
+
+  pgen_sram_512x64 u_flog_info (
+    .clk       (clk),
+    .men       (sram_men),
+    .wen       (pop),
+    .ren       (!pop),
+    .addr      (sram_addr),
+    .din       (info_din),
+    .bm        ('1),
+    .dout      (info_dout),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
+  );
+
+  // Read data registered at the macro pins, for the read port and for BIST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data   <= '0;
+      read_issued <= 1'b0;
+      read_ack    <= 1'b0;
+    end else begin
+      read_data   <= {info_dout, mask_dout};
+      read_issued <= read_valid;
+      read_ack    <= read_issued;
+    end
+  end
+
+endmodule
