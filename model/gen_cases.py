@@ -1,0 +1,834 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py : testbench patterns and expected results
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from pgen_model import (CHANNELS, PARTS, VECTORS, FLOG_DEPTH, RESET_MAP, EXP_LOW, EXP_HIGH,
+                        EXP_BETWEEN, EXP_NONE, OP_LOOPSET, OP_LOOPEND, OP_CALL, OP_HALT,
+                        Case, Force, simulate, rule_margins, map_entry, pin_code, entry_fields)
+from pgen_asm import Program
+
+# ----------------------------------------------------------------------------
+# Case image layout (32-bit words), shared with the testbench
+# ----------------------------------------------------------------------------
+
+IMAGE_WORDS  = 0x10000
+HEADER       = 0x0000
+MAPS         = 0x0040
+FORCES       = 0x0080
+COUNTS       = 0x0100
+LOADMAP      = 0x0140
+INSTRUCTIONS = 0x0400
+VECTOR_BASE  = 0x0800
+VECTOR_PART  = 0x0800
+FLOG         = 0x2800
+STREAM       = 0x3000
+STREAM_MAX   = IMAGE_WORDS - STREAM
+FORCE_MAX    = 16
+FORMAT_ID    = 0x50474331
+
+# Header words
+H_FORMAT     = 0
+H_START      = 1
+H_DELAY      = 2
+H_TRIP       = 3
+H_LENGTH     = 4
+H_FIRST      = 5
+H_STATUS     = 6
+H_STATUS_MSK = 7
+H_ERROR      = 8
+H_FLOG_LO    = 9
+H_FLOG_HI    = 10
+H_FAILING    = 11
+H_RECORDS    = 12
+H_FORCES     = 13
+H_FLAGS      = 14
+H_LOSS       = 15
+H_PRESENTED  = 16
+H_WINDOW     = 17
+H_LAST       = 18
+H_MATCHES    = 19
+H_MATCH_EDGE = 20
+H_EXIT_EDGE  = 21
+H_TIMEOUTS   = 22
+H_END        = 23
+H_HELD       = 24
+
+FLAG_ROTATED = 1
+FLAG_CLEAN   = 2
+STATUS_MASK  = 0x27F
+
+# ----------------------------------------------------------------------------
+# Vector and map helpers
+# ----------------------------------------------------------------------------
+
+def custom_map():
+    """Sixteen states that differ at the fmt_ ports and never look like a filler."""
+    entries = []
+    for state in range(16):
+        level = state & 1
+        enable = (state >> 1) & 1
+        tset = (state >> 2) & 3
+        strobe = 1 if tset == 0 else 0
+        expect = EXP_NONE if (enable and tset == 1) else pin_code(level, tset)
+        entries.append(map_entry(level, enable, strobe, tset, expect))
+    return entries
+
+
+def rotate(word, channels):
+    bits = 4 * (channels % CHANNELS)
+    mask = (1 << 64) - 1
+    return ((word << bits) | (word >> (64 - bits))) & mask if bits else word
+
+
+def state_word(states):
+    word = 0
+    for channel, state in enumerate(states):
+        word |= (state & 0xF) << (4 * channel)
+    return word
+
+
+def rotated_vectors(base):
+    """Partition p gets the base word rotated by p channels."""
+    return [{addr: rotate(word, part) for addr, word in base.items()} for part in range(PARTS)]
+
+
+def random_base(addresses, rng, states=range(16), fixed=None):
+    base = {}
+    for addr in addresses:
+        chosen = [rng.choice(list(states)) for _ in range(CHANNELS)]
+        for channel, state in (fixed or {}).items():
+            chosen[channel] = state
+        base[addr] = state_word(chosen)
+    return base
+
+
+def port_bit(part, channel, slot):
+    return part * 2 * CHANNELS + 2 * channel + slot
+
+
+def load_set(program):
+    addresses = set(program.items)
+    addresses |= {(addr + 1) % VECTORS for addr in program.items}
+    return sorted(addresses)
+
+
+def fill_program(program, addresses):
+    words = program.resolve()
+    for addr in addresses:
+        words.setdefault(addr, 0)
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Image writer
+# ----------------------------------------------------------------------------
+
+def build_image(name, case, result, addresses, flags, queue_range=None):
+    image = {}
+    first, last, presented, loss = result.window() if result.first_edge() is not None else (9, 8, 0, 0)
+    length = last - first + 1 + 8
+    if length > STREAM_MAX:
+        raise ValueError(f"{name}: stream of {length} cycles does not fit")
+    assert len(case.forces) <= FORCE_MAX
+
+    # Fail log expectation
+    failing = result.failing
+    logged = len(result.logged)
+    if queue_range:
+        low, high = queue_range
+        assert low <= logged <= high, (name, logged)
+    else:
+        low = high = logged
+    records = failing[:FLOG_DEPTH]
+
+    header = {
+        H_FORMAT: FORMAT_ID, H_START: case.start, H_DELAY: case.delay, H_TRIP: case.trip(),
+        H_LENGTH: length, H_FIRST: first, H_STATUS: result.status(), H_STATUS_MSK: STATUS_MASK,
+        H_ERROR: result.error_register(), H_FLOG_LO: low, H_FLOG_HI: high,
+        H_FAILING: len(failing), H_RECORDS: len(records), H_FORCES: len(case.forces),
+        H_FLAGS: flags, H_LOSS: loss, H_PRESENTED: presented, H_WINDOW: last - first + 1,
+        H_LAST: last, H_MATCHES: len(result.matches),
+        H_MATCH_EDGE: result.matches[0][0] if result.matches else 0,
+        H_EXIT_EDGE: _exit_edge(result), H_TIMEOUTS: len(result.timeouts), H_END: result.end_edge,
+        H_HELD: _held_vector(result),
+    }
+    for index, value in header.items():
+        image[HEADER + index] = value
+    for part in range(PARTS):
+        for state in range(16):
+            image[MAPS + 16 * part + state] = case.maps[part][state]
+    for index, force in enumerate(case.forces):
+        base = FORCES + 8 * index
+        image[base + 0] = force.first
+        image[base + 1] = force.last
+        image[base + 2] = force.code
+        for word in range(4):
+            image[base + 4 + word] = (force.mask >> (32 * word)) & 0xFFFFFFFF
+    for channel, count in enumerate(result.counters):
+        image[COUNTS + channel] = count
+    for addr in addresses:
+        image[LOADMAP + addr // 32] = image.get(LOADMAP + addr // 32, 0) | (1 << (addr % 32))
+        image[INSTRUCTIONS + addr] = case.instr.get(addr, 0)
+        for part in range(PARTS):
+            word = case.vectors[part].get(addr, 0)
+            image[VECTOR_BASE + VECTOR_PART * part + 2 * addr] = word & 0xFFFFFFFF
+            image[VECTOR_BASE + VECTOR_PART * part + 2 * addr + 1] = word >> 32
+    for index, (mask, cycle, addr, slot) in enumerate(records):
+        base = FLOG + 4 * index
+        image[base + 0] = mask & 0xFFFFFFFF
+        image[base + 1] = mask >> 32
+        image[base + 2] = cycle & 0xFFFFFFFF
+        image[base + 3] = ((cycle >> 32) & 0xFFFF) | (addr << 16) | (slot << 26)
+    for offset in range(length):
+        pair = result.slots.get(first + offset, (None, None))
+        word = 0
+        for slot, item in enumerate(pair):
+            if item is not None:
+                word |= ((1 << 11) | ((1 << 10) if item.marked else 0) | item.addr) << (16 * slot)
+        image[STREAM + offset] = word
+    return image
+
+
+def _held_vector(result):
+    """Address of the first held vector."""
+    for edge in sorted(result.slots):
+        for item in result.slots[edge]:
+            if item is not None and item.marked:
+                return item.addr
+    return 0
+
+
+def _exit_edge(result):
+    """First edge after the first match whose slot 0 is not the held vector."""
+    if not result.matches:
+        return 0
+    sample = result.matches[0][0]
+    held = None
+    for edge in sorted(result.slots):
+        pair = result.slots[edge]
+        if edge <= sample:
+            if pair[0] is not None and pair[0].marked:
+                held = pair[0].addr
+            continue
+        if pair[0] is not None and not (pair[0].marked and pair[0].addr == held):
+            return edge
+    return 0
+
+
+def write_image(path, name, description, image):
+    lines = [f"// generated by model/gen_cases.py ({name}), do not edit",
+             f"// {description}"]
+    address = None
+    for index in sorted(image):
+        if image[index] == 0:
+            continue
+        if index != address:
+            lines.append(f"@{index:x}")
+        lines.append(f"{image[index]:08x}")
+        address = index + 1
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Patterns
+# ----------------------------------------------------------------------------
+
+def workload_program(short=False, passes=40):
+    program = Program()
+    program.next(12)
+    program.loopset(3, passes)
+    program.label("top")
+    program.loopset(0, 3)
+    program.loopset(1, 3)
+    program.label("inner")
+    program.next(1)
+    program.loopend(0, "inner", 1)
+    program.loopset(0, 3)
+    program.loopend(1, "inner", 0)
+    program.call("sub1", 1)
+    program.next(1)
+    program.call("sub2", 1)
+    program.label("tight")
+    program.next(1)
+    program.loopend(2, "tight", 0 if short else 1)
+    program.next(0)
+    program.loopend(3, "top", 0)
+    program.halt(1)
+    program.org(40).label("sub1")
+    program.next(1)
+    program.ret(1)
+    program.org(50).label("sub2")
+    program.loopset(2, 6)
+    program.next(2)
+    program.ret(1)
+    return program
+
+
+def case_workload(short):
+    rng = random.Random(11)
+    program = workload_program(short)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=5)
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
+
+
+def match_vectors(addresses, held, ready, rng):
+    """Every vector good; held vectors expect high on the ready channel, others ignore it."""
+    base = random_base(addresses, rng)
+    for addr in addresses:
+        states = [(base[addr] >> (4 * c)) & 0xF for c in range(CHANNELS)]
+        states[ready] = 1 if addr in held else 6
+        base[addr] = state_word(states)
+    return rotated_vectors(base)
+
+
+def case_match_fast():
+    """Ready pin low until edge 120, then high: one late match, exit latency at the pins."""
+    rng = random.Random(21)
+    program = Program()
+    program.next(3).next(1).next(0).next(2)
+    program.label("wait")
+    program.match("lost", 400)
+    program.next(1).next(4).next(1)
+    program.halt(1)
+    program.org(30).label("lost")
+    program.halt(0)
+    addresses = load_set(program)
+    ready = 6
+    vectors = match_vectors(addresses, [program.labels["wait"]], ready, rng)
+    mask = 0
+    for part in range(PARTS):
+        mask |= 1 << port_bit(part, (ready + part) % CHANNELS, 0)
+        mask |= 1 << port_bit(part, (ready + part) % CHANNELS, 1)
+    forces = [Force(0, 119, mask, EXP_LOW)]
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=2, forces=forces)
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
+
+
+def case_match_late():
+    """Ready rises after about 250 held cycles; held slots fail but are never counted."""
+    rng = random.Random(22)
+    program = Program()
+    program.next(1).next(1)
+    program.label("wait")
+    program.next(0)
+    program.match("lost", 2000)
+    program.next(2).next(0).halt(1)
+    program.org(60).label("lost")
+    program.halt(0)
+    addresses = load_set(program)
+    ready = 3
+    vectors = match_vectors(addresses, [program.labels["wait"] + 1], ready, rng)
+    mask = 0
+    for part in range(PARTS):
+        for slot in (0, 1):
+            mask |= 1 << port_bit(part, (ready + part) % CHANNELS, slot)
+    forces = [Force(0, 270, mask, EXP_LOW)]
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=7, forces=forces)
+    return case, addresses, FLAG_ROTATED, None
+
+
+def case_match_timeout():
+    """A wait with T = E + 11 at the start matches on its timeout edge (the match wins); after
+    a loop that drains the FIFO a wait with T = E + 10 times out although its vector is good;
+    a third wait never sees its ready pin and times out to its target."""
+    rng = random.Random(23)
+    delay = 4
+    trip = delay + 1
+    program = Program()
+    program.label("first")
+    program.match("lost", trip + 11)
+    program.next(0)
+    program.loopset(0, 8)
+    program.label("drain")
+    program.next(0)
+    program.loopend(0, "drain", 0)
+    program.label("second")
+    program.match("after_second", trip + 10)
+    program.halt(0)
+    program.org(20).label("after_second")
+    program.next(6)
+    program.label("third")
+    program.match("after_third", 100)
+    program.halt(0)
+    program.org(30).label("after_third")
+    program.next(3)
+    program.halt(1)
+    program.org(40).label("lost")
+    program.halt(0)
+    addresses = load_set(program)
+    ready = 9
+    held = [program.labels[name] for name in ("first", "second", "third")]
+    vectors = match_vectors(addresses, held, ready, rng)
+    mask = 0
+    for part in range(PARTS):
+        for slot in (0, 1):
+            mask |= 1 << port_bit(part, (ready + part) % CHANNELS, slot)
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=delay, forces=[])
+
+    # Only the third wait is kept from its ready pin.
+    third = _held_window(case, program.labels["third"])
+    case.forces = [Force(third[0], 100000, mask, EXP_LOW)]
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
+
+
+def _held_window(case, addr):
+    result = simulate(case)
+    edges = [t for t, pair in result.slots.items()
+             if any(item is not None and item.addr == addr for item in pair)]
+    return min(edges), max(edges)
+
+
+def case_flow_nested():
+    """Nested loops of odd and even lengths; inner ends in slot 0 with the outer end in slot 1
+    of the same pair, and the other way round; a return from inside a loop."""
+    rng = random.Random(31)
+    program = Program()
+    program.next(2)
+    program.jump(20)
+    program.org(20)
+    program.loopset(1, 4)
+    program.label("outer1")
+    program.loopset(0, 3)
+    program.label("inner1")
+    program.next(0)
+    program.next(0)
+    program.loopend(0, "inner1", 0)
+    program.loopend(1, "outer1", 0)
+    program.loopset(2, 3)
+    program.label("outer2")
+    program.loopset(3, 2)
+    program.label("inner2")
+    program.next(1)
+    program.loopend(3, "inner2", 0)
+    program.loopend(2, "outer2", 1)
+    program.call("sub", 0)
+    program.next(0)
+    program.halt(2)
+    program.org(60).label("sub")
+    program.loopset(0, 5)
+    program.label("subloop")
+    program.next(0)
+    program.next(0)
+    program.loopend(0, "subloop", 0)
+    program.ret(0)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=3)
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
+
+
+def case_flow_calls():
+    """Calls eight deep, calls and returns in both slots, a loop inside a subroutine and a
+    pair that wraps from 1023 to 0."""
+    rng = random.Random(32)
+    program = Program()
+    program.org(1000)
+    program.next(0)
+    program.call("level1", 0)
+    program.next(1)
+    program.call("wrap", 0)
+    program.next(0)
+    program.halt(0)
+    for depth in range(1, 8):
+        program.org(100 + 10 * depth).label(f"level{depth}")
+        if depth % 2:
+            program.next(0)
+        program.call(f"level{depth + 1}", depth % 3)
+        program.ret(0)
+    program.org(180).label("level8")
+    program.loopset(1, 3)
+    program.label("deep")
+    program.next(0)
+    program.loopend(1, "deep", 0)
+    program.ret(1)
+    program.org(1021).label("wrap")
+    program.next(0)
+    program.next(2)
+    program.next(0)
+    program.next(0)
+    program.ret(0)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=1000, delay=0)
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
+
+
+def case_flow_loopset():
+    """A loop set of 1 in the pair before its loop end, a loop set in slot 1 with the loop
+    end in slot 0 of the next pair, and two counters updated in one pair."""
+    rng = random.Random(33)
+    program = Program()
+    program.org(30)
+    program.loopset(0, 1)
+    program.label("body1")
+    program.next(0)
+    program.next(0)
+    program.loopend(0, "body1", 0)
+    program.next(0)
+    program.loopset(1, 2)
+    program.label("body2")
+    program.loopend(1, "body2", 1)
+    program.loopset(3, 3)
+    program.label("body3")
+    program.loopset(2, 1)
+    program.next(0)
+    program.loopend(2, 90, 0)
+    program.loopend(3, "body3", 0)
+    program.halt(0)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=30, delay=3)
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
+
+
+def case_flow_repeat():
+    """Short repeats before a loop end in slot 0: one slot short (R = 2), then at the rule (R = 3)."""
+    rng = random.Random(34)
+    program = Program()
+    program.loopset(0, 20)
+    program.jump(6)
+    program.org(6)
+    program.label("short")
+    program.next(0)
+    program.next(2)
+    program.loopend(0, "short", 0)
+    program.loopset(1, 20)
+    program.jump(16)
+    program.org(16)
+    program.label("exact")
+    program.next(0)
+    program.next(3)
+    program.loopend(1, "exact", 0)
+    program.halt(0)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=3)
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
+
+
+def error_case(kind):
+    rng = random.Random(40 + len(kind))
+    program = Program()
+    program.org(200)
+    program.next(1)
+    program.next(0)
+    if kind == "opcode":
+        program.next(0)
+        program.raw(9)
+    elif kind == "discarded":
+        program.jump(210)
+        program.raw(15)
+        program.org(210)
+        program.next(1)
+        program.halt(0)
+    elif kind == "underflow":
+        program.next(0)
+        program.ret(0)
+    elif kind == "loopzero":
+        program.raw(OP_LOOPSET, sel=2, value=0)
+    elif kind == "counter":
+        program.loopset(2, 5)
+        program.loopend(2, 200, 0)
+    elif kind == "overflow":
+        program.call(300, 0)
+        for depth in range(8):
+            program.org(300 + 4 * depth)
+            program.next(0)
+            program.call(304 + 4 * depth, 0)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=200, delay=3)
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
+
+
+def long_loop_program(passes, first=0):
+    program = Program(first)
+    program.next(4)
+    program.loopset(0, passes)
+    program.label("body")
+    program.next(1)
+    program.next(0)
+    program.next(2)
+    program.next(0)
+    program.next(1)
+    program.loopend(0, "body", 0)
+    program.halt(1)
+    return program
+
+
+def case_flog(kind):
+    """Partition 1 channel 5 compared in every slot; forced to fail both slots (burst) or
+    slot 0 only (full) for 600 cycles."""
+    rng = random.Random(50)
+    program = long_loop_program(140)
+    addresses = load_set(program)
+    compared = [s for s in range(16) if entry_fields(custom_map()[s])[4] != EXP_NONE]
+    base = random_base(addresses, rng)
+    vectors = rotated_vectors(base)
+    for addr in addresses:
+        states = [(vectors[1][addr] >> (4 * c)) & 0xF for c in range(CHANNELS)]
+        states[5] = rng.choice(compared)
+        vectors[1][addr] = state_word(states)
+    mask = 1 << port_bit(1, 5, 0)
+    if kind == "burst":
+        mask |= 1 << port_bit(1, 5, 1)
+    forces = [Force(60, 659, mask, 3)]
+    delay = 15 if kind == "burst" else 0
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=delay, forces=forces)
+    queue = (8, 17) if kind == "burst" else None
+    return case, addresses, 0, queue
+
+
+def case_compare(delay):
+    """Reset map in partitions 0 and 2 and the own map in 1 and 3, two vectors that fail on the
+    reset map's compare-high and compare-between states, and sparse forced codes of every kind
+    on many channels and slots."""
+    rng = random.Random(60 + delay)
+    program = long_loop_program(24, first=500)
+    addresses = load_set(program)
+    maps = [list(RESET_MAP), custom_map(), list(RESET_MAP), custom_map()]
+    vectors = []
+    for part in range(PARTS):
+        if maps[part] == RESET_MAP:
+            base = random_base(addresses, rng, states=[0, 1, 2, 5, 6, 7], fixed={0: 2})
+            for addr, channel, state in ((503, 7, 3), (505, 9, 4)):
+                states = [(base[addr] >> (4 * c)) & 0xF for c in range(CHANNELS)]
+                states[channel] = state
+                base[addr] = state_word(states)
+        else:
+            base = random_base(addresses, rng, fixed={0: 2})
+        vectors.append(base)
+    forces = []
+    edge = 15
+    while len(forces) < 16:
+        mask = 0
+        for _ in range(rng.randint(1, 3)):
+            mask |= 1 << rng.randrange(PARTS * 2 * CHANNELS)
+        forces.append(Force(edge, edge + rng.randint(0, 2), mask, rng.randint(0, 3)))
+        edge += rng.randint(5, 9)
+    case = Case(instr=fill_program(program, addresses), vectors=vectors, maps=maps,
+                start=500, delay=delay, forces=forces)
+    return case, addresses, 0, None
+
+
+def case_long():
+    """Long good-device loop, interrupted by resets, STOP and MBIST."""
+    rng = random.Random(70)
+    program = long_loop_program(330)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=9)
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
+
+
+class RandomPattern:
+    """Structured random program: blocks of vectors, nested loops, calls and match-waits."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.program = Program()
+        self.subroutines = []
+        self.waits = []
+        self.sub_origin = 600
+
+    def vectors(self, count):
+        for _ in range(count):
+            self.program.next(self.rng.choice([0, 0, 0, 1, 2, 3]))
+
+    def loop(self, depth):
+        counter = depth
+        self.program.loopset(counter, self.rng.randint(2, 4))
+        body = f"body{self.program.pc}"
+        self.program.label(body)
+        self.vectors(self.rng.randint(1, 3))
+        if depth == 0 and self.rng.random() < 0.5:
+            self.loop(1)
+        self.vectors(self.rng.randint(0, 2))
+        self.program.loopend(counter, body, self.rng.choice([0, 1, 2]))
+        self.vectors(1)
+
+    def subroutine(self):
+        name = f"sub{len(self.subroutines)}"
+        main_pc = self.program.pc
+        self.program.org(self.sub_origin).label(name)
+        self.vectors(self.rng.randint(1, 3))
+        if self.rng.random() < 0.5:
+            self.program.loopset(2, self.rng.randint(2, 3))
+            body = f"subbody{self.program.pc}"
+            self.program.label(body)
+            self.vectors(self.rng.randint(1, 2))
+            self.program.loopend(2, body, self.rng.choice([0, 1]))
+        self.program.ret(self.rng.choice([0, 1, 2]))
+        self.sub_origin = self.program.pc + self.rng.randint(1, 4)
+        self.program.org(main_pc)
+        self.subroutines.append(name)
+        return name
+
+    def build(self, blocks):
+        self.program.next(self.rng.randint(0, 6))
+        for _ in range(blocks):
+            kind = self.rng.choice(["vectors", "loop", "loop", "call", "jump", "wait"])
+            if kind == "vectors":
+                self.vectors(self.rng.randint(1, 4))
+            elif kind == "loop":
+                self.loop(0)
+            elif kind == "call":
+                target = self.subroutine() if not self.subroutines or self.rng.random() < 0.6 \
+                    else self.rng.choice(self.subroutines)
+                self.program.call(target, self.rng.choice([0, 1, 3]))
+                self.vectors(1)
+            elif kind == "jump":
+                skip = self.rng.randint(1, 3)
+                self.program.jump(self.program.pc + 1 + skip, self.rng.choice([0, 2]))
+                for _ in range(skip):
+                    self.program.raw(self.rng.randint(8, 15))
+                self.vectors(1)
+            else:
+                self.waits.append(self.program.pc)
+                self.program.match(self.program.pc + 2, self.rng.randint(40, 120))
+                self.vectors(2)
+                self.vectors(self.rng.randint(1, 3))
+                self.program.next(self.rng.randint(25, 40))
+        self.vectors(2)
+        self.program.halt(self.rng.choice([0, 1]))
+        return self.program
+
+
+def case_random(seed):
+    """Random structured program with sparse forced fails; every other match-wait has its held
+    vector forced to fail until its timeout has won, the others match."""
+    pattern = RandomPattern(seed)
+    program = pattern.build(28)
+    addresses = load_set(program)
+    rng = random.Random(1000 + seed)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=rng.randint(0, 15))
+    last = simulate(case).last_edge()
+    edge = 20
+    while len(case.forces) < 10 and edge < last:
+        mask = 0
+        for _ in range(rng.randint(1, 2)):
+            mask |= 1 << rng.randrange(PARTS * 2 * CHANNELS)
+        case.forces.append(Force(edge, edge + rng.randint(0, 2), mask, rng.randint(0, 3)))
+        edge += rng.randint(last // 12, last // 6)
+
+    # Held vectors kept from matching
+    map0 = custom_map()
+    for number, wait in enumerate(pattern.waits):
+        if number % 2:
+            continue
+        result = simulate(case)
+        issue = [e for e, entry in result.issues if entry[-1][0] == wait and entry[-1][2]][0]
+        timeout = case.instr[wait] & 0xFFFF
+        held = [t for t, pair in result.slots.items()
+                if any(item is not None and item.marked and item.addr == wait for item in pair)]
+        last_edge = issue + timeout + 1 - (case.delay + 1) - 5
+        states = [(vectors[0][wait] >> (4 * c)) & 0xF for c in range(CHANNELS)]
+        compared = [c for c in range(CHANNELS) if entry_fields(map0[states[c]])[4] != EXP_NONE]
+        if held and min(held) <= last_edge and compared:
+            channel = rng.choice(compared)
+            mask = (1 << port_bit(0, channel, 0)) | (1 << port_bit(0, channel, 1))
+            case.forces.append(Force(min(held), last_edge, mask, 3))
+    return case, addresses, 0, None
+
+
+def case_saturation():
+    """Channel 2 of partition 3 fails both slots for 33,000 cycles and channel 9 of partition 0
+    fails slot 1 only: one fail counter saturates, the other does not."""
+    rng = random.Random(80)
+    program = long_loop_program(7000)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    for part, channel in ((3, 2), (0, 9)):
+        for addr in addresses:
+            states = [(vectors[part][addr] >> (4 * c)) & 0xF for c in range(CHANNELS)]
+            states[channel] = 0
+            vectors[part][addr] = state_word(states)
+    mask = (1 << port_bit(3, 2, 0)) | (1 << port_bit(3, 2, 1)) | (1 << port_bit(0, 9, 1))
+    forces = [Force(40, 33039, mask, EXP_HIGH)]
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=1, forces=forces)
+    return case, addresses, 0, (8, 17)
+
+
+CASES = {
+    "wl":            (lambda: case_workload(False), "sustained workload at the throughput rule"),
+    "wl_short":      (lambda: case_workload(True), "the workload one slot short at the tight loop"),
+    "mw_fast":       (case_match_fast, "match-wait exit latency"),
+    "mw_late":       (case_match_late, "late match after a long hold"),
+    "mw_timeout":    (case_match_timeout, "match-wait timeouts and a match on the timeout edge"),
+    "flow_nested":   (case_flow_nested, "nested loops in both slot orders"),
+    "flow_calls":    (case_flow_calls, "calls eight deep and a wrapping pair"),
+    "flow_loopset":  (case_flow_loopset, "loop sets right before their loop ends"),
+    "flow_repeat":   (case_flow_repeat, "short repeats before a flow change"),
+    "err_opcode":    (lambda: error_case("opcode"), "opcode above 7 in slot 1"),
+    "err_discarded": (lambda: error_case("discarded"), "bad opcode in a discarded slot"),
+    "err_underflow": (lambda: error_case("underflow"), "return with an empty stack"),
+    "err_loopzero":  (lambda: error_case("loopzero"), "loop set of zero"),
+    "err_counter":   (lambda: error_case("counter"), "two operations on one counter"),
+    "err_overflow":  (lambda: error_case("overflow"), "call with eight entries on the stack"),
+    "flog_burst":    (lambda: case_flog("burst"), "one channel failing both slots for 600 cycles"),
+    "flog_full":     (lambda: case_flog("full"), "one slot failing per cycle for 600 cycles"),
+    "cmp_reset":     (lambda: case_compare(15), "compare codes with the reset map, round trip 16"),
+    "cmp_short":     (lambda: case_compare(0), "compare codes, round trip 1"),
+    "long":          (case_long, "long loop for resets, stop and MBIST"),
+    "cnt_sat":       (case_saturation, "a fail counter saturates"),
+}
+for _seed in range(1, 5):
+    CASES[f"rnd{_seed}"] = ((lambda seed: lambda: case_random(seed))(_seed), f"random program, seed {_seed}")
+
+
+def generate(name):
+    maker, description = CASES[name]
+    case, addresses, flags, queue = maker()
+    result = simulate(case)
+    if queue:
+        other = simulate(case, queue_frees_on_write=False)
+        assert queue[0] <= len(other.logged) <= queue[1]
+    elif len(result.failing) <= FLOG_DEPTH:
+        assert len(result.logged) == len(result.failing), f"{name}: fail log queue overflows"
+    return case, addresses, flags, queue, result, description
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.names or CASES:
+        case, addresses, flags, queue, result, description = generate(name)
+        image = build_image(name, case, result, addresses, flags, queue)
+        write_image(os.path.join(args.out, f"{name}.hex"), name, description, image)
+        first, last, presented, loss = result.window() if result.first_edge() is not None else (0, 0, 0, 0)
+        print(f"{name:14s} edges {result.end_edge:5d} vectors {first}..{last} loss {loss:3d} "
+              f"fails {len(result.failing):4d} logged {len(result.logged):3d} "
+              f"error {result.error} halted {result.halted} matches {len(result.matches)} "
+              f"timeouts {len(result.timeouts)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# pgen_top.toml : sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include  = "signoff/pgen_top.limits.toml"
+design   = "designs/pgen_top.json"
+patience = 4
+
+[files]
+synth = "build/pgen_top/1_synth.v"
+def   = "build/pgen_top/final.def"
+gds   = "build/pgen_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pgen_top/pgen_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/pgen_top/pgen_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pgen_top/pgen_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/pgen_tb_sram.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/pgen_tb_sram.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/pgen_tb_sram.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "pgen_part"
+lef  = "build/pgen_part/abstract/pgen_part.lef"
+gds  = "build/pgen_part/final.gds"
+lib  = { slow = "build/pgen_part/abstract/pgen_part_slow.lib", typical = "build/pgen_part/abstract/pgen_part_typ.lib", fast = "build/pgen_part/abstract/pgen_part_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["vrst_n", "hrst_n"]
+modes  = ["func", "mbist"]
+reason = "outside reset pins, asserted asynchronously, released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["vrst_n", "hrst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins reach the flops directly and the tester holds them during shift"
