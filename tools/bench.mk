@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# bench.mk : testbench runs in Verilator and the simulator
+# ----------------------------------------------------------------------------
+
+# make -f tools/bench.mk bench-verilator BENCH_TEST=match
+# make -f tools/bench.mk bench-poppy BENCH_TEST=mbist_fault BENCH_ARGS='+sram_fault=u_part2*u_vram_o1:19:37:1'
+
+BENCH_TEST     ?= workload
+BENCH_ARGS     ?=
+BENCH_PERIOD   ?= 8
+BENCH_THREADS  ?= 4
+BENCH_FILES    := -f rtl/files.f -f tb/bench.f
+BENCH_DIR      ?= build/bench
+BENCH_FAULT    := +sram_fault=u_part2*u_vram_o1:19:37:1
+BENCH_RUNS     := workload short match flow flog random vreset hreset loadback mbist mbist_fault
+
+.PHONY: bench-build bench-verilator bench-poppy bench-all
+
+# Verilator, as the sign-off runs it
+bench-build:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module pgen_tb $(BENCH_FILES) -Mdir $(BENCH_DIR)/verilator > $(BENCH_DIR)/verilator.log 2>&1
+
+bench-verilator: bench-build
+	$(BENCH_DIR)/verilator/Vpgen_tb +test=$(BENCH_TEST) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)
+
+# Four-state run
+bench-poppy:
+	mkdir -p $(BENCH_DIR)
+	poppy sim $(BENCH_FILES) --top pgen_tb --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy \
+	  +test=$(BENCH_TEST) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)
+
+# Every run; fails when any run's verdict is not BENCH PASS
+bench-all: bench-build
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  extra=; [ $$run = mbist_fault ] && extra='$(BENCH_FAULT)'; \
+	  $(BENCH_DIR)/verilator/Vpgen_tb +test=$$run $$extra +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
+	  echo "$$run: $${last:-no verdict}"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
