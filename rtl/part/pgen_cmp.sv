@@ -117,6 +117,7 @@ module pgen_cmp
 
     pgen_cg u_count_cg (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (clear || (increment != 2'd0)),
       .test_enable (test_enable),
       .gclk        (count_gclk)

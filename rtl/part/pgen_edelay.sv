@@ -46,6 +46,7 @@ module pgen_edelay
   for (genvar k = 0; k < DELAY_MAX; k++) begin : g_entry
     pgen_cg u_entry_cg (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_ptr == DELAY_W'(k)),
       .test_enable (test_enable),
       .gclk        (entry_gclk[k])

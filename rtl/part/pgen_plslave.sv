@@ -70,6 +70,7 @@ module pgen_plslave
 
   pgen_cg u_req_cg (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pl_valid),
     .test_enable (test_enable),
     .gclk        (req_gclk)
@@ -122,6 +123,7 @@ module pgen_plslave
   for (genvar s = 0; s < 16; s++) begin : g_map
     pgen_cg u_map_cg (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (reg_write && map_hit && (word[3:0] == 4'(s))),
       .test_enable (test_enable),
       .gclk        (map_gclk[s])
@@ -143,6 +145,7 @@ module pgen_plslave
 
   pgen_cg u_delay_cg (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (reg_write && delay_hit),
     .test_enable (test_enable),
     .gclk        (delay_gclk)

@@ -91,6 +91,7 @@ module pgen_vbank
 
   pgen_cg u_issue_cg (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (seq_valid),
     .test_enable (test_enable),
     .gclk        (issue_gclk)
@@ -275,6 +276,7 @@ module pgen_vbank
 
   pgen_cg u_bank_cg (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (issue_valid),
     .test_enable (test_enable),
     .gclk        (bank_gclk)
@@ -319,6 +321,7 @@ module pgen_vbank
   for (genvar m = 0; m < 4; m++) begin : g_read
     pgen_cg u_read_cg (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (bank_read[m]),
       .test_enable (test_enable),
       .gclk        (read_gclk[m])
@@ -357,6 +360,7 @@ module pgen_vbank
 
   pgen_cg u_data_cg (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (bank_valid),
     .test_enable (test_enable),
     .gclk        (data_gclk)

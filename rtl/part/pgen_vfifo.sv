@@ -109,6 +109,7 @@ module pgen_vfifo
 
     pgen_cg u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_first[j] || write_second[j]),
       .test_enable (test_enable),
       .gclk        (entry_clk[j])

@@ -202,6 +202,7 @@ module pgen_flog
 
     pgen_cg u_cg (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (entry_load[i]),
       .test_enable (test_enable),
       .gclk        (entry_clk)

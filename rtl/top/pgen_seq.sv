@@ -525,6 +525,7 @@ module pgen_seq
 
   pgen_cg u_pair_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pair_enable),
     .test_enable (test_enable),
     .gclk        (pair_clk)
@@ -637,6 +638,7 @@ module pgen_seq
 
   pgen_cg u_stack_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (push || pop),
     .test_enable (test_enable),
     .gclk        (stack_clk)
@@ -812,6 +814,7 @@ module pgen_seq
 
   pgen_cg u_issue_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (issue),
     .test_enable (test_enable),
     .gclk        (issue_clk)

@@ -98,6 +98,7 @@ module pgen_shadow
 
     pgen_cg u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (stage_load[k]),
       .test_enable (test_enable),
       .gclk        (stage_clk[k])
