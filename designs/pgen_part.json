@@ -64,7 +64,8 @@
    "+test=hreset",
    "+test=loadback",
    "+test=mbist",
-   "+test=mbist_fault +sram_fault=u_part2*u_vram_o1:19:37:1"
+   "+test=mbist_fault +sram_fault=u_part2*u_vram_o1:19:37:1",
+   "+test=mbist_fault +sram_coupling=u_part0*u_vram_e1:20:200:5"
   ]
  },
  "spec": "doc/spec.rst",
@@ -76,7 +77,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/pgen_part/func.sdc"
+   "constraints/pgen_part/pgen_part.sdc"
   ]
  },
  "goal": null,

@@ -75,7 +75,8 @@
    "+test=hreset",
    "+test=loadback",
    "+test=mbist",
-   "+test=mbist_fault +sram_fault=u_part2*u_vram_o1:19:37:1"
+   "+test=mbist_fault +sram_fault=u_part2*u_vram_o1:19:37:1",
+   "+test=mbist_fault +sram_coupling=u_part0*u_vram_e1:20:200:5"
   ]
  },
  "spec": "doc/spec.rst",
@@ -90,7 +91,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/pgen_top/func.sdc"
+   "constraints/pgen_top/pgen_top.sdc"
   ]
  },
  "goal": null,

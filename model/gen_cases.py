@@ -60,9 +60,11 @@ H_EXIT_EDGE  = 21
 H_TIMEOUTS   = 22
 H_END        = 23
 H_HELD       = 24
+H_PULSE      = 25
 
 FLAG_ROTATED = 1
 FLAG_CLEAN   = 2
+FLAG_PULSE   = 4
 STATUS_MASK  = 0x27F
 
 # ----------------------------------------------------------------------------
@@ -159,6 +161,7 @@ def build_image(name, case, result, addresses, flags, queue_range=None):
         H_MATCH_EDGE: result.matches[0][0] if result.matches else 0,
         H_EXIT_EDGE: _exit_edge(result), H_TIMEOUTS: len(result.timeouts), H_END: result.end_edge,
         H_HELD: _held_vector(result),
+        H_PULSE: _pulse_edge(result) if flags & FLAG_PULSE else 0,
     }
     for index, value in header.items():
         image[HEADER + index] = value
@@ -204,6 +207,15 @@ def _held_vector(result):
             if item is not None and item.marked:
                 return item.addr
     return 0
+
+
+def _pulse_edge(result, after=80, run=8):
+    """An edge in mid-traffic: the sequencer issued at it and at the run - 1 edges before it."""
+    issued = {edge for edge, _ in result.issues}
+    for edge in range(after, result.end_edge):
+        if all(edge - k in issued for k in range(run)):
+            return edge
+    raise ValueError("no issue run long enough for a reset pulse")
 
 
 def _exit_edge(result):
@@ -391,6 +403,29 @@ def _held_window(case, addr):
     edges = [t for t, pair in result.slots.items()
              if any(item is not None and item.addr == addr for item in pair)]
     return min(edges), max(edges)
+
+
+def case_match_backlog():
+    """A match-wait with a timeout of 0 in slot 0 still waits in the FIFO behind a long repeat
+    when the halt at its target arrives; the packer takes both in one cycle, the held vector in
+    slot 0 and the halt in slot 1, and nothing follows."""
+    rng = random.Random(24)
+    program = Program()
+    program.next(0)
+    program.next(6)
+    program.label("wait")
+    program.match("after", 0)
+    program.org(10).label("after")
+    program.halt(1)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=3)
+    result = simulate(case)
+    wait, after = program.labels["wait"], program.labels["after"]
+    assert any(pair[0] is not None and pair[1] is not None and pair[0].addr == wait and pair[1].addr == after
+               for pair in result.slots.values()), "held vector and halt not taken in one cycle"
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN, None
 
 
 def case_flow_nested():
@@ -632,6 +667,65 @@ def case_compare(delay):
     return case, addresses, 0, None
 
 
+def case_rate():
+    """Long loops of single vectors, so that the sequencer issues in 15 of every 16 cycles;
+    resets are pulsed at an edge in mid-traffic."""
+    rng = random.Random(71)
+    program = Program(100)
+    program.loopset(0, 20)
+    program.label("body")
+    for _ in range(29):
+        program.next(0)
+    program.loopend(0, "body", 0)
+    program.halt(0)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=100, delay=6)
+    return case, addresses, FLAG_ROTATED | FLAG_CLEAN | FLAG_PULSE, None
+
+
+def full_fifo_program(first):
+    """Long repeats with entries of two, one and two vectors, so that the FIFO is full while
+    the packer repeats, with its pointers at every position in turn."""
+    program = Program(first)
+    program.next(0)
+    program.next(0)
+    program.loopset(0, 11)
+    program.label("body")
+    body = program.pc
+    program.next(14)
+    program.next(20)
+    program.jump(body + 3, 15)
+    program.next(14)
+    program.loopend(0, "body", 12)
+    program.halt(0)
+    return program
+
+
+def case_counters():
+    """Each channel fails in slot 0 of every partition for a window of its own length, all
+    windows starting together, and the two shortest fail slot 1 of one partition as well;
+    every fail counter ends with a count, so that write clears can be checked on each."""
+    rng = random.Random(90)
+    program = full_fifo_program(700)
+    addresses = load_set(program)
+    vectors = rotated_vectors(random_base(addresses, rng))
+    forces = []
+    for channel in range(CHANNELS):
+        mask = 0
+        for part in range(PARTS):
+            mask |= 1 << port_bit(part, channel, 0)
+        if channel < 2:
+            mask |= 1 << port_bit(channel + 1, channel, 1)
+        forces.append(Force(14, 15 + 2 * channel, mask, 3))
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=700, delay=2, forces=forces)
+    result = simulate(case)
+    assert all(result.counters), "a fail counter ends at 0"
+    return case, addresses, FLAG_ROTATED, None
+
+
 def case_long():
     """Long good-device loop, interrupted by resets, STOP and MBIST."""
     rng = random.Random(70)
@@ -780,6 +874,7 @@ CASES = {
     "mw_fast":       (case_match_fast, "match-wait exit latency"),
     "mw_late":       (case_match_late, "late match after a long hold"),
     "mw_timeout":    (case_match_timeout, "match-wait timeouts and a match on the timeout edge"),
+    "mw_backlog":    (case_match_backlog, "a timed-out held vector and the halt taken in one cycle"),
     "flow_nested":   (case_flow_nested, "nested loops in both slot orders"),
     "flow_calls":    (case_flow_calls, "calls eight deep and a wrapping pair"),
     "flow_loopset":  (case_flow_loopset, "loop sets right before their loop ends"),
@@ -795,6 +890,8 @@ CASES = {
     "cmp_reset":     (lambda: case_compare(15), "compare codes with the reset map, round trip 16"),
     "cmp_short":     (lambda: case_compare(0), "compare codes, round trip 1"),
     "long":          (case_long, "long loop for resets, stop and MBIST"),
+    "rate":          (case_rate, "issue in nearly every cycle, for reset pulses"),
+    "cnt_all":       (case_counters, "every fail counter counts, the FIFO runs full"),
     "cnt_sat":       (case_saturation, "a fail counter saturates"),
 }
 for _seed in range(1, 5):

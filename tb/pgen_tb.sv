@@ -966,6 +966,7 @@ module pgen_tb;
 
     // Timeouts
     run_case("mw_timeout");
+    run_case("mw_backlog");
   endtask
 
   task automatic test_flow();
@@ -986,9 +987,51 @@ module pgen_tb;
   endtask
 
   task automatic test_flog();
-    string names [5] = '{"cmp_reset", "cmp_short", "flog_burst", "flog_full", "cnt_sat"};
+    string names [6] = '{"cmp_reset", "cmp_short", "flog_burst", "flog_full", "cnt_sat", "cnt_all"};
     foreach (names[i])
       run_case(names[i]);
+    check_counter_clears();
+  endtask
+
+  // Each counter is cleared by a write of its own register and by no other write. After each
+  // write the bench reads that counter, the uncleared ones whose channel differs in one bit and
+  // the next one to be cleared. Channel 7 goes first, so a clear that every counter write fires
+  // is seen on all channels but 7, which the loadback test covers.
+  task automatic check_counter_clears();
+    for (int part = 0; part < parts_n; part++)
+      write32(part_reg(part, P_MAP + 16'h3C), {25'b0, image_map(part, 15)});
+    for (int part = 0; part < parts_n; part++) begin
+      logic [15:0] cleared;
+      cleared = '0;
+      for (int step = 0; step < channels_n; step++) begin
+        int          channel;
+        int          next;
+        logic [15:0] checked;
+        channel = (step == 0) ? 7 : (step < 8) ? step - 1 : step;
+        next    = (step + 1 < 8) ? step : step + 1;
+        if (image[I_COUNTS + part * TB_CHANNELS + channel] == 0)
+          fail_check($sformatf("%s leaves no count in partition %0d channel %0d to clear", case_name, part, channel));
+
+        write32(part_reg(part, P_COUNT + 16'(4 * channel)), 32'h0000_A5A5 ^ 32'(channel));
+        cleared[channel] = 1'b1;
+        expect_read(part_reg(part, P_COUNT + 16'(4 * channel)), 32'h0, 32'hFFFF,
+                    $sformatf("fail counter of partition %0d channel %0d after its write", part, channel));
+
+        checked = '0;
+        for (int k = 0; k < 5; k++) begin
+          int other;
+          other = (k < 4) ? channel ^ (1 << k) : next;
+          if (other >= channels_n || cleared[other] || checked[other])
+            continue;
+          checked[other] = 1'b1;
+          expect_read(part_reg(part, P_COUNT + 16'(4 * other)), image[I_COUNTS + part * TB_CHANNELS + other], 32'hFFFF,
+                      $sformatf("fail counter of partition %0d channel %0d after channel %0d was cleared",
+                                part, other, channel));
+        end
+      end
+      expect_read(part_reg(part, P_DELAY), 32'(hdr(H_DELAY)), 32'hF,
+                  $sformatf("EXPECT_DELAY copy of partition %0d after counter writes", part));
+    end
   endtask
 
   task automatic test_random();
@@ -1070,6 +1113,58 @@ module pgen_tb;
 
     // Memory contents survive: the same pattern again without loading
     run_case("long", 1'b0);
+
+    // Short pulses in mid-traffic, then patterns that fill the FIFO and log fails
+    pulse_vreset(1'b0, 1'b1);
+    pulse_vreset(1'b1, 1'b0);
+    run_case("rate", 1'b0);
+    run_case("cmp_short");
+  endtask
+
+  // A vrst_n pulse between two edges at the case's pulse edge, with the sequencer issuing.
+  // In test_mode the pin resets the flops directly, also in the partitions.
+  task automatic pulse_vreset(bit in_test_mode, bit load);
+    logic [31:0] status;
+
+    test_mode = in_test_mode;
+    step(STEP_START, "rate", load);
+    while (!(aligned && vedge - model_offset >= hdr(H_PULSE)))
+      @(negedge vclk);
+    #(vperiod / 8.0);
+    sb_state = SB_IDLE;
+    aligned  = 1'b0;
+    vrst_n   = 1'b0;
+    #(vperiod / 16.0);
+    if (fmt_drive_level !== '0 || fmt_drive_enable !== '0 || fmt_strobe_enable !== '0 || fmt_timing_set !== '0)
+      fail_check($sformatf("fmt_ outputs not at their reset value during a vrst_n pulse (test_mode %0b)", in_test_mode));
+    #(vperiod / 8.0);
+    vrst_n = 1'b1;
+    clear_held();
+
+    // Nothing is presented after the pulse
+    repeat (40) begin
+      @(negedge vclk);
+      if (fmt_drive_level !== '0 || fmt_drive_enable !== '0 || fmt_strobe_enable !== '0 || fmt_timing_set !== '0)
+        fail_check($sformatf("fmt_ outputs changed after a vrst_n pulse (test_mode %0b)", in_test_mode));
+    end
+    wait_vclk_ready();
+
+    // Idle with every vclk register at its reset value
+    read_status(status);
+    if (status[S_STOPPED] !== 1'b1 || status[S_RUNNING] || status[S_HALTED] || status[S_ERROR] ||
+        status[S_TIMEOUT] || status[S_OVERFLOW] || status[S_ABORTED])
+      fail_check($sformatf("STATUS 0x%03h after a vrst_n pulse (test_mode %0b)", status, in_test_mode));
+    expect_read(A_CYCLE_LO, 32'h0, 32'hFFFF_FFFF, "CYCLE_LO after a vrst_n pulse");
+    expect_read(A_CYCLE_HI, 32'h0, 32'hFFFF, "CYCLE_HI after a vrst_n pulse");
+    expect_read(A_FLOG_COUNT, 32'h0, 32'h3FF, "FLOG_COUNT after a vrst_n pulse");
+    expect_read(A_FLOG_LOST, 32'h0, 32'hFFFF_FFFF, "FLOG_LOST after a vrst_n pulse");
+    for (int part = 0; part < parts_n; part++) begin
+      expect_read(part_reg(part, P_STATUS), 32'h0, 32'h1, "PSTATUS after a vrst_n pulse");
+      for (int channel = 0; channel < channels_n; channel++)
+        expect_read(part_reg(part, P_COUNT + 16'(4 * channel)), 32'h0, 32'hFFFF,
+                    $sformatf("fail counter of partition %0d channel %0d after a vrst_n pulse", part, channel));
+    end
+    test_mode = 1'b0;
   endtask
 
   task automatic test_hreset();
@@ -1172,6 +1267,9 @@ module pgen_tb;
       write32(part_reg(part, P_RESERVED + 16'h7C), 32'hFFFF_FFFF);
       expect_read(part_reg(part, P_RESERVED + 16'h7C), 32'h0, 32'hFFFF_FFFF, "reserved register after a write");
     end
+    for (int part = 0; part < parts_n; part++)
+      expect_read(part_reg(part, P_DELAY), 32'hB, 32'hF,
+                  $sformatf("EXPECT_DELAY copy of partition %0d after other register writes", part));
 
     // Instructions and vector halves across both SRAMs of every bank
     foreach (instructions[i])
@@ -1217,6 +1315,9 @@ module pgen_tb;
       fail_check("cmp_short left no count in partition 0 channel 0 to clear");
     write32(part_reg(0, P_COUNT), 32'h1234);
     expect_read(part_reg(0, P_COUNT), 32'h0, 32'hFFFF, "fail counter after a write");
+    for (int channel = 1; channel < channels_n; channel++)
+      expect_read(part_reg(0, P_COUNT + 16'(4 * channel)), image[I_COUNTS + channel], 32'hFFFF,
+                  $sformatf("fail counter of partition 0 channel %0d after channel 0 was cleared", channel));
 
     // Accesses against a running pattern
     write32(A_IRQ_ENABLE, 32'h1);
@@ -1352,15 +1453,29 @@ module pgen_tb;
 
     // Function after MBIST
     run_case("flow_nested");
+
+    // MBIST left in mid-march gives the SRAMs back to the function
+    #2.3;
+    mbist_en = 1'b1;
+    repeat (1500) @(posedge vclk);
+    if (mbist_done !== 1'b0)
+      fail_check("mbist_done set 1500 cycles into March C-");
+    #2.3;
+    mbist_en = 1'b0;
+    repeat (20) @(posedge vclk);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail_check("mbist_done or mbist_fail high after MBIST was left early");
+    wait_stopped(200, status);
+    run_case("mw_backlog");
   endtask
 
   task automatic test_mbist_fault();
     string fault;
     bit    done;
     bit    failed;
-    if (!$value$plusargs("sram_fault=%s", fault))
-      fail_check("mbist_fault needs +sram_fault=PATH:ADDR:BIT:VALUE");
-    $display("faulty SRAM bit: %s", fault);
+    if (!$value$plusargs("sram_fault=%s", fault) && !$value$plusargs("sram_coupling=%s", fault))
+      fail_check("mbist_fault needs +sram_fault=PATH:ADDR:BIT:VALUE or +sram_coupling=PATH:AGGRESSOR:VICTIM:BIT");
+    $display("SRAM fault: %s", fault);
     #13.1;
     mbist_en   = 1'b1;
     mbist_rise = vedge;
@@ -1368,7 +1483,7 @@ module pgen_tb;
     if (!done)
       fail_check("mbist_done not set");
     if (!failed)
-      fail_check("mbist_fail not set for the stuck SRAM bit");
+      fail_check("mbist_fail not set for the faulty SRAM");
     expect_read(A_STATUS, 32'h180, 32'h180, "STATUS MBIST bits with a fault");
     mbist_en = 1'b0;
     repeat (20) @(posedge vclk);

@@ -110,6 +110,7 @@ package pgen_tb_pkg;
   localparam int H_TIMEOUTS   = 22;
   localparam int H_END        = 23;
   localparam int H_HELD       = 24;
+  localparam int H_PULSE      = 25;
 
   localparam int FLAG_ROTATED = 1;
   localparam int FLAG_CLEAN   = 2;

@@ -31,13 +31,19 @@ module pgen_tb_sram #(
   logic [BITS-1:0] memory [WORDS];
 
   // ==========================================================================
-  // Stuck-at bit from +sram_fault=PATTERN:ADDR:BIT:VALUE
+  // Faults: +sram_fault=PATTERN:ADDR:BIT:VALUE holds a bit stuck, and
+  // +sram_coupling=PATTERN:AGGRESSOR:VICTIM:BIT sets the victim word's bit
+  // whenever a write leaves that bit of the aggressor word at 0
   // ==========================================================================
 
-  bit fault_on    = 1'b0;
-  int fault_addr  = 0;
-  int fault_bit   = 0;
-  bit fault_value = 1'b0;
+  bit fault_on           = 1'b0;
+  int fault_addr         = 0;
+  int fault_bit          = 0;
+  bit fault_value        = 1'b0;
+  bit coupling_on        = 1'b0;
+  int coupling_aggressor = 0;
+  int coupling_victim    = 0;
+  int coupling_bit       = 0;
 
   // PATTERN pieces separated by '*' must appear in this instance's path in order.
   function automatic bit path_matches(string path, string pattern);
@@ -73,10 +79,24 @@ module pgen_tb_sram #(
     return word;
   endfunction
 
+  // Fields of PATTERN:A:B:C, last first; 1 when there are four
+  function automatic bit split_spec(string spec, output string fields [4]);
+    int field;
+    field = 0;
+    for (int i = 0; i < 4; i++)
+      fields[i] = "";
+    for (int i = spec.len() - 1; i >= 0; i--) begin
+      if (spec.getc(i) == ":" && field < 3)
+        field++;
+      else
+        fields[field] = {spec.substr(i, i), fields[field]};
+    end
+    return field == 3;
+  endfunction
+
   initial begin : contents
     string spec;
     string fields [4];
-    int    field;
     string path;
 
     // Unknown contents as in silicon
@@ -84,26 +104,25 @@ module pgen_tb_sram #(
       for (int j = 0; j < BITS; j += 32)
         memory[i][j +: 32] = $urandom;
     A_DOUT = {(BITS + 31) / 32 {$urandom}};
+    path = $sformatf("%m");
 
-    if ($value$plusargs("sram_fault=%s", spec)) begin
-      field = 0;
-      for (int i = 0; i < 4; i++)
-        fields[i] = "";
-      for (int i = spec.len() - 1; i >= 0; i--) begin
-        if (spec.getc(i) == ":" && field < 3)
-          field++;
-        else
-          fields[field] = {spec.substr(i, i), fields[field]};
-      end
-      path = $sformatf("%m");
-      if (field == 3 && path_matches(path, fields[3])) begin
-        fault_addr  = fields[2].atoi();
-        fault_bit   = fields[1].atoi();
-        fault_value = fields[0].atoi() != 0;
-        fault_on    = fault_addr < WORDS && fault_bit < BITS;
-        memory[fault_addr % WORDS] = stuck(fault_addr, memory[fault_addr % WORDS]);
-        $display("SRAM fault in %s: word %0d bit %0d stuck at %0d", path, fault_addr, fault_bit, fault_value);
-      end
+    if ($value$plusargs("sram_fault=%s", spec) && split_spec(spec, fields) && path_matches(path, fields[3])) begin
+      fault_addr  = fields[2].atoi();
+      fault_bit   = fields[1].atoi();
+      fault_value = fields[0].atoi() != 0;
+      fault_on    = fault_addr < WORDS && fault_bit < BITS;
+      memory[fault_addr % WORDS] = stuck(fault_addr, memory[fault_addr % WORDS]);
+      $display("SRAM fault in %s: word %0d bit %0d stuck at %0d", path, fault_addr, fault_bit, fault_value);
+    end
+
+    if ($value$plusargs("sram_coupling=%s", spec) && split_spec(spec, fields) && path_matches(path, fields[3])) begin
+      coupling_aggressor = fields[2].atoi();
+      coupling_victim    = fields[1].atoi();
+      coupling_bit       = fields[0].atoi();
+      coupling_on        = coupling_aggressor < WORDS && coupling_victim < WORDS && coupling_bit < BITS &&
+                           coupling_aggressor != coupling_victim;
+      $display("SRAM fault in %s: a 0 written to word %0d bit %0d sets the same bit of word %0d",
+               path, coupling_aggressor, coupling_bit, coupling_victim);
     end
   end
 
@@ -121,8 +140,11 @@ module pgen_tb_sram #(
     if ($test$plusargs("sram_no_bist_rule"))
       bist_rule = 1'b0;
 
-  // Both clock pins carry the same clock in this design; one process serves both ports.
-  always @(posedge A_CLK or posedge A_BIST_CLK) begin : access
+  // A_BIST_EN selects the clock pin as well as the port, so a dead A_CLK stops
+  // functional accesses even though both pins carry vclk in this design.
+  wire port_clk = A_BIST_EN ? A_BIST_CLK : A_CLK;
+
+  always @(posedge port_clk) begin : access
     logic            enable;
     logic            read;
     logic            write;
@@ -147,8 +169,13 @@ module pgen_tb_sram #(
     if (edges < 8)
       edges++;
 
-    if (write && int'(addr) < WORDS)
-      memory[addr] <= stuck(int'(addr), (memory[addr] & ~mask) | (data & mask));
+    if (write && int'(addr) < WORDS) begin
+      logic [BITS-1:0] written;
+      written      = (memory[addr] & ~mask) | (data & mask);
+      memory[addr] <= stuck(int'(addr), written);
+      if (coupling_on && int'(addr) == coupling_aggressor && !written[coupling_bit])
+        memory[coupling_victim][coupling_bit] <= 1'b1;
+    end
     if (read && int'(addr) < WORDS)
       A_DOUT <= write ? stuck(int'(addr), (memory[addr] & ~mask) | (data & mask)) : memory[addr];
   end
