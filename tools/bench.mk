@@ -4,6 +4,7 @@
 
 # make -f tools/bench.mk bench-verilator BENCH_TEST=match
 # make -f tools/bench.mk bench-poppy BENCH_TEST=mbist_fault BENCH_ARGS='+sram_fault=u_part2*u_vram_o1:19:37:1'
+# make -f tools/bench.mk bench-poppy BENCH_TEST=mbist_fault BENCH_ARGS='+sram_coupling=u_part0*u_vram_e1:20:200:5'
 
 BENCH_TEST     ?= workload
 BENCH_ARGS     ?=
@@ -12,7 +13,8 @@ BENCH_THREADS  ?= 4
 BENCH_FILES    := -f rtl/files.f -f tb/bench.f
 BENCH_DIR      ?= build/bench
 BENCH_FAULT    := +sram_fault=u_part2*u_vram_o1:19:37:1
-BENCH_RUNS     := workload short match flow flog random vreset hreset loadback mbist mbist_fault
+BENCH_COUPLING := +sram_coupling=u_part0*u_vram_e1:20:200:5
+BENCH_RUNS     := workload short match flow flog random vreset hreset loadback mbist mbist_fault mbist_coupling
 
 .PHONY: bench-build bench-verilator bench-poppy bench-all
 
@@ -35,8 +37,10 @@ bench-poppy:
 bench-all: bench-build
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  extra=; [ $$run = mbist_fault ] && extra='$(BENCH_FAULT)'; \
-	  $(BENCH_DIR)/verilator/Vpgen_tb +test=$$run $$extra +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  test=$$run; extra=; \
+	  [ $$run = mbist_fault ] && extra='$(BENCH_FAULT)'; \
+	  [ $$run = mbist_coupling ] && test=mbist_fault && extra='$(BENCH_COUPLING)'; \
+	  $(BENCH_DIR)/verilator/Vpgen_tb +test=$$test $$extra +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
 	  echo "$$run: $${last:-no verdict}"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
