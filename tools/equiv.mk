@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eqcheck.mk : equivalence of the last netlist with the RTL
+# equiv.mk : equivalence of the last netlist with the RTL
 # -----------------------------------------------------------------------------
 
 EQCHECK         := eqcheck
@@ -25,6 +25,6 @@ equiv_run = mkdir -p $(3) && env $(call eqcheck_synth_env,$(1),$(3)) LEVEL=$(1) 
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 
-eqcheck:
+equiv:
 	$(call netlist_ready,$(LEVEL),$(EQCHECK_NETLIST))
 	$(call equiv_run,$(LEVEL),$(EQCHECK_NETLIST),$(CHECKS)/eqcheck-$(LEVEL),$(CHECKS)/eqcheck-$(LEVEL).txt)
