@@ -16,7 +16,7 @@ include tools/tools.mk
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan place abstract picture flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: synth floorplan place route gds abstract views picture flow final check-floorplan check-floorplan-bad clean FORCE
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -31,6 +31,9 @@ export STDCELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export STDCELL_LIB_DIR := $(KIT_REF)/sg13g2_stdcell/lib
 export SRAM_DIR    := $(KIT_REF)/sg13g2_sram
 export RC_SCRIPT   := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+LAYER_MAP    := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS     := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # Cells kept out of synthesis: pads, probes, clock gates other than the wrapper's,
 # latches and delay cells, three-state drivers, and the scan flops that the swap adds
@@ -41,9 +44,10 @@ export DONT_USE    := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 
 # Levels
 # -----------------------------------------------------------------------------
 
-SDC_ROOT     ?= constraints
-MODES        := func mbist shift
-CORNERS      := slow typ fast
+SDC_ROOT       ?= constraints
+MODES          := func mbist shift
+CORNERS        := slow typ fast
+TIMING_CORNERS := slow fast
 
 pgen_part_FILE_LIST   ?= $(firstword $(wildcard rtl/part.f) rtl/files.f)
 pgen_part_MACROS      := RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -117,6 +121,35 @@ $(BUILD)/%/sig/timing.sig: FORCE
 
 $(BUILD)/%/sig/picture.sig: FORCE
 	$(call signature,$*,flow/common.tcl flow/picture.tcl,$(PICTURE_RESOLUTION))
+
+$(BUILD)/%/sig/cts.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,cts,$*) > $(@D)/cts.settings
+	$(call signature,$*,flow/common.tcl flow/cts.tcl flow/scan_enable_tree.tcl $(@D)/cts.settings $(call sdc_files,$*))
+
+$(BUILD)/%/sig/cts_repair.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,design|repair,$*) > $(@D)/cts_repair.settings
+	$(call signature,$*,flow/common.tcl flow/cts_repair.tcl $(@D)/cts_repair.settings $(call sdc_files,$*))
+
+$(BUILD)/%/sig/global_route.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,design|cts|repair|route,$*) > $(@D)/global_route.settings
+	$(call signature,$*,flow/common.tcl flow/global_route.tcl $(@D)/global_route.settings $(call sdc_files,$*))
+
+$(BUILD)/%/sig/detail_route.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,design,$*) > $(@D)/detail_route.settings
+	$(call signature,$*,flow/common.tcl flow/detail_route.tcl $(@D)/detail_route.settings)
+
+$(BUILD)/%/sig/final.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,design|final,$*) > $(@D)/final.settings
+	$(call signature,$*,flow/common.tcl flow/final.tcl $(@D)/final.settings)
+
+$(BUILD)/%/sig/gds.sig: FORCE
+	$(call signature,$*,flow/write_gds.py)
+
+# Each stage's report has a signature of its own: a signature file that
+# several targets share counts as remade for all but the first of them
+$(BUILD)/%.report.sig: FORCE
+	$(call signature,$(firstword $(subst /, ,$*)),flow/common.tcl flow/report_stage.tcl flow/report_layout.tcl \
+	    $(call sdc_files,$(firstword $(subst /, ,$*))))
 
 $(BUILD)/%/sig/abstract.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,abstract,$*) > $(@D)/abstract.settings
@@ -192,18 +225,76 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/3_3_place.odb $(BUILD)/%/sig/picture.si
 	env $(call pnr_env,$*) INPUT=$(BUILD)/$*/placed.def OUTPUT=$@ RESOLUTION=$(PICTURE_RESOLUTION) \
 	    $(VIEWER_RUN) -log $(BUILD)/$*/logs/picture.log flow/picture.tcl
 
-# Partition views: the LEF, then the Liberty of each corner in a session of its own
+$(BUILD)/%/4_1_cts.odb: $(BUILD)/%/3_3_place.odb $(BUILD)/%/sig/cts.sig
+	$(call layout_stage,cts,$<,$@)
+
+$(BUILD)/%/4_2_cts_repair.odb: $(BUILD)/%/4_1_cts.odb $(BUILD)/%/sig/cts_repair.sig
+	$(call layout_stage,cts_repair,$<,$@)
+
+$(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/4_2_cts_repair.odb $(BUILD)/%/sig/global_route.sig
+	$(call layout_stage,global_route,$<,$@)
+
+$(BUILD)/%/5_2_detail_route.odb: $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/sig/detail_route.sig
+	$(call layout_stage,detail_route,$<,$@)
+
+# Fill and the final database; the same session writes the DEF and netlist
+$(BUILD)/%/final.odb: $(BUILD)/%/5_2_detail_route.odb $(BUILD)/%/sig/final.sig
+	$(call layout_stage,final,$<,$@)
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+# GDS: the DEF with the cells', SRAMs' and partitions' own layouts
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $(BUILD)/%/sig/gds.sig $$(foreach block,$$($$*_BLOCKS),$(BUILD)/$$(block)/final.gds)
+	$(PYTHON) flow/write_gds.py --def $< --output $@ --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(STDCELL_LEF) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+	        $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef) \
+	    --gds $(CELL_GDS) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
+	        $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/final.gds) \
+	    > $(BUILD)/$*/logs/final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/final_gds.log; exit 1; }
+	tail -3 $(BUILD)/$*/logs/final_gds.log
+
+# Reports of a stage: slack of each mode at the slow and fast corners, each
+# in a session of its own, then area, utilization, overflow and router
+# violations. $(1) stage, $(2) parasitics, $(3) global route log, $(4) router report
+define stage_report
+$(BUILD)/%/reports/$(1).txt: $(BUILD)/%/$(1).odb $(BUILD)/%/sig/$(1).report.sig
+	for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
+	  env $$(call pnr_env,$$*) INPUT=$$< OUTPUT=$$(@D)/$(1)_$$$${mode}_$$$$corner.txt STAGE=$(1) PARASITICS=$(2) \
+	      MODE=$$$$mode MODE_SDC=$(SDC_ROOT)/$$*/$$$$mode.sdc CORNER=$$$$corner \
+	      $(PNR_RUN) -log $(BUILD)/$$*/logs/report_$(1)_$$$${mode}_$$$$corner.log flow/report_stage.tcl || exit 1; \
+	done; done
+	env $$(call pnr_env,$$*) INPUT=$$< OUTPUT=$$(@D)/$(1)_layout.txt STAGE=$(1) \
+	    ROUTE_LOG=$(if $(3),$(BUILD)/$$*/logs/$(3).log) DRC_REPORT=$(if $(4),$(BUILD)/$$*/reports/$(4)) \
+	    $(PNR_RUN) -log $(BUILD)/$$*/logs/report_$(1)_layout.log flow/report_layout.tcl
+	cat $$(foreach mode,$(MODES),$$(foreach corner,$(TIMING_CORNERS),$$(@D)/$(1)_$$(mode)_$$(corner).txt)) \
+	    $$(@D)/$(1)_layout.txt > $$@
+	cat $$@
+endef
+
+$(eval $(call stage_report,4_1_cts,placement))
+$(eval $(call stage_report,4_2_cts_repair,placement))
+$(eval $(call stage_report,5_1_global_route,global_routing,5_1_global_route))
+$(eval $(call stage_report,5_2_detail_route,extraction,5_1_global_route,route_drc.rpt))
+$(eval $(call stage_report,final,extraction,5_1_global_route,route_drc.rpt))
+
+# Layout picture of the routed design
+$(BUILD)/%/reports/final.png: $(BUILD)/%/final.def $(BUILD)/%/sig/picture.sig
+	env $(call pnr_env,$*) INPUT=$< OUTPUT=$@ RESOLUTION=$(PICTURE_RESOLUTION) \
+	    $(VIEWER_RUN) -log $(BUILD)/$*/logs/final_picture.log flow/picture.tcl
+
+# Partition views from the routed partition: the LEF, then the Liberty of
+# each corner in a session of its own
 PART := $(BUILD)/pgen_part
 
-$(PART)/abstract/pgen_part.lef: $(PART)/3_3_place.odb $(PART)/sig/abstract.sig
+$(PART)/abstract/pgen_part.lef: $(PART)/final.odb $(PART)/sig/abstract.sig
 	@mkdir -p $(@D)
 	env $(call pnr_env,pgen_part) INPUT=$< OUTPUT=$@ CORNER=slow VIEW=lef \
-	    $(PNR_RUN) -log $(PART)/logs/4_abstract_lef.log flow/abstract.tcl
+	    $(PNR_RUN) -log $(PART)/logs/6_abstract_lef.log flow/abstract.tcl
 
-$(PART)/abstract/pgen_part_%.lib: $(PART)/3_3_place.odb $(PART)/sig/abstract.sig
+$(PART)/abstract/pgen_part_%.lib: $(PART)/final.odb $(PART)/sig/abstract.sig
 	@mkdir -p $(@D)
 	env $(call pnr_env,pgen_part) INPUT=$< OUTPUT=$@ CORNER=$* VIEW=lib \
-	    $(PNR_RUN) -log $(PART)/logs/4_abstract_$*.log flow/abstract.tcl
+	    $(PNR_RUN) -log $(PART)/logs/6_abstract_$*.log flow/abstract.tcl
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -211,6 +302,10 @@ $(PART)/abstract/pgen_part_%.lib: $(PART)/3_3_place.odb $(PART)/sig/abstract.sig
 
 B := $(BUILD)/$(LEVEL)
 placed = $(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/reports/timing_place.txt $(BUILD)/$(1)/reports/congestion.txt
+routed = $(call placed,$(1)) $(foreach stage,4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route,\
+           $(BUILD)/$(1)/$(stage).odb $(BUILD)/$(1)/reports/$(stage).txt)
+finished = $(call routed,$(1)) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/reports/final.txt $(BUILD)/$(1)/final.gds \
+           $(BUILD)/$(1)/reports/final.png
 
 synth: $(B)/1_synth.v
 
@@ -218,11 +313,17 @@ floorplan: $(B)/2_4_grid.odb
 
 place: $(call placed,$(LEVEL))
 
-abstract: $(call block_views,pgen_top)
+route: $(call routed,$(LEVEL))
+
+gds: $(call finished,$(LEVEL))
+
+abstract views: $(call block_views,pgen_top)
 
 picture: $(B)/reports/place.png
 
-flow: $(call placed,pgen_part) $(call block_views,pgen_top) $(call placed,pgen_top)
+flow: $(call routed,pgen_part) $(call block_views,pgen_top) $(call routed,pgen_top)
+
+final: $(call finished,pgen_part) $(call block_views,pgen_top) $(call finished,pgen_top)
 
 check-floorplan: $(BUILD)/pgen_part/3_3_place.odb $(BUILD)/pgen_top/3_3_place.odb
 	$(foreach level,pgen_part pgen_top,env $(call pnr_env,$(level)) INPUT=$(BUILD)/$(level)/3_3_place.odb \
@@ -241,3 +342,6 @@ clean:
 	rm -rf $(BUILD)/pgen_part $(BUILD)/pgen_top $(BUILD)/check_floorplan_bad_*.log
 
 FORCE:
+
+include checks/checks.mk
+include ci.mk

@@ -3,11 +3,11 @@
 # -----------------------------------------------------------------------------
 
 include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 CHECKS       := $(BUILD)/checks
 
-.PHONY: scan-sim xcheck flat-timing eqcheck checks-bad
+.PHONY: scan-sim xcheck flat-timing equiv checks-bad
 
 # -----------------------------------------------------------------------------
 # Netlists

@@ -12,18 +12,20 @@ if {$::env(VIEW) eq "lef"} {
   read_db $::env(INPUT)
   write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
 
-  # TopMetal1 holds only the supply straps, which are pins: its blanket
-  # obstruction would stop the top's TopMetal2 vias onto them
   set channel [open $::env(OUTPUT)]
   set text [read $channel]
   close $channel
+
+  # TopMetal1 holds only the supply straps, which are pins: its blanket
+  # obstruction would stop the top's TopMetal2 vias onto them
   regsub -all {\n\s*LAYER TopMetal1 ;\n\s*RECT[^;]*;(?=\n\s*(LAYER|END))} $text "" text
+
   set channel [open $::env(OUTPUT) w]
   puts -nonewline $channel $text
   close $channel
 } else {
   # One corner a session, or the fast view takes the slow clock-to-output
   load_design $corner
-  estimate_parasitics -placement
+  extract_routed [file rootname $::env(OUTPUT)].spef
   write_timing_model -library_name ${level}_$corner -cell_name $level $::env(OUTPUT)
 }

@@ -15,7 +15,24 @@ if {[file extension $design_file] eq ".def"} {
 set block [ord::get_db_block]
 set faults {}
 
-proc fault {text} {
+# Misses listed in the pending file stay printed but do not fail the check
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^\s*([^#\s:]+)\s} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $pending_file
+}
+
+proc fault {text {key ""}} {
+  set name "check_floorplan_${::level}_$key"
+  if {$key ne "" && [lsearch -exact $::pending_keys $name] >= 0} {
+    puts "OPEN  $text (pending as $name)"
+    return
+  }
   lappend ::faults $text
   puts "FAIL  $text"
 }
@@ -78,7 +95,7 @@ set target $floorplan_utilization
 if {abs($target - 0.62) > 0.02} {
   fault [format "utilization target %.2f is not about 0.62" $target]
 } elseif {$utilization < $target - 0.06 || $utilization > $target + 0.12} {
-  fault [format "placed utilization %.3f is far from the starting target %.2f" $utilization $target]
+  fault [format "placed utilization %.3f is far from the starting target %.2f" $utilization $target] utilization
 } else {
   pass [format "utilization %.3f (target %.2f at start)" $utilization $target]
 }

@@ -48,15 +48,47 @@ proc read_lefs {} {
   }
 }
 
-# A saved stage with the slow corner and the flow's constraints
-proc load_design {{corner slow} {sdc ""}} {
-  read_libraries $corner
+# A saved stage with its corners and the flow's constraints. Stages after the
+# clock tree mark the database, so that the constraints are read with
+# propagated clocks and port budgets from the tree's mean arrival.
+proc load_design {{corners slow} {sdc ""}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach library [corner_libraries $corner] {
+        read_liberty -corner $corner $library
+      }
+    }
+  } else {
+    read_libraries $corners
+  }
   read_db $::env(INPUT)
+  set ::clock_tree_built [clock_tree_built]
   if {$sdc eq ""} {
     set sdc $::env(FLOW_SDC)
   }
   read_sdc $sdc
   source $::env(RC_SCRIPT)
+}
+
+proc clock_tree_built {} {
+  set property [odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built]
+  return [expr {$property ne "NULL" && [$property getValue]}]
+}
+
+proc mark_clock_tree_built {} {
+  set block [ord::get_db_block]
+  if {[odb::dbBoolProperty_find $block clock_tree_built] eq "NULL"} {
+    odb::dbBoolProperty_create $block clock_tree_built 1
+  }
+  set ::clock_tree_built 1
+}
+
+# Extracted parasitics of the routed wires, handed to the timer through SPEF
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
 }
 
 proc save_design {} {
@@ -100,6 +132,113 @@ set flow_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg1
 proc prepare_optimization {} {
   set_dont_use $::flow_dont_use
   set_routing_layers -signal [join $::design_signal_layers -]
+}
+
+# -----------------------------------------------------------------------------
+# Partition clock pins
+# -----------------------------------------------------------------------------
+# The tree builder meets the top's registers at the partitions' internal
+# registers only within its skew limit, and the top's long trunks grow by a
+# different share than the partitions' short branches from the placement
+# estimate to the routed wires. Each partition's pin on the clock therefore
+# waits for the top's mean arrival by a chain of buffers, which track the
+# tree's own buffers over corners. The chain is set after the tree and
+# trimmed on the global routes. The die's fmt_ and cmp_ pins reach the
+# partitions without a top cell, so their hold rests on this alone.
+
+# Mean insertion delay of a block's clock pin, from its slow timing view
+proc block_insertion {block pin} {
+  set channel [open [block_dir $block]/${block}_slow.lib]
+  set text [read $channel]
+  close $channel
+  set at [string first "pin(\"$pin\")" $text]
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text $at]
+    regexp -start $start {values\("([\d.]+)} $text -> delay
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+
+# Rising arrival at a pin at the slow corner, midway between early and late
+proc slow_arrival {clock pin} {
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set scene [expr {[llength $scenes] > 1 ? "slow" : [lindex $scenes 0]}]
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
+  return [expr {($early + $late) / 2}]
+}
+
+proc chain_buffers {inst} {
+  return [lsort [lmap cell [[ord::get_db_block] getInsts] {
+    expr {[string match "[$inst getName]_clock_wait*" [$cell getName]] ? [$cell getName] : [continue]}
+  }]]
+}
+
+proc add_chain_buffer {inst pin_name} {
+  set box [[$inst findITerm $pin_name] getBBox]
+  insert_buffer -buffer_cell $::cts_block_buffer -load_pins [get_pins [$inst getName]/$pin_name] \
+    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+    -buffer_name [$inst getName]_clock_wait -net_name [$inst getName]_clock_wait
+}
+
+# The chain's buffer at the pin goes, so the chain ends one earlier
+proc remove_chain_buffer {inst pin_name} {
+  set pin_net [[$inst findITerm $pin_name] getNet]
+  foreach name [chain_buffers $inst] {
+    if {[[[[ord::get_db_block] findInst $name] findITerm X] getNet] eq $pin_net} {
+      remove_buffers [get_cells $name]
+      return 1
+    }
+  }
+  return 0
+}
+
+# A step is kept only where it brings the pin nearer its target, as one
+# buffer before the block's clock pin takes 0.1 to 0.3 ns
+proc align_block_clocks {clock pin_name parasitics} {
+  set mean [mean_clock_arrival $clock [expr {[llength [sta::scenes]] > 1 ? "slow" : ""}]]
+  set report {}
+  foreach inst [macros_matching *] {
+    set block [[$inst getMaster] getName]
+    if {$block ni [split_words $::env(BLOCKS)]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$pin_name]
+    set target [expr {$mean - [block_insertion $block $pin_name]}]
+    for {set step 0} {$step < $::cts_block_chain_limit} {incr step} {
+      set miss [expr {[slow_arrival $clock $pin] - $target}]
+      if {abs($miss) <= $::cts_block_tolerance} {
+        break
+      }
+      if {$miss < 0} {
+        add_chain_buffer $inst $pin_name
+        estimate_parasitics -$parasitics
+        if {abs([slow_arrival $clock $pin] - $target) >= abs($miss)} {
+          remove_chain_buffer $inst $pin_name
+          estimate_parasitics -$parasitics
+          break
+        }
+      } else {
+        if {![remove_chain_buffer $inst $pin_name]} {
+          break
+        }
+        estimate_parasitics -$parasitics
+        if {abs([slow_arrival $clock $pin] - $target) >= abs($miss)} {
+          add_chain_buffer $inst $pin_name
+          estimate_parasitics -$parasitics
+          break
+        }
+      }
+    }
+    lappend report [format "%-24s %d buffers, pin %.3f ns, insertion %.3f ns, registers %.3f ns" \
+      "[$inst getName]_clock_wait" [llength [chain_buffers $inst]] [slow_arrival $clock $pin] \
+      [block_insertion $block $pin_name] $mean]
+  }
+  return $report
 }
 
 # Clock source of a pin: back through buffers, inverters and clock gates to a port

@@ -40,11 +40,40 @@ set grid_rail_width            0.44
 set grid_top_width             2.20
 set grid_top_pitch             30.24
 set grid_top_offset            10.0
+set grid_metal5_width          1.60
+set grid_metal5_pitch          75.60
+set grid_metal5_offset         9.45
 
 # Placement
 set place_density              0.66
+set place_input_diode          sg13g2_antennanp
+set place_facing_distance      0.0
 set place_output_buffer        sg13g2_buf_4
 set place_route_adjustments    {Metal2 0.60 Metal3 0.45 Metal4 0.20 Metal5 0.15}
+
+# Clock tree
+set cts_buffers                {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer            sg13g2_buf_16
+set cts_cluster_size           8
+set cts_max_skew               0.15
+set cts_max_fanout             8
+set cts_scan_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Repair after the tree and on global routes
+set repair_setup_margin        0.20
+set repair_hold_margin         0.15
+set repair_hold_buffer_percent 40
+set repair_slew_margin         20
+set repair_cap_margin          10
+
+# Routing
+set route_adjustments          {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10}
+set route_setup_margin         0.10
+set route_diode                sg13g2_antennanp
+set route_antenna_margin       20
+
+# Final
+set final_fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Checks
 set check_south_prefixes       {fmt_ cmp_}

@@ -8,31 +8,62 @@ prepare_optimization
 
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
-# A buffer at every switching port; the partition's outputs get a stronger
-# one, since the top's wires from them run up to the width of the die. Ports
-# wired straight to a partition pin keep that wire, as the partition buffers
-# them itself and no rows lie between it and the die edge.
-set direct_ports {}
+# Ports wired to a partition pin a few microns away keep that wire through
+# every repair. The partition buffers them itself, and no rows lie between
+# it and the die edge, so a buffer would be pulled far into the top's strip.
+set block_masters [split_words $::env(BLOCKS)]
+set facing_nets {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net isSpecial]} {
     continue
   }
+  set port_box [$bterm getBBox]
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend direct_ports [$bterm getName]
+    set pin_box [$iterm getBBox]
+    if {[[[$iterm getInst] getMaster] getName] in $block_masters &&
+        abs([$pin_box yCenter] - [$port_box yCenter]) < [dbu $place_facing_distance] &&
+        abs([$pin_box xCenter] - [$port_box xCenter]) < [dbu $place_facing_distance]} {
+      lappend facing_nets [$net getName]
       break
     }
   }
 }
-if {[llength $direct_ports] > 0} {
-  set direct_nets [get_nets -of_objects [get_ports $direct_ports]]
-  set_dont_touch $direct_nets
+if {[llength $facing_nets] > 0} {
+  set_dont_touch [get_nets $facing_nets]
+  puts "place: [llength $facing_nets] ports face a partition pin and keep their wire"
 }
+
+# A buffer at every other switching port; the partition's outputs get a
+# stronger one, since the top's wires from them run up to the width of the die
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $place_output_buffer
-if {[llength $direct_ports] > 0} {
-  unset_dont_touch $direct_nets
+
+# A partition's input nets get a diode beside their port buffer. The top's
+# wires to these pins add to the partition's own metal, and the top can put
+# no diode on the south pins, whose wires cross no rows.
+if {$place_input_diode ne ""} {
+  set block  [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $place_input_diode]
+  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+  set diodes 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set load [lindex [$net getITerms] 0]
+    if {$load eq ""} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master input_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}[[$load getInst] getLocation]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+  global_connect
+  puts "place: $diodes input diodes"
 }
 
 # Electrical repair, scan enable tree included

@@ -182,6 +182,9 @@ foreach order $chains domain $chain_domains {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $tie_net
+    } else {
+      # Other loads keep the tie, under a name that is no longer a port's
+      $tie_net rename "scan_tie_$port_index"
     }
   }
   $out_port connect $previous

@@ -1,0 +1,61 @@
+# -----------------------------------------------------------------------------
+# global_route.tcl : global routes, repair on routes, antennas
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+load_design {slow fast}
+prepare_optimization
+
+# Metal2 and Metal3 carry the pin access, so they give up the most capacity
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# Repair on the routed wires, with the routes kept up to date. The
+# partitions' clock pins are set again on the routed clock tree first.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set block_report {}
+if {$::env(BLOCKS) ne ""} {
+  set block_report [align_block_clocks vclk $cts_block_clock_pin global_routing]
+}
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
+
+# Antenna diodes. The router writes its congestion report only when some
+# gcell edge is over its adjusted capacity, so an old one goes first.
+global_route -start_incremental
+repair_antennas $route_diode -ratio_margin $route_antenna_margin
+detailed_placement
+file delete $report_dir/route_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
+global_connect
+check_placement
+set antenna_nets [check_antennas -report_file $report_dir/antenna_global_route.rpt]
+
+# Results
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $report_dir/route_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} >> $report_dir/route_paths.txt
+set overflow_edges  0
+set overflow_tracks 0
+if {[file exists $report_dir/route_congestion.rpt]} {
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} \
+      [read [open $report_dir/route_congestion.rpt]]] {
+    incr overflow_edges
+    incr overflow_tracks [expr {max(0, $usage - $capacity)}]
+  }
+}
+puts "global route: overflow $overflow_tracks tracks on $overflow_edges gcell edges"
+puts "global route: $antenna_nets antenna nets left"
+foreach line $block_report {
+  puts "global route: $line"
+}
+save_design
