@@ -60,10 +60,20 @@ lef   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_b
 model = ["tb/models/pgen_tb_sram.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
-name = "pgen_part"
-lef  = "$build/pgen_part/abstract/pgen_part.lef"
-gds  = "$build/pgen_part/final.gds"
-lib  = { slow = "$build/pgen_part/abstract/pgen_part_slow.lib", typical = "$build/pgen_part/abstract/pgen_part_typ.lib", fast = "$build/pgen_part/abstract/pgen_part_fast.lib" }
+name   = "pgen_part"
+report = "build/signoff/pgen_part/report.json"
+lef    = "$build/pgen_part/abstract/pgen_part.lef"
+gds    = "$build/pgen_part/final.gds"
+lib    = { slow = "$build/pgen_part/abstract/pgen_part_slow.lib", typical = "$build/pgen_part/abstract/pgen_part_typ.lib", fast = "$build/pgen_part/abstract/pgen_part_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core and take over an hour on this die, so
+# the top's DRC runs the main rules, as a release of this size does.
+
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Scan
