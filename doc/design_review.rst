@@ -18,7 +18,7 @@ The first review found ten faults.
 ===  ==========================================  ========  ==========================================  ==============================
 no.  failing case                                severity  fix                                         covered by
 ===  ==========================================  ========  ==========================================  ==============================
-1    Nested loops whose inner loop end sits in   serious   Both slots execute, slot 0's flow change    ``+test=sequencer``, model
+1    Nested loops whose inner loop end sits in   serious   Both slots execute, slot 0's flow change    ``+test=flow``, model
      slot 1 behind a fall-through in slot 0                wins, two counters may change in one pair,  tests
      were rejected as two flow changes in a                only two operations on one counter are an
      pair.                                                 error.
@@ -29,10 +29,10 @@ no.  failing case                                severity  fix                  
 3    A late match-wait on a good device adds     serious   Held slots carry a match mark, give the     ``+test=match``
      500 fails to the counter and 500 log                  match result and are neither counted nor
      records.                                              logged.
-4    A loop set right before its loop end reads  minor     Zero flags come from each counter's next    ``+test=sequencer``
+4    A loop set right before its loop end reads  minor     Zero flags come from each counter's next    ``+test=flow``
      the old counter, so the body runs 65,537              value.
      times.
-5    One reset alone during a bridge access      serious   Either reset clears both halves through     ``+test=resets``
+5    One reset alone during a bridge access      serious   Either reset clears both halves through     ``+test=vreset``, ``+test=hreset``
      replays or loses the next access.                     synchronized copies, an access in flight
                                                            at vrst_n ends with ERROR, requests start
                                                            only from an idle handshake.
@@ -43,7 +43,7 @@ no.  failing case                                severity  fix                  
      SRAMs' BIST enable rule, and AHB loads in             held low, idle cycle on each side of a
      MBIST are lost with OKAY.                             BIST enable change, ERROR for memory
                                                            accesses in MBIST.
-8    Partitions with unequal expect delays mix   minor     One broadcast expect delay with a copy at   ``+test=load``,
+8    Partitions with unequal expect delays mix   minor     One broadcast expect delay with a copy at   ``+test=loadback``,
      vectors in the fail summary.                          the top.                                    ``+test=flog``
 9    The next-address decode does not fit after  serious   The pair is registered at the SRAM pins     placed timing of ``pgen_top``
      the instruction read (about -0.3 ns).                 and decoded in a second cycle into the      at the slow corner, runs/
@@ -62,19 +62,19 @@ in the specification before the RTL was written.
 ===  ==========================================  ========  ==========================================  ==============================
 no.  failing case                                severity  fix                                         covered by
 ===  ==========================================  ========  ==========================================  ==============================
-11   A halt after a vector with repeat 60,000    serious   Stopped means sequencer idle, issue         ``+test=flog``, ``+test=load``
+11   A halt after a vector with repeat 60,000    serious   Stopped means sequencer idle, issue         ``+test=flog``, ``+test=loadback``
      reports stopped while the vector is still             pipeline, FIFO and packer empty, the last
      driven, so the host reads an incomplete               compare returned and the log queue
      log or changes the state map in use.                  written, for every access check, status
                                                            and interrupt.
-12   hrst_n just before the vclk half captures   serious   Payload registers have no reset and change  ``+test=resets``
+12   hrst_n just before the vclk half captures   serious   Payload registers have no reset and change  ``+test=hreset``
      a bridge request writes a mixed address               only while the vclk half is idle; the
      or data.                                              other domain's reset is a synchronous
                                                            abort that lets an accepted access finish.
-13   An AHB write in the first cycle after       serious   ``ahb_hreadyout`` is low while the          ``+test=resets``
+13   An AHB write in the first cycle after       serious   ``ahb_hreadyout`` is low while the          ``+test=hreset``
      hrst_n is released is acknowledged and                internal hclk reset is active.
      lost.
-14   The formatter outputs are undefined when    minor     Filler slot defined: drive level and        ``+test=sequencer``,
+14   The formatter outputs are undefined when    minor     Filler slot defined: drive level and        ``+test=flow``,
      the packer has one vector or none.                    enable held, strobe off, timing set 0, no   ``+test=short``
                                                            compare or log; a lone vector never waits;
                                                            the same after a halt.

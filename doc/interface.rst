@@ -99,17 +99,17 @@ since the top sends vector accesses only while the pattern is stopped.
 
 The AHB window is 64 KB. Every target takes word transfers only.
 
-================  ==================  ======  =============================
-address           target              domain  when accepted
-================  ==================  ======  =============================
-0x0000 - 0x00FF   hclk registers      hclk    always
-0x0100 - 0x01FF   sequencer registers vclk    vclk side out of reset
-0x1000 - 0x1FFF   instruction memory  vclk    stopped, no MBIST
-0x2000 - 0x3FFF   fail log, read      vclk    stopped, no MBIST
-0x4000 - 0x4FFF   partition registers vclk    vclk side out of reset
-0x8000 - 0xFFFF   vector memory       vclk    stopped, no MBIST
-all other         none                        never
-================  ==================  ======  =============================
+================  ====================  ======  =============================
+address           target                domain  when accepted
+================  ====================  ======  =============================
+0x0000 - 0x00FF   hclk registers        hclk    always
+0x0100 - 0x01FF   sequencer registers   vclk    vclk side out of reset
+0x1000 - 0x1FFF   instruction memory    vclk    stopped, no MBIST
+0x2000 - 0x3FFF   fail log, read        vclk    stopped, no MBIST
+0x4000 - 0x4FFF   partition registers   vclk    vclk side out of reset
+0x8000 - 0xFFFF   vector memory         vclk    stopped, no MBIST
+all other         none                          never
+================  ====================  ======  =============================
 
 The instruction of vector v is at 0x1000 + 4v. Record r of the fail log is
 at 0x2000 + 16r, with the channel mask in words 0 and 1, cycle bits 31:0
@@ -129,7 +129,10 @@ Accesses are refused with ERROR in these cases:
 * a write to the fail log or to a partition's ``EXPECT_DELAY``.
 
 A write to another read-only register is ignored, and a read of a
-write-only bit gives 0.
+write-only bit gives 0. Offsets 0x014 to 0x0FC and 0x124 to 0x1FC are
+unmapped. Inside a partition's window, words without a register read 0.
+If ``START`` and ``STOP`` are written together, only ``START`` acts. Every
+register resets to 0 unless its table gives another value.
 
 4. Registers
 ============

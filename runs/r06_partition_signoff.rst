@@ -1,6 +1,6 @@
-======================================
+=========================================
 Run 06: first sign-off of the partition
-======================================
+=========================================
 
 The whole sign-off ran on the routed partition of 13:00 (commit ``9407646``
 of the RTL, flow of that hour), from a copy of its build folder, in 25
