@@ -76,6 +76,15 @@ lib    = { slow = "$build/pgen_part/abstract/pgen_part_slow.lib", typical = "$bu
 extra_rules = false
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a slave tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY) by bit 1 alone and answers both kinds of none with a zero-wait OKAY"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -100,3 +109,31 @@ scheme = "other"
 from   = ["vrst_n", "hrst_n"]
 modes  = ["shift"]
 reason = "in test mode the reset pins reach the flops directly and the tester holds them during shift"
+
+# Bridge handshake and status levels, each into a pgen_sync
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack", "u_bridge.request", "u_loader.status_error", "u_loader.status_mbist_done", "u_loader.stopped"]
+reason = "four-phase request and acknowledge levels, held until answered, and vclk status levels read by the interrupt logic"
+
+# Reset state of each half, as a level into the other half's synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["u_bridge.host_alive", "u_rst.part_stage2[0]"]
+reason = "the other domain's reset state, synchronized and taken as a synchronous abort"
+
+# Bridge payload, loaded only from an idle handshake and held until the acknowledge
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_bridge.payload_write", "u_bridge.payload_addr", "u_bridge.payload_wdata"]
+to       = ["u_loader.write", "u_loader.word_addr", "u_loader.wdata"]
+gated_by = ["u_bridge.u_request_sync.sync_stage2"]
+reason   = "held request data, captured when the synchronized request is seen"
+
+# Response, held by the vclk half until the request falls
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_loader.access_rdata", "u_loader.access_error"]
+to       = ["u_ahb.rdata", "u_ahb.phase", "u_ahb.readyout", "u_ahb.resp"]
+gated_by = ["u_bridge.u_ack_sync.sync_stage2"]
+reason   = "held response data, taken when the synchronized acknowledge is seen"

@@ -1,0 +1,43 @@
+==================================
+Hoyoso-PGEN runs
+==================================
+
+1. Run table
+============
+
+Each row is a build that decided something. Slack is in ns at the slow
+corner for setup and the fast corner for hold, func mode, from the flow's
+reports unless the stage says sign-off. Overflow is in tracks after global
+route, DRC counts router markers, and area is standard-cell area in um2.
+
+===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
+run  level      stage reached    WNS     TNS     hold    overflow  DRC   area     record
+===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
+01   pgen_part  synthesis        0.00    0       n/a     n/a       n/a   320,000  r01_first_synthesis.rst
+01   pgen_top   synthesis        0.00    0       n/a     n/a       n/a   n/a      r01_first_synthesis.rst
+02   pgen_part  grid             n/a     n/a     n/a     n/a       n/a   n/a      r02_floorplan.rst (failed)
+02   pgen_top   trial route      n/a     n/a     n/a     1,148 e   n/a   n/a      r02_floorplan.rst
+03   pgen_top   placement        -0.573  -0.583  n/a     47 e      n/a   n/a      r03_placement.rst
+03   pgen_top   placement        -0.337  -0.337  n/a     103 e     n/a   n/a      r03_placement.rst
+03   pgen_part  placement        +1.328  0       n/a     12 e      n/a   n/a      r03_placement.rst
+03   pgen_top   placement        +0.237  0       n/a     103 e     n/a   n/a      r03_placement.rst
+05   pgen_part  detailed route   +0.709  0       +0.057  0         0     424,711  r05_routing.rst
+05   pgen_top   detailed route   +0.485  0       +0.004  313       0     336,796  r05_routing.rst
+05   pgen_top   detailed route   +0.281  0       +0.029  4         0     341,846  r05_routing.rst
+05   pgen_part  detailed route   +0.564  0       +0.105  0         0     441,444  r05_routing.rst
+05   pgen_top   detailed route   +0.246  0       +0.044  1         0     340,846  r05_routing.rst
+06   pgen_part  sign-off         +0.354  0       +0.132  0         0     441,444  r06_partition_signoff.rst
+===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
+
+An "e" marks a count of congested gcell edges from the trial route after
+placement instead of tracks. Run 04 was a bench run and has no layout row.
+
+2. Records
+==========
+
+* ``r01_first_synthesis.rst``: cell counts and the sizing parameter
+* ``r02_floorplan.rst``: partition and top grids, fail log channel
+* ``r03_placement.rst``: port buffers and the registered BIST status
+* ``r04_reset_of_gated_flops.rst``: clock gates open during reset
+* ``r05_routing.rst``: clock trees, routing, antennas and clock latency
+* ``r06_partition_signoff.rst``: first whole sign-off of the partition
