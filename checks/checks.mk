@@ -68,8 +68,9 @@ xcheck:
 
 FLAT_TOP_NETLIST  ?= $(call last_netlist,pgen_top)
 FLAT_PART_NETLIST ?= $(call last_netlist,pgen_part)
-FLAT_TOP_SPEF     ?= $(BUILD)/pgen_top/final_func.spef
-FLAT_PART_SPEF    ?= $(BUILD)/pgen_part/final_func.spef
+# The flow extracts each corner once; CORNER in a path stands for it
+FLAT_TOP_SPEF     ?= $(BUILD)/pgen_top/final_CORNER.spef
+FLAT_PART_SPEF    ?= $(BUILD)/pgen_part/final_CORNER.spef
 FLAT_PREROUTE     ?= 0
 FLAT_CLOCK_TREE   ?= $(if $(filter %/final.v,$(FLAT_TOP_NETLIST)),1,0)
 FLAT_CORNERS      ?= slow fast
@@ -78,7 +79,7 @@ FLAT_NAME         ?= flat-timing
 flat_timing_env = CORNER=$(1) MODE=$(2) MODE_SDC=$(call mode_sdc,pgen_top,$(2)) OUTPUT=$(CHECKS)/$(FLAT_NAME)/$(1)_$(2).txt \
     MACROS="$(sort $(pgen_top_MACROS) $(pgen_part_MACROS))" TOP_NETLIST=$(FLAT_TOP_NETLIST) \
     PART_NETLIST=$(FLAT_PART_NETLIST) PART_INSTANCES="u_part0 u_part1 u_part2 u_part3" \
-    TOP_SPEF=$(FLAT_TOP_SPEF) PART_SPEF=$(FLAT_PART_SPEF) PREROUTE=$(FLAT_PREROUTE) CLOCK_TREE=$(FLAT_CLOCK_TREE)
+    TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) PART_SPEF=$(subst CORNER,$(1),$(FLAT_PART_SPEF)) PREROUTE=$(FLAT_PREROUTE) CLOCK_TREE=$(FLAT_CLOCK_TREE)
 
 flat-timing:
 	$(call netlist_ready,pgen_top,$(FLAT_TOP_NETLIST))
