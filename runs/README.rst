@@ -41,3 +41,4 @@ placement instead of tracks. Run 04 was a bench run and has no layout row.
 * ``r04_reset_of_gated_flops.rst``: clock gates open during reset
 * ``r05_routing.rst``: clock trees, routing, antennas and clock latency
 * ``r06_partition_signoff.rst``: first whole sign-off of the partition
+* ``r07_rtl_freeze.rst``: RTL freeze and the outline at 62%
