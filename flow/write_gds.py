@@ -59,6 +59,8 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No time stamps, so that a rebuild from the same database gives the same file
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.output, save)
     print(f"wrote {args.output}: {len(top.called_cells())} cells under {top.name}")
