@@ -27,6 +27,8 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 05   pgen_part  detailed route   +0.564  0       +0.105  0         0     441,444  r05_routing.rst
 05   pgen_top   detailed route   +0.246  0       +0.044  1         0     340,846  r05_routing.rst
 06   pgen_part  sign-off         +0.354  0       +0.132  0         0     441,444  r06_partition_signoff.rst
+08   pgen_part  sign-off PASS    +0.354  0       +0.132  0         0     441,444  r08_signoff.rst
+08   pgen_top   sign-off         +0.523  0       +0.093  0         0     340,846  r08_signoff.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -42,3 +44,4 @@ placement instead of tracks. Run 04 was a bench run and has no layout row.
 * ``r05_routing.rst``: clock trees, routing, antennas and clock latency
 * ``r06_partition_signoff.rst``: first whole sign-off of the partition
 * ``r07_rtl_freeze.rst``: RTL freeze and the outline at 62%
+* ``r08_signoff.rst``: whole sign-off of both levels

@@ -29,6 +29,7 @@ pgen_top,exceptions,11
 pgen_top,hold_slack_ns,0.092977
 pgen_top,max_delays_ns,8
 pgen_top,period_ns,8
+pgen_top,power_mw,15.4157
 pgen_top,setup_slack_ns,0.52314
 pgen_top,synth_cells,11581
 pgen_top,timed_endpoints,33876

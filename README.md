@@ -12,11 +12,11 @@ log, the AHB-Lite slave and the BIST of its own SRAMs.
 ## Targets and results
 
 The figures come from the layout built by `make final` at commit `bbfe735`,
-judged by the sign-off command in the runs `build/signoff/pgen_part` and
-`build/signoff/pgen_top` (listed in [runs/README.rst](runs/README.rst)), and
-from the bench and the project's own checks on the same build. The design
-is **not signed off**: no level has reached SIGNOFF PASS yet, and the open
-items are listed in `signoff/pending` and below.
+judged by the sign-off command (run 08 in [runs/README.rst](runs/README.rst)),
+and from the bench and the project's own checks on the same build. The
+partition `pgen_part` reached **SIGNOFF PASS**. The top `pgen_top` is
+**not signed off**: its open items are listed in `signoff/pending` and
+below, so the design as a whole is not signed off.
 
 | target | specification | pgen_part | pgen_top | from |
 |---|---|---|---|---|
@@ -31,8 +31,8 @@ items are listed in `signoff/pending` and below.
 | channels between partitions | at most 40 um | | 20 um | floorplan check |
 | starting utilization | 62% | 62.0% (67.3% routed) | 47% of the top region (open) | floorplan check |
 | scan chains | at most 700 flops | 8 of 467 to 468 | 8 of 154 to 469, plus the partitions' 32 | scan shift simulation |
-| static IR drop | 1.5% per level | 0.03% (ideal feeds on TopMetal1) | not yet judged | sign-off ir |
-| DRC, LVS | no marker | pass | not yet judged | sign-off drc, lvs |
+| static IR drop | 1.5% per level | 0.03% (ideal feeds on TopMetal1) | 0.07% (ideal feeds on TopMetal2) | sign-off ir |
+| DRC, LVS | no marker | pass | LVS pass; DRC 16,384 off-grid markers inside the kit SRAMs (open, tool) | sign-off drc, lvs |
 | coverage | 90% lines and branches | 99.0% / 98.1% | 98.7% / 98.0% | sign-off coverage |
 | mutants | 85% and 70% caught | 87% / 90% | 97% / 100% | sign-off mutants |
 | port buffers | every switching port | pass | 896 south ports open | sign-off electrical |
@@ -58,8 +58,17 @@ Open items, each with its figure in `signoff/pending`:
   log SRAMs set the strip's height.
 - The 896 south ports of the top meet the partitions' own port buffers with
   no buffer at the top.
-- The top's DRC, LVS, power, IR drop and levels checks had not run to their
-  end at the time of these figures (they need the partition's report).
+- The top's DRC finds 16,384 off-grid Metal1 pin shapes, every one inside
+  the kit's 256x64 SRAMs within the partitions. The same SRAMs are taken as
+  black boxes where a level places them, so this stands as a pending row
+  whose reason starts with 'tool:', and the partition's own DRC stands in.
+- The top's levels check reads a partition run of the decks alone, because
+  the partition's whole run (SIGNOFF PASS) was made from a copy of the build
+  folder outside the project.
+
+The top's LVS passed in a run of its own (`build/signoff/pgen_top_lvs`),
+after the partition's decks ran inside the project; in the whole top run it
+could not yet find the partition's report.
 
 The top's DRC runs the kit's main rules only (`[decks] extra_rules = false`),
 because the extra rules run on one core and take over an hour on this die;
