@@ -1388,6 +1388,55 @@ module pgen_tb;
       $display("MBIST not done after %0d cycles", vedge - started);
   endtask
 
+  // MBIST entered while a vector read is on its way to partition 0, then left in mid-march.
+  // The read is accepted before the synchronized enable refuses it and waits for the SRAMs.
+  // It must reach them only after the idle cycle that follows the fall of A_BIST_EN, which
+  // the SRAM models check. The entry time is tried at several offsets from the address phase
+  // until one read is answered only after MBIST was left.
+  task automatic mbist_entry_race();
+    real         entry_ns [5] = '{39.0, 35.0, 43.0, 31.0, 47.0};
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    bit          answered;
+    bit          held;
+
+    held = 1'b0;
+    foreach (entry_ns[i]) begin
+      answered = 1'b0;
+      fork
+        begin
+          ahb_access(1'b0, vector_addr(0, 9, 0), 32'h0, 3'd2, data, error, aborted);
+          answered = 1'b1;
+        end
+        begin
+          @(posedge hclk);
+          #(entry_ns[i]);
+          mbist_en = 1'b1;
+          repeat (100) @(posedge vclk);
+          held = !answered;
+          if (held) begin
+            repeat (1400) @(posedge vclk);
+            if (mbist_done !== 1'b0)
+              fail_check("mbist_done set 1500 cycles into March C-");
+          end
+          #2.3;
+          mbist_en = 1'b0;
+        end
+      join
+      if (held) begin
+        $display("vector read held through MBIST entry at %0.1f ns: %s", entry_ns[i],
+                 aborted ? "no answer" : error ? "ERROR" : "OKAY");
+        if (aborted)
+          fail_check("vector read held through MBIST got no answer");
+        break;
+      end
+      repeat (20) @(posedge vclk);
+    end
+    if (!held)
+      fail_check("no vector read was held through MBIST entry");
+  endtask
+
   task automatic test_mbist();
     logic [31:0] status;
     bit          done;
@@ -1455,13 +1504,7 @@ module pgen_tb;
     run_case("flow_nested");
 
     // MBIST left in mid-march gives the SRAMs back to the function
-    #2.3;
-    mbist_en = 1'b1;
-    repeat (1500) @(posedge vclk);
-    if (mbist_done !== 1'b0)
-      fail_check("mbist_done set 1500 cycles into March C-");
-    #2.3;
-    mbist_en = 1'b0;
+    mbist_entry_race();
     repeat (20) @(posedge vclk);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
       fail_check("mbist_done or mbist_fail high after MBIST was left early");
