@@ -85,6 +85,10 @@ top        20      partition 0 reset through the stages in
                    ``test_mode``                                    none
 =========  ======  ===============================================  ==========
 
+With the extended mbist run, the partition's mutants are caught 27 of 30
+in the draw over all modules and 18 of 20 in control logic, and the top's
+29 of 30 and 20 of 20.
+
 3.2 Caught
 ----------
 
