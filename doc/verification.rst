@@ -145,3 +145,21 @@ the sequencer is idle after a reset and the bridge accepts the first
 access only after ``vclk_ready``, which is partition 0's second stage in
 both cases. The partition's outputs are at their reset values throughout,
 which the vreset run checks after its ``test_mode`` pulse.
+
+4. Open findings
+================
+
+A probe run of the bench, made while the mutants above were studied and
+not committed, found one fault that no run covers. In ``test_mode``, a
+``vrst_n`` pulse shorter than one hclk period while an AHB access to a
+vclk target is in flight can leave the bridge waiting. The hclk half never
+sees ``vclk_ready`` fall, so it keeps its request high and waits for an
+acknowledge, while the vclk half leaves reset waiting for that request to
+fall. The data phase of the access then never completes, and the slave
+stays stalled until the next reset. The same happens without any mutant.
+
+Specification, section 2.3 uses ``test_mode`` only in the shift mode,
+where no AHB access runs, and in the functional mode the synchronized
+reset stays low for at least two vclk cycles, which the hclk half always
+sees. The fault therefore lies outside the specified modes, but the
+frozen RTL does not guard against it, and it stays open.
