@@ -95,6 +95,20 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)):
 signoff-pgen_top: signoff-pgen_part
 signoff-pgen_top_eco: signoff-pgen_part_eco
 
+# Release bars on the released design, after make signoff: nothing may be
+# open, and the ECO's extra bench runs count for neither coverage nor mutants
+RELEASE_CONFIGS := pgen_part_eco pgen_top_eco
+
+.PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
+
+release:
+	$(MAKE) -j 2 $(addprefix release-,$(RELEASE_CONFIGS)) THREADS=$(THREADS)
+
+$(addprefix release-,$(RELEASE_CONFIGS)):
+	$(SIGNOFF) run signoff/$(@:release-%=%).toml --release -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/release_$(@:release-%=%) > $(BUILD)/release-$(@:release-%=%).log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|OPEN|ERROR|SIGNOFF) ' $(BUILD)/release-$(@:release-%=%).log; exit $$status
+
 # -----------------------------------------------------------------------------
 # Own checks of the sign-off run
 # -----------------------------------------------------------------------------
