@@ -34,7 +34,10 @@ kit has one extraction rule set, so the three SPEF files of a level are
 the same extraction. Sign-off scales its capacitance by 1.12 and 0.88 for
 its maximum and minimum RC, which the SPEF does not carry. Each Liberty
 view is written from constraints without the clock port's driving cell,
-so that the top does not count it twice.
+so that the top does not count it twice. Because each corner is written
+alone, the fast view carries its own clock-to-output delays: in run 13's
+ECO views the rising arc of ``mbist_done`` starts at 2.00 ns slow, 1.29 ns
+typical and 0.87 ns fast.
 
 2. Instantiation and power
 ==========================
