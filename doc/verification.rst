@@ -68,9 +68,10 @@ mbist_fault (coupling)  ``mbist_fail`` for a coupling fault in
 3.1 Outcome
 -----------
 
-The last sign-off met both mutant bars, and seven mutants survived it.
-Partition mutants sit in ``u_part0`` of the top bench. The table gives the
-outcome for each of them.
+Run 13 met both mutant bars, and seven mutants survived it. Partition
+mutants sit in ``u_part0`` of the top bench. The table gives the outcome
+for each of them. The ECO's configurations draw the same mutants, with
+partition numbers 22 and 28 in place of 20 and 26.
 
 =========  ======  ===============================================  ==========
 level      number  change                                           caught by
@@ -85,9 +86,9 @@ top        20      partition 0 reset through the stages in
                    ``test_mode``                                    none
 =========  ======  ===============================================  ==========
 
-With the extended mbist run, the partition's mutants are caught 27 of 30
-in the draw over all modules and 18 of 20 in control logic, and the top's
-29 of 30 and 20 of 20.
+With the extended mbist run, run 14 caught the partition's mutants 27 of
+30 in the draw over all modules and 18 of 20 in control logic, both for
+the frozen design and for the ECO, and the top's 29 of 30 and 20 of 20.
 
 3.2 Caught
 ----------

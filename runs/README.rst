@@ -41,6 +41,10 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 13   pgen_top   sign-off PASS    +0.338  0       +0.051  n/a       0     n/a      r13_uninterrupted_signoff.rst
 13   pgen_part  ECO, release     +0.202  0       +0.127  n/a       0     n/a      r13_uninterrupted_signoff.rst
 13   pgen_top   ECO, release     +0.201  0       +0.059  n/a       0     n/a      r13_uninterrupted_signoff.rst
+14   pgen_part  sign-off PASS    +0.900  0       +0.133  0         0     440,357  r14_release.rst
+14   pgen_top   sign-off PASS    +0.338  0       +0.051  n/a       0     n/a      r14_release.rst
+14   pgen_part  ECO, release     +0.202  0       +0.127  n/a       0     n/a      r14_release.rst
+14   pgen_top   ECO, release     +0.201  0       +0.059  n/a       0     n/a      r14_release.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -62,3 +66,4 @@ placement instead of tracks. Run 04 was a bench run and has no layout row.
 * ``r11_eco.rst``: ECO of the expect inversion and mask on both routed levels
 * ``r12_clean_signoff.rst``: sign-off of both levels and the ECO in a clean clone
 * ``r13_uninterrupted_signoff.rst``: one uninterrupted ``make signoff``, and the release of the ECO
+* ``r14_release.rst``: release 1.0, with the bench's extended mbist run

@@ -12,25 +12,24 @@ per-channel expect inversion and mask as an ECO on the signed-off databases.
 
 ## Targets and results
 
-The figures come from one `make signoff` in a clean clone of commit
-`30f5b13` (run 12 in [runs/README.rst](runs/README.rst)): both levels built
-from RTL to GDS, the ECO applied to their routed databases, the whole
-sign-off of the four configurations and the project's own checks. The
-clone's build was started at `fbe07e2`, and three faults found there were
-mended by the same make steps at the commits that mended them, the last
-being `30f5b13`; one uninterrupted `make signoff` of the final commit has
-not been run yet.
+Release 1.0 is signed off. The figures come from one uninterrupted `make
+signoff` in a clean clone of commit `0294523` (run 14 in
+[runs/README.rst](runs/README.rst)): both levels built from RTL to GDS, the
+ECO applied to their routed databases, the whole sign-off of the four
+configurations, the project's own checks and the hand-off views, followed
+by `make release` in the same build.
 
 | configuration | verdict |
 |---|---|
-| `pgen_part` | **SIGNOFF PASS** (29 checks) |
-| `pgen_top` | **SIGNOFF PASS** (30 checks, with the partition's run linked) |
-| `pgen_part_eco` | **SIGNOFF PASS** (30 checks, `frozen` against the signed-off DEF) |
-| `pgen_top_eco` | **SIGNOFF PASS** (31 checks) |
+| `pgen_part` | **SIGNOFF PASS** (30 checks) |
+| `pgen_top` | **SIGNOFF PASS** (31 checks, with the partition's run linked) |
+| `pgen_part_eco` | **SIGNOFF PASS** (31 checks, `frozen` against the signed-off DEF), and at `--release` |
+| `pgen_top_eco` | **SIGNOFF PASS** (32 checks), and at `--release` |
 
 The project's own checks passed on both variants, and no pending row is
-left (`signoff/pending` is gone). `signoff run --release` has not been run yet, so release 1.0 is built
-and signed off but its release verdict is still open.
+left (`signoff/pending` does not exist). Run 13 made the same run at
+`2784529`, before the bench change of the mbist run, with the same layout
+figures.
 
 | target | specification | pgen_part | pgen_top | from |
 |---|---|---|---|---|
@@ -50,7 +49,7 @@ and signed off but its release verdict is still open.
 | static IR drop | 1.5% per level | 0.025% | 0.066% | sign-off ir (ideal feeds) |
 | DRC, LVS | no marker | pass | pass | sign-off drc, lvs |
 | coverage | 90% lines and branches | 99.0% / 98.1% | 98.7% / 98.0% | sign-off coverage |
-| mutants | 85% and 70% caught | 87% / 90% | 97% / 100% | sign-off mutants |
+| mutants | 85% and 70% caught | 90% / 90% | 97% / 100% | sign-off mutants |
 | port buffers | every die port | pass | pass, 896 in the south strip | sign-off electrical |
 
 ## Status
@@ -59,29 +58,39 @@ The RTL is frozen at commit `9407646`. The ECO adds the per-channel
 `INVERT` and `MASK` registers (specification, section 5.7) as patches in
 `eco/`, applied to the signed-off routed databases of both levels.
 
-Closed: every level and the ECO at full size to GDS with SIGNOFF PASS; the
-top's region at the 62% start with the fail log SRAMs side by side and the
-keep-out at x = 1,400 to 1,700 um; a top buffer at every die port, with the
-south strip on its own supply pair; the partition's budgets re-derived for
-the new top; the hand-off views of both variants (`make handoff`); the
-specification's floorplan and size section, the integration notes and the
+Closed: every level and the ECO at full size to GDS with SIGNOFF PASS in
+one uninterrupted `make signoff` from a clean checkout, and the release
+bars on the ECO's configurations; the top's region at the 62% start with
+the fail log SRAMs side by side and the keep-out at x = 1,400 to 1,700 um;
+a top buffer at every die port, with the south strip on its own supply
+pair; the partition's budgets re-derived for the new top; the hand-off
+views of both variants (`make handoff`); the specification's floorplan and
+size section, the integration notes, the verification document and the
 labelled floorplan pictures in `doc/`.
 
 Open:
 
-- One uninterrupted `make signoff` of the final commit. The run above was
-  started at `fbe07e2`; its three faults (ECO port skew, a top setup path
-  read 0.38 ns worse at maximum RC, NWell spacing in the south strip) were
-  mended and the affected levels rebuilt and run again in the same build.
-- `signoff run --release` on the ECO configurations.
 - Thin hold margins at the top: +0.051 ns at sign-off and +0.055 ns flat.
 - Global routing of the top leaves 30 to 50 tracks of overflow, which
   detailed routing closes with no violation.
+- In `test_mode`, a `vrst_n` pulse shorter than one hclk period during an
+  AHB access can leave the bridge stalled until the next reset. It lies
+  outside the specified modes and was found by a probe run of the bench
+  (verification document, section 4); the frozen RTL does not guard
+  against it.
+- Six mutants survive the bench (five at the partition, one at the top).
+  The verification document, section 3 gives for each why no stimulus at
+  the ports can show it.
+- The compare stage's slack after the ECO (+2.64 ns) is the layout tool's
+  figure from nominal extraction, not a sign-off figure.
 
 The top's DRC runs the kit's main rules only (`[decks] extra_rules =
 false`), because the extra rules run on one core and take over an hour on
-this die; the partition runs both. Static IR drop is computed with ideal
-feeds on each level's top straps, so it is an estimate.
+this die; the partition runs both, and a release runs the main rules at
+both levels. Neither level carries metal fill, so the kit's density rules
+are not run; fill and density are left to the chip's assembly. Static IR
+drop is computed with ideal feeds on each level's top straps, so it is an
+estimate.
 
 ## Building and testing
 
@@ -91,7 +100,8 @@ checks at both levels, the flow at full size through detailed routing at
 both levels with the routed layouts held to their checks, the early
 constraint checks on the placed designs, the floorplan and scan target check
 and its bad input, and the equivalence check of the last netlist against the
-RTL. It took 27 minutes in a clean clone on this machine.
+RTL. It took 24 minutes in a clean clone of commit `ad75afd` with an empty
+HOME on this machine.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, applies
 the ECO to the routed databases (`make eco-final`), runs the whole sign-off
@@ -100,7 +110,9 @@ project's own checks (scan shift through every chain, the four-state check
 after reset, flat timing across both levels at both corners in every mode,
 the floorplan and scan targets, equivalence of both levels and of the ECO),
 and writes the hand-off views (`make handoff`). It runs outside CI and took
-about 45 minutes for the frozen levels and as long again for the ECO, side by side, with 8 threads.
+62 minutes in run 13 and 67 in run 14 with 8 threads, with the frozen and
+the ECO chains side by side. `make release` then runs the release bars on both ECO
+configurations in the same build.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and Python 3 with pytest.
@@ -126,5 +138,6 @@ hold the same locked limits, a `[frozen]` table against the signed-off DEF
 | [doc/spec.rst](doc/spec.rst) | specification, floorplan and size |
 | [doc/interface.rst](doc/interface.rst) | ports, registers and access rules |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their tests |
+| [doc/verification.rst](doc/verification.rst) | bench runs, surviving mutants and open findings |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, power, budgets and notes for chip integration |
 | [runs/README.rst](runs/README.rst) | run table and run records |
