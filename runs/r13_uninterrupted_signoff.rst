@@ -46,13 +46,14 @@ The project's own checks passed on both variants:
   flat-timing-eco: PASS
   check_floorplan pgen_part: PASS
   check_floorplan pgen_top: PASS
-  eqcheck pgen_part: PASS (equivalent)
-  eqcheck pgen_top: PASS (equivalent)
+  equiv pgen_part: PASS (equivalent)
+  equiv pgen_top: PASS (equivalent)
+  equiv-eco pgen_part: PASS (equivalent)     (against the patched RTL)
+  equiv-eco pgen_top: PASS (equivalent)      (against the patched RTL)
 
-The equivalence lines appear twice in the log, once for ``make equiv`` and
-once for ``make equiv-eco`` at each level. Flat timing read setup +0.324 ns
-and hold +0.055 ns (ECO +0.307 and +0.069 ns), worst over both corners and
-the three modes.
+The equivalence lines are named by their make targets. Flat timing read
+setup +0.324 ns and hold +0.055 ns (ECO +0.307 and +0.069 ns), worst over
+both corners and the three modes.
 
 2. Release
 ==========

@@ -40,10 +40,13 @@ The project's own checks passed on both variants:
   flat-timing-eco: PASS
   check_floorplan pgen_part: PASS
   check_floorplan pgen_top: PASS
-  eqcheck pgen_part: PASS (equivalent)
-  eqcheck pgen_top: PASS (equivalent)
+  equiv pgen_part: PASS (equivalent)
+  equiv pgen_top: PASS (equivalent)
+  equiv-eco pgen_part: PASS (equivalent)     (against the patched RTL)
+  equiv-eco pgen_top: PASS (equivalent)      (against the patched RTL)
 
-The scan and equivalence lines appear once for each variant.
+The scan lines appear once for each variant, and the equivalence lines
+are named by their make targets.
 
 2. Mutants
 ==========
