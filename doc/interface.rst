@@ -122,6 +122,10 @@ Accesses are refused with ERROR in these cases:
 
 * a size other than word, or an unmapped address,
 * a vclk target while the vclk side is in reset,
+* a vclk target whose access is in flight when ``vrst_n`` is asserted, or
+  whose request reaches the bridge's vclk half before that half has seen
+  the request low after a vclk reset of any width (specification,
+  section 7.2),
 * a memory target while ``STATUS.STOPPED`` is 0 or MBIST is enabled,
 * a write to ``START_ADDR``, ``EXPECT_DELAY``, a state map entry,
   ``INVERT`` or ``MASK`` while ``STATUS.STOPPED`` is 0,
@@ -227,10 +231,12 @@ case                                 outcome
 AHB access against a running         Memory accesses and configuration writes get
 pattern                              ERROR until ``STATUS.STOPPED``; register reads
                                      and fail counter reads are served at any time.
-Bridge against either reset          An access in flight at ``vrst_n`` ends with
-                                     ERROR. At ``hrst_n`` the access is dropped; a
-                                     vclk access already accepted finishes, and no
-                                     other word is written.
+Bridge against either reset          An access in flight at ``vrst_n`` of any
+                                     width ends with ERROR, unless its acknowledge
+                                     had reached the hclk half; the next access
+                                     completes normally. At ``hrst_n`` the access
+                                     is dropped; a vclk access already accepted
+                                     finishes, and no other word is written.
 Fail log reads against logging       Reads are accepted only while stopped, when
                                      the queue is empty and no record can arise.
 MBIST against functional access      AHB memory accesses and ``START`` get ERROR

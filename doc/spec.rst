@@ -496,6 +496,35 @@ that the vclk half has accepted finishes and no other word is written. An
 access in flight when ``vrst_n`` is asserted ends with ERROR, and the hclk
 half starts a new request only from an idle handshake.
 
+This holds for a vclk reset of any width and in every mode. A reset that
+the hclk half sees through ``vclk_ready`` ends the access at once. A shorter
+one, such as a ``vrst_n`` pulse of less than one hclk period in
+``test_mode``, where the pin reaches the flops directly, can pass unseen by
+the hclk half. The vclk half then finds the request still high when it
+leaves reset, and refuses it: it acknowledges the request with its abort
+flag set, and the hclk half answers the access with ERROR. The vclk half
+refuses in the same way a request raised while ``vrst_n`` is low or in the
+first two vclk cycles after it rises, since it cannot tell such a request
+from one left over the reset.
+
+The outcomes are these, for a read or a write to any vclk target:
+
+* An access in flight when ``vrst_n`` is asserted gets ERROR and is not
+  carried out after the reset. Only an access that the vclk half had
+  already acknowledged, and whose acknowledge reached the hclk half, ends
+  with OKAY; the reset then clears what it wrote to a register.
+* An access that starts while ``vrst_n`` is low, or in the first two vclk
+  cycles after it rises, gets ERROR if the vclk side is still seen in reset
+  or the request reaches the vclk half before it has seen the request low.
+  Otherwise it completes normally.
+* Either way, the data phase ends no later than ten hclk cycles after
+  ``vrst_n`` rises, and the next access completes normally.
+
+The same outcomes hold for an access in the first hclk cycle after either
+reset ends. Release 1.0 lacked the refusal, so a reset unseen by the hclk
+half left the bridge waiting until the next reset (release 1.1 fixes this
+in metal, section 10.6).
+
 8. Memory BIST
 ==============
 
