@@ -110,7 +110,7 @@ $(BUILD)/%/sig/scan_stitch.sig: FORCE
 
 $(BUILD)/%/sig/place.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,place,$*) > $(@D)/place.settings
-	$(call signature,$*,flow/common.tcl flow/place.tcl $(@D)/place.settings)
+	$(call signature,$*,flow/common.tcl flow/place.tcl flow/spares.tcl $(@D)/place.settings)
 
 $(BUILD)/%/sig/congestion.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design|place,$*) > $(@D)/congestion.settings

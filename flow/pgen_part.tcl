@@ -50,6 +50,16 @@ set place_input_diode          sg13g2_antennanp
 set place_facing_distance      0.0
 set place_output_buffer        sg13g2_buf_4
 set place_route_adjustments    {Metal2 0.60 Metal3 0.45 Metal4 0.20 Metal5 0.15}
+# Spare cells (specification, section 10.6): one cluster's mix, a regular
+# grid over the logic area, and extra clusters beside the units most likely
+# to change
+set place_spare_cluster        {sg13g2_inv_1 3 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_1 3 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 2 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1}
+set place_spare_tie_fanout     8
+set place_spare_window         50.0
+set place_spare_min_cells      40
+set place_spare_pitch          {160.0 160.0}
+set place_spare_units          {u_cmp u_plslave}
+set place_spare_dense          2
 
 # Clock tree
 set cts_buffers                {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

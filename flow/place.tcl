@@ -8,6 +8,10 @@ prepare_optimization
 
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
+# Spare cells, legalized with the rest below
+source flow/spares.tcl
+insert_spares
+
 # Ports wired to a partition pin a few microns away keep that wire through
 # every repair. The partition buffers them itself, and no rows lie between
 # it and the die edge, so a buffer would be pulled far into the top's strip.
