@@ -30,31 +30,36 @@ equiv:
 	$(call equiv_run,$(LEVEL),$(EQCHECK_NETLIST),$(CHECKS)/eqcheck-$(LEVEL),$(CHECKS)/eqcheck-$(LEVEL).txt)
 
 # -----------------------------------------------------------------------------
-# ECO
+# ECO and fix
 # -----------------------------------------------------------------------------
-# The ECO's routed netlist, or netlist $(4), against the patched RTL, with
-# the patched synthesis as the flow's netlist. The patched copy's file list
-# names its sources from the copy's root, so a rooted list is written first.
+# The variant's routed netlist, or netlist $(4), against its patched RTL,
+# with the patched synthesis as the flow's netlist. The patched copy's file
+# list names its sources from the copy's root, so a rooted list is written
+# first. EQUIV_VARIANT is eco (release 1.0's ECO) or fix (release 1.1's).
 
-ECO_SOURCES   ?= $(BUILD)/eco/src
-eco_file_list  = $(CHECKS)/eqcheck-eco-$(1).f
+EQUIV_VARIANT     ?= eco
+ECO_SOURCES       ?= $(BUILD)/$(EQUIV_VARIANT)/src
+EQUIV_BAD_NETLIST ?= $(BUILD)/$(LEVEL)/final.v
+eco_file_list      = $(CHECKS)/eqcheck-$(EQUIV_VARIANT)-$(1).f
 
 equiv_eco_run = mkdir -p $(2) && sed -E 's:^(\s*)(rtl/):\1$(ECO_SOURCES)/\2:' $(ECO_SOURCES)/$($(1)_FILE_LIST) > $(call eco_file_list,$(1)) && \
     env $(call eqcheck_synth_env,$(1),$(2)) FILE_LIST=$(call eco_file_list,$(1)) LEVEL=$(1) \
-    NETLIST=$(or $(4),$(BUILD)/eco/$(1)/final.v) WORK=$(2) REPORT=$(3) FLOW_NETLIST=$(BUILD)/eco/$(1)/1_synth.v \
+    NETLIST=$(or $(4),$(BUILD)/$(EQUIV_VARIANT)/$(1)/final.v) WORK=$(2) REPORT=$(3) \
+    FLOW_NETLIST=$(BUILD)/$(EQUIV_VARIANT)/$(1)/1_synth.v \
     CLOCKS="$($(1)_CLOCKS)" BUDGET=$(EQCHECK_BUDGET) VERSIONS="$(EQCHECK_VERSION); $(SYNTH_VERSION)" bash tools/eqcheck/run.sh
 
 .PHONY: equiv-eco
 
 equiv-eco:
-	test -f $(BUILD)/eco/$(LEVEL)/final.v && test -f $(ECO_SOURCES)/$($(LEVEL)_FILE_LIST)
-	$(call equiv_eco_run,$(LEVEL),$(CHECKS)/eqcheck-eco-$(LEVEL),$(CHECKS)/eqcheck-eco-$(LEVEL).txt)
+	test -f $(BUILD)/$(EQUIV_VARIANT)/$(LEVEL)/final.v && test -f $(ECO_SOURCES)/$($(LEVEL)_FILE_LIST)
+	$(call equiv_eco_run,$(LEVEL),$(CHECKS)/eqcheck-$(EQUIV_VARIANT)-$(LEVEL),$(CHECKS)/eqcheck-$(EQUIV_VARIANT)-$(LEVEL).txt)
 
-# The variant must reject the signed-off netlist, which lacks the change
+# The variant must reject the netlist that lacks its change: the signed-off
+# one for the ECO, the ECO's for the fix
 .PHONY: equiv-eco-bad
 
 equiv-eco-bad:
-	test -f $(BUILD)/$(LEVEL)/final.v && test -f $(ECO_SOURCES)/$($(LEVEL)_FILE_LIST)
-	! ( $(call equiv_eco_run,$(LEVEL),$(CHECKS)/eqcheck-eco-bad-$(LEVEL),$(CHECKS)/eqcheck-eco-bad-$(LEVEL).txt,$(BUILD)/$(LEVEL)/final.v) ) > /dev/null
-	grep -q "FAIL (not equivalent)" $(CHECKS)/eqcheck-eco-bad-$(LEVEL).txt
-	@echo "equiv-eco-bad: the signed-off $(LEVEL) netlist was rejected against the patched RTL"
+	test -f $(EQUIV_BAD_NETLIST) && test -f $(ECO_SOURCES)/$($(LEVEL)_FILE_LIST)
+	! ( $(call equiv_eco_run,$(LEVEL),$(CHECKS)/eqcheck-$(EQUIV_VARIANT)-bad-$(LEVEL),$(CHECKS)/eqcheck-$(EQUIV_VARIANT)-bad-$(LEVEL).txt,$(EQUIV_BAD_NETLIST)) ) > /dev/null
+	grep -q "FAIL (not equivalent)" $(CHECKS)/eqcheck-$(EQUIV_VARIANT)-bad-$(LEVEL).txt
+	@echo "equiv-eco-bad: $(EQUIV_BAD_NETLIST) was rejected against the $(EQUIV_VARIANT) RTL"
