@@ -49,30 +49,35 @@ $(ECO)/%/final.def $(ECO)/%/final.v $(ECO)/%/scan_chains.txt: $(ECO)/%/final.odb
 # GDS, reports and parasitics
 # -----------------------------------------------------------------------------
 
-$(ECO)/%/final.gds: $(ECO)/%/final.def $(BUILD)/%/sig/gds.sig $$(foreach block,$$($$*_BLOCKS),$(ECO)/$$(block)/final.gds)
-	$(PYTHON) flow/write_gds.py --def $< --output $@ --map $(LAYER_MAP) \
-	    --lef $(TECH_LEF) $(call eco_lefs,$*) \
-	    --gds $(CELL_GDS) $(foreach macro,$($*_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
-	        $(foreach block,$($*_BLOCKS),$(ECO)/$(block)/final.gds) \
-	    > $(ECO)/$*/logs/final_gds.log 2>&1 || { tail -20 $(ECO)/$*/logs/final_gds.log; exit 1; }
-	tail -3 $(ECO)/$*/logs/final_gds.log
+define routed_views
+$(1)/%/final.gds: $(1)/%/final.def $(BUILD)/%/sig/gds.sig $$$$(foreach block,$$$$($$$$*_BLOCKS),$(ECO)/$$$$(block)/final.gds)
+	$$(PYTHON) flow/write_gds.py --def $$< --output $$@ --map $$(LAYER_MAP) \
+	    --lef $$(TECH_LEF) $$(call eco_lefs,$$*) \
+	    --gds $$(CELL_GDS) $$(foreach macro,$$($$*_MACROS),$$(SRAM_DIR)/gds/$$(macro).gds) \
+	        $$(foreach block,$$($$*_BLOCKS),$(ECO)/$$(block)/final.gds) \
+	    > $(1)/$$*/logs/final_gds.log 2>&1 || { tail -20 $(1)/$$*/logs/final_gds.log; exit 1; }
+	tail -3 $(1)/$$*/logs/final_gds.log
 
-# Slack of each mode and corner, each in a session of its own; the
-# extraction of each corner is the ECO's SPEF
-$(ECO)/%/reports/final.txt: $(ECO)/%/final.odb $(BUILD)/%/sig/final.report.sig
-	for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
-	  env $(call eco_env,$*) INPUT=$< OUTPUT=$(@D)/final_$${mode}_$$corner.txt STAGE=final PARASITICS=extraction \
-	      MODE=$$mode MODE_SDC=$(SDC_ROOT)/$*/$$mode.sdc CORNER=$$corner \
-	      $(PNR_RUN) -log $(ECO)/$*/logs/report_final_$${mode}_$$corner.log flow/report_stage.tcl || exit 1; \
+$(1)/%/reports/final.txt: $(1)/%/final.odb $(BUILD)/%/sig/final.report.sig
+	for mode in $$(MODES); do for corner in $$(TIMING_CORNERS); do \
+	  env $$(call eco_env,$$*) BUILD_DIR=$(1)/$$* INPUT=$$< OUTPUT=$$(@D)/final_$$$${mode}_$$$$corner.txt STAGE=final \
+	      PARASITICS=extraction MODE=$$$$mode MODE_SDC=$$(SDC_ROOT)/$$*/$$$$mode.sdc CORNER=$$$$corner \
+	      $$(PNR_RUN) -log $(1)/$$*/logs/report_final_$$$${mode}_$$$$corner.log flow/report_stage.tcl || exit 1; \
 	done; done
-	env $(call eco_env,$*) INPUT=$< OUTPUT=$(@D)/final_layout.txt STAGE=final \
-	    ROUTE_LOG=$(ECO)/$*/logs/eco.log DRC_REPORT=$(ECO)/$*/reports/route_drc.rpt \
-	    $(PNR_RUN) -log $(ECO)/$*/logs/report_final_layout.log flow/report_layout.tcl
-	cat $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(@D)/final_$(mode)_$(corner).txt)) \
-	    $(@D)/final_layout.txt > $@
-	cat $@
+	env $$(call eco_env,$$*) BUILD_DIR=$(1)/$$* INPUT=$$< OUTPUT=$$(@D)/final_layout.txt STAGE=final \
+	    ROUTE_LOG=$(1)/$$*/logs/$(2).log DRC_REPORT=$(1)/$$*/reports/route_drc.rpt \
+	    $$(PNR_RUN) -log $(1)/$$*/logs/report_final_layout.log flow/report_layout.tcl
+	cat $$(foreach mode,$$(MODES),$$(foreach corner,$$(TIMING_CORNERS),$$(@D)/final_$$(mode)_$$(corner).txt)) \
+	    $$(@D)/final_layout.txt > $$@
+	cat $$@
 
-$(ECO)/%/final_slow.spef $(ECO)/%/final_fast.spef: $(ECO)/%/reports/final.txt ;
+$(1)/%/final_slow.spef $(1)/%/final_fast.spef: $(1)/%/reports/final.txt ;
+endef
+
+# GDS, with the ECO's partition; slack of each mode and corner, each in a
+# session of its own, on the level's own extraction
+$(eval $(call routed_views,$(ECO),eco))
+
 
 # Partition views of the ECO: the LEF, then the Liberty of each corner in a
 # session of its own
@@ -99,3 +104,49 @@ eco-layout: $(call eco_finished,$(LEVEL))
 eco-views: $(call eco_block_views,pgen_top)
 
 eco-final: $(call eco_finished,pgen_part) $(call eco_block_views,pgen_top) $(call eco_finished,pgen_top)
+
+# -----------------------------------------------------------------------------
+# Metal-only fix of the top (release 1.1)
+# -----------------------------------------------------------------------------
+# Spare cells of the ECO's database are joined by wiring alone. The edits
+# come from eco/fix.map; the changed nets are routed in a session of their
+# own with every other wire held, and spliced into the patched DEF.
+
+FIX     := $(BUILD)/fix
+FIX_TOP := $(FIX)/pgen_top
+
+$(FIX_TOP)/sig/fix.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,design|fix|final,pgen_top) > $(@D)/fix.settings
+	$(call signature,pgen_top,flow/common.tcl flow/fix.tcl flow/fix_route.tcl flow/fix_splice.py flow/fix_final.tcl \
+	    eco/fix.map $(@D)/fix.settings)
+
+# The partition's views are the ECO's
+$(FIX)/pgen_part:
+	@mkdir -p $(FIX)
+	ln -sfn ../eco/pgen_part $@
+
+$(FIX_TOP)/fix_patched.def $(FIX_TOP)/fix_nets.txt &: $(ECO)/pgen_top/final.odb $(FIX_TOP)/sig/fix.sig | $(FIX)/pgen_part
+	@mkdir -p $(FIX_TOP)/logs $(FIX_TOP)/reports
+	env $(call eco_env,pgen_top) BUILD_DIR=$(FIX_TOP) INPUT=$< OUTPUT=$(FIX_TOP)/fix_unused.odb FIX_MAP=eco/fix.map \
+	    $(PNR_RUN) -log $(FIX_TOP)/logs/fix.log flow/fix.tcl
+	cat $(FIX_TOP)/reports/fix.txt
+
+$(FIX_TOP)/fix_routed.def: $(FIX_TOP)/fix_patched.def $(FIX_TOP)/fix_nets.txt
+	env $(call eco_env,pgen_top) BUILD_DIR=$(FIX_TOP) INPUT=$< OUTPUT=$@ FIX_NETS=$(FIX_TOP)/fix_nets.txt \
+	    DRC_REPORT=$(FIX_TOP)/reports/route_drc.rpt $(PNR_RUN) -log $(FIX_TOP)/logs/fix_route.log flow/fix_route.tcl
+
+$(FIX_TOP)/fix_spliced.def: $(FIX_TOP)/fix_routed.def
+	$(PYTHON) flow/fix_splice.py --patched $(FIX_TOP)/fix_patched.def --routed $< --nets $(FIX_TOP)/fix_nets.txt \
+	    --output $@
+
+$(FIX_TOP)/final.odb: $(FIX_TOP)/fix_spliced.def
+	env $(call eco_env,pgen_top) BUILD_DIR=$(FIX_TOP) INPUT=$< OUTPUT=$@ \
+	    $(PNR_RUN) -log $(FIX_TOP)/logs/fix_final.log flow/fix_final.tcl
+
+$(FIX_TOP)/final.def $(FIX_TOP)/final.v: $(FIX_TOP)/final.odb ;
+
+$(eval $(call routed_views,$(FIX),fix_route))
+
+.PHONY: fix-final
+
+fix-final: $(FIX_TOP)/final.odb $(FIX_TOP)/final.gds $(FIX_TOP)/reports/final.txt

@@ -317,7 +317,9 @@ def main():
     new.connect(directions)
 
     # Registers and clock gates
-    old_registers = {name for name in old.cells if old.is_boundary(name)}
+    # Spare flops of the base are not logic and stay as they are
+    old_registers = {name for name in old.cells
+                     if old.is_boundary(name) and not plain(name).startswith("spare_")}
     new_registers = {name for name in new.cells if new.is_boundary(name)}
     added = sorted(new_registers - old_registers)
     lost = sorted(old_registers - new_registers)

@@ -1,0 +1,277 @@
+# -----------------------------------------------------------------------------
+# fix.tcl : metal-only fix, spare cells joined to the design
+# -----------------------------------------------------------------------------
+# No cell is added, removed, moved or resized. The nets whose pins change
+# lose their wires here and are routed again by fix_route.tcl with every
+# other wire held.
+
+source flow/common.tcl
+load_design
+
+set block      [ord::get_db_block]
+set fix_report [open $report_dir/fix.txt w]
+
+proc say {text} {
+  puts $::fix_report $text
+  puts "fix: $text"
+}
+
+# Registers by their RTL name, with synthesis's suffix
+proc register {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$name\$" [$inst getName]] == 0 || [$inst getName] eq $name} {
+      return $inst
+    }
+  }
+  error "fix: no register $name"
+}
+
+proc register_net {name pin} {
+  set net [[[register $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "fix: $name/$pin is open"
+  }
+  return $net
+}
+
+# The net that the one inverter on a register's output drives
+proc inverted_net {name} {
+  set found {}
+  foreach iterm [[register_net $name Q] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_inv_* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend found [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "fix: [llength $found] inverters on $name"
+  }
+  return [lindex $found 0]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# -----------------------------------------------------------------------------
+# Map
+# -----------------------------------------------------------------------------
+
+set gates {}
+set pin_moves {}
+set load_moves {}
+set map [open $::env(FIX_MAP)]
+while {[gets $map line] >= 0} {
+  set words [split_words [regsub {#.*} $line {}]]
+  if {[llength $words] == 0} {
+    continue
+  }
+  switch [lindex $words 0] {
+    pin     { lappend pin_moves [lrange $words 1 end] }
+    loads   { lappend load_moves [lrange $words 1 end] }
+    default { lappend gates $words }
+  }
+}
+close $map
+
+# Every reference resolved before anything changes
+set new_nets [dict create]
+set existing [dict create]
+set anchors  [dict create]
+proc signal {text} {
+  switch -glob $text {
+    Q:*   { set inst [register [string range $text 2 end]]; set net [[$inst findITerm Q] getNet] }
+    D:*   { set inst [register [string range $text 2 end]]; set net [[$inst findITerm D] getNet] }
+    INV:* { set inst [register [string range $text 4 end]]; set net [inverted_net [string range $text 4 end]] }
+    0     { return tie }
+    default {
+      if {![dict exists $::new_nets $text]} {
+        dict set ::new_nets $text [odb::dbNet_create [ord::get_db_block] fix_$text]
+      }
+      return [dict get $::new_nets $text]
+    }
+  }
+  dict set ::existing $text $net
+  dict set ::anchors $text [centre $inst]
+  return $net
+}
+
+set plan {}
+foreach gate $gates {
+  set pins {}
+  set points {}
+  foreach connection [lrange $gate 2 end] {
+    lassign [split $connection =] pin text
+    set net [signal $text]
+    lappend pins $pin $net
+    if {[dict exists $anchors $text]} {
+      lappend points [dict get $anchors $text]
+    }
+  }
+  lappend plan [list [lindex $gate 0] [lindex $gate 1] $pins $points]
+}
+foreach move $pin_moves {
+  lassign $move target text
+  lassign [split $target /] name pin
+  lappend resolved_pins [list [[register $name] findITerm $pin] [signal $text]]
+}
+foreach move $load_moves {
+  lassign $move from to
+  lappend resolved_loads [list [signal $from] [signal $to]]
+}
+
+# -----------------------------------------------------------------------------
+# Spares, nearest free one of each type
+# -----------------------------------------------------------------------------
+
+set all_points [concat {*}[lmap step $plan {lindex $step 3}]]
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] isSequential]} {
+    continue
+  }
+  set output_open 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output_open 0
+    }
+  }
+  if {$output_open} {
+    dict lappend free [[$inst getMaster] getName] $inst
+  }
+}
+
+set used {}
+foreach step $plan {
+  lassign $step name master pins points
+  if {[llength $points] == 0} {
+    set points $all_points
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
+  set best ""
+  set best_distance 0
+  foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+    if {$inst in $used} {
+      continue
+    }
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "fix: no free spare $master for $name"
+  }
+  lappend used $best
+  dict set chosen $name $best
+  say [format "gate %-14s %-16s spare %-34s %6.1f um from its inputs" $name $master [$best getName] [microns $best_distance]]
+}
+
+# -----------------------------------------------------------------------------
+# Edits
+# -----------------------------------------------------------------------------
+
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+foreach move $resolved_loads {
+  lassign $move from to
+  touch $from
+  touch $to
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $to
+      say "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved to [$to getName]"
+    }
+  }
+}
+
+foreach move $resolved_pins {
+  lassign $move iterm net
+  touch [$iterm getNet]
+  touch $net
+  $iterm disconnect
+  $iterm connect $net
+  say "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joined to [$net getName]"
+}
+
+foreach step $plan {
+  lassign $step name master pins
+  set inst [dict get $chosen $name]
+  foreach {pin net} $pins {
+    if {$net eq "tie"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    touch [$iterm getNet]
+    touch $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Tie nets left with no load go with their wires; the tie cell stays
+set released 0
+foreach net [dict values $touched] {
+  if {[string match spare_*_net [$net getName]]} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      incr released
+    }
+  }
+}
+say "spares used [llength $used], tie nets changed [llength [lsearch -all -glob [dict keys $touched] spare_*]], left without load $released"
+
+# -----------------------------------------------------------------------------
+# Wires of the changed nets
+# -----------------------------------------------------------------------------
+
+set layers [dict create]
+set shape [odb::dbShape]
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    } else {
+      dict set layers [[$shape getTechLayer] getName] 1
+    }
+  }
+  odb::dbWire_destroy $wire
+}
+say "layers of the removed wires: [lsort [dict keys $layers]]"
+
+set listing [open $build_dir/fix_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $listing $name
+}
+close $listing
+say "nets to route: [dict size $touched]"
+close $fix_report
+
+write_def $build_dir/fix_patched.def
