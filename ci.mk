@@ -55,16 +55,17 @@ ci-checks: ci-flow
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Every level from a clean build to GDS and the ECO on each signed-off routed
-# database, then the whole sign-off of every configuration and the project's
-# own checks, and the hand-off views of both. A top's run follows its
-# partition's, whose report it reads. Outside CI. signoff-frozen and
-# signoff-eco run one variant alone.
+# Every level from a clean build to GDS with its spare cells, the ECO on each
+# signed-off routed database and the top's metal-only fix on the ECO's, then
+# the whole sign-off of every configuration and the project's own checks, and
+# the hand-off views. A top's run follows its partition's, whose report it
+# reads. Outside CI. signoff-frozen and signoff-eco run one variant alone.
 
-SIGNOFF_CONFIGS := pgen_part pgen_part_eco pgen_top pgen_top_eco
-SIGNOFF_CHECKS  := scan-sim-pgen_part scan-sim-pgen_top scan-sim-eco-pgen_part scan-sim-eco-pgen_top xcheck \
-                   flat-timing flat-timing-eco check-floorplan equiv-pgen_part equiv-pgen_top \
-                   equiv-eco-pgen_part equiv-eco-pgen_top
+SIGNOFF_CONFIGS := pgen_part pgen_part_eco pgen_top pgen_top_eco pgen_top_fix
+SIGNOFF_CHECKS  := scan-sim-pgen_part scan-sim-pgen_top scan-sim-eco-pgen_part scan-sim-eco-pgen_top \
+                   scan-sim-fix-pgen_top xcheck flat-timing flat-timing-eco flat-timing-fix check-floorplan \
+                   equiv-pgen_part equiv-pgen_top equiv-eco-pgen_part equiv-eco-pgen_top equiv-fix-pgen_top \
+                   equiv-fix-bad
 
 .PHONY: signoff signoff-runs signoff-frozen signoff-eco signoff-checks $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_CHECKS)
 
@@ -72,12 +73,13 @@ signoff:
 	$(MAKE) clean eco-clean
 	$(MAKE) final THREADS=$(THREADS)
 	$(MAKE) eco-final THREADS=$(THREADS)
-	$(MAKE) -j 2 signoff-runs THREADS=$(THREADS)
+	$(MAKE) fix-final THREADS=$(THREADS)
+	$(MAKE) -j 3 signoff-runs THREADS=$(THREADS)
 	$(MAKE) -k signoff-checks THREADS=$(THREADS)
-	$(MAKE) handoff HANDOFF_VARIANTS="frozen eco" THREADS=$(THREADS)
+	$(MAKE) handoff HANDOFF_VARIANTS="frozen eco fix" THREADS=$(THREADS)
 
-# The frozen and the ECO chain side by side
-signoff-runs: signoff-pgen_top signoff-pgen_top_eco
+# The frozen, ECO and fix chains side by side
+signoff-runs: signoff-pgen_top signoff-pgen_top_eco signoff-pgen_top_fix
 
 signoff-frozen:
 	$(MAKE) clean eco-clean
@@ -94,10 +96,12 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)):
 
 signoff-pgen_top: signoff-pgen_part
 signoff-pgen_top_eco: signoff-pgen_part_eco
+signoff-pgen_top_fix: signoff-pgen_part_eco
 
-# Release bars on the released design, after make signoff: nothing may be
-# open, and the ECO's extra bench runs count for neither coverage nor mutants
-RELEASE_CONFIGS := pgen_part_eco pgen_top_eco
+# Release bars on what ships, after make signoff: the partition with the ECO
+# and the top with the ECO and the fix. Nothing may be open, and the extra
+# bench runs count for neither coverage nor mutants.
+RELEASE_CONFIGS := pgen_part_eco pgen_top_fix
 
 .PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
 
@@ -127,6 +131,23 @@ $(filter equiv-pgen_%,$(SIGNOFF_CHECKS)): equiv-%:
 
 $(filter equiv-eco-%,$(SIGNOFF_CHECKS)): equiv-eco-%:
 	$(MAKE) equiv-eco LEVEL=$* THREADS=$(THREADS)
+
+scan-sim-fix-pgen_top:
+	$(MAKE) scan-sim LEVEL=pgen_top SCAN_BUILD=$(BUILD)/eco SCAN_NAME=scan-sim-fix-pgen_top \
+	    SCAN_NETLIST=$(BUILD)/fix/pgen_top/final.v SCAN_PART_NETLIST=$(BUILD)/eco/pgen_part/final.v
+
+equiv-fix-pgen_top:
+	$(MAKE) equiv-eco LEVEL=pgen_top EQUIV_VARIANT=fix THREADS=$(THREADS)
+
+# The fix's RTL must reject the ECO's netlist, which lacks the refusal
+equiv-fix-bad:
+	$(MAKE) equiv-eco-bad LEVEL=pgen_top EQUIV_VARIANT=fix EQUIV_BAD_NETLIST=$(BUILD)/eco/pgen_top/final.v THREADS=$(THREADS)
+
+# Flat timing of the fixed top with the ECO's partition
+flat-timing-fix:
+	$(MAKE) flat-timing FLAT_NAME=flat-timing-fix FLAT_TOP_NETLIST=$(BUILD)/fix/pgen_top/final.v \
+	    FLAT_PART_NETLIST=$(BUILD)/eco/pgen_part/final.v FLAT_TOP_SPEF=$(BUILD)/fix/pgen_top/final_CORNER.spef \
+	    FLAT_PART_SPEF=$(BUILD)/eco/pgen_part/final_CORNER.spef
 
 # Flat timing of the ECO's routed levels
 flat-timing-eco:
