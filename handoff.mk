@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# handoff.mk : hand-off views of the frozen design and of the ECO
+# handoff.mk : hand-off views of the frozen design, the ECO and the fix
 # -----------------------------------------------------------------------------
 
 HANDOFF          := $(BUILD)/handoff
@@ -7,12 +7,19 @@ HANDOFF_VARIANTS ?= frozen
 HANDOFF_LEVELS   := pgen_part pgen_top
 
 # Source folder of each variant's routed levels
+# Source folder of each variant's routed levels. The fix changes the top
+# alone and ships with the ECO's partition.
 handoff_source_frozen = $(BUILD)/$(1)
 handoff_source_eco    = $(BUILD)/eco/$(1)
+handoff_source_fix    = $(if $(filter pgen_top,$(1)),$(BUILD)/fix/$(1),$(BUILD)/eco/$(1))
 handoff_config_frozen = signoff/$(1).toml
 handoff_config_eco    = signoff/$(1)_eco.toml
+handoff_config_fix    = $(if $(filter pgen_top,$(1)),signoff/pgen_top_fix.toml,signoff/$(1)_eco.toml)
 
-.PHONY: handoff $(foreach variant,frozen eco,handoff-$(variant))
+.PHONY: handoff $(foreach variant,frozen eco fix,handoff-$(variant))
+
+# The final reports' sessions write the frozen levels' extraction
+$(BUILD)/%/final_slow.spef $(BUILD)/%/final_fast.spef: $(BUILD)/%/reports/final.txt ;
 
 handoff: $(foreach variant,$(HANDOFF_VARIANTS),handoff-$(variant))
 
@@ -20,29 +27,36 @@ handoff: $(foreach variant,$(HANDOFF_VARIANTS),handoff-$(variant))
 # Views of one variant
 # -----------------------------------------------------------------------------
 # $(1) variant. Liberty and LEF come from the partition's own sessions, one
-# corner each; the SDC is written resolved from the routed design, and the
-# SPEF of every corner comes from the kit's single extraction rule set.
+# corner each, and the SDC is written resolved from the routed design.
+# A level has one extraction: the kit has a single rule set, at nominal RC,
+# and the final reports' sessions of both corners write it alike to
+# final_slow.spef and final_fast.spef. It goes out once, as
+# LEVEL_nominal.spef, and the rule stops if the two files ever differ.
 
 define handoff_variant
 handoff-$(1): $(HANDOFF)/$(1)/MANIFEST.txt
 
 $(HANDOFF)/$(1)/MANIFEST.txt: \
     $(foreach level,$(HANDOFF_LEVELS),$(call handoff_source_$(1),$(level))/final.gds \
-      $(call handoff_source_$(1),$(level))/final.v $(call handoff_source_$(1),$(level))/final_slow.spef \
+      $(call handoff_source_$(1),$(level))/final.v \
+      $(foreach corner,slow fast,$(call handoff_source_$(1),$(level))/final_$(corner).spef) \
       $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(level)_$(mode).sdc)) \
     $(call handoff_source_$(1),pgen_part)/abstract/pgen_part.lef \
     $(foreach corner,$(CORNERS),$(call handoff_source_$(1),pgen_part)/abstract/pgen_part_$(corner).lib) \
     $(call handoff_config_$(1),pgen_part) flow/write_budgets.py
 	@mkdir -p $$(@D)/logs
+	rm -f $$(@D)/*.spef
 	$(foreach level,$(HANDOFF_LEVELS),\
 	  cp $(call handoff_source_$(1),$(level))/final.gds $$(@D)/$(level).gds && \
 	  cp $(call handoff_source_$(1),$(level))/final.v $$(@D)/$(level).v && \
-	  $(foreach corner,$(CORNERS),cp $(call handoff_source_$(1),$(level))/final_slow.spef $$(@D)/$(level)_$(corner).spef &&) true && ) true
+	  cmp $(call handoff_source_$(1),$(level))/final_slow.spef $(call handoff_source_$(1),$(level))/final_fast.spef && \
+	  cp $(call handoff_source_$(1),$(level))/final_slow.spef $$(@D)/$(level)_nominal.spef && ) true
 	cp $(call handoff_source_$(1),pgen_part)/abstract/pgen_part.lef $$(@D)/pgen_part.lef
 	$(foreach corner,$(CORNERS),cp $(call handoff_source_$(1),pgen_part)/abstract/pgen_part_$(corner).lib $$(@D)/ &&) true
 	$(PYTHON) flow/write_budgets.py $(call handoff_config_$(1),pgen_part) $$(@D)/pgen_part_budgets.csv
 	{ echo "# Hand-off views, variant $(1), from commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- . || echo ' with local changes')"; \
-	  echo "# The SPEF of each corner is the same extraction: the kit has one rule set"; \
+	  echo "# LEVEL_nominal.spef: the level's one extraction, at nominal RC, which the flow reads at every corner"; \
+	  echo "# Sign-off extracts again and scales capacitance by 1.12 at the slow corner and 0.88 at the fast one"; \
 	  (cd $$(@D) && sha256sum $$$$(ls -p | grep -v -e / -e MANIFEST)); } > $$@.new && mv $$@.new $$@
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),
@@ -54,7 +68,7 @@ $(HANDOFF)/$(1)/$(level)_$(mode).sdc: $(call handoff_source_$(1),$(level))/final
 ))
 endef
 
-$(foreach variant,frozen eco,$(eval $(call handoff_variant,$(variant))))
+$(foreach variant,frozen eco fix,$(eval $(call handoff_variant,$(variant))))
 
 # -----------------------------------------------------------------------------
 # Labelled floorplan pictures for the documents
@@ -65,7 +79,17 @@ PICTURE_LEFS := $(STDCELL_LEF) $(wildcard $(SRAM_DIR)/lef/RM_IHPSG13_1P_*_c2_bm_
 
 .PHONY: doc-pictures
 
-doc-pictures: $(BUILD)/pgen_part/final.def $(BUILD)/pgen_top/final.def $(PART)/abstract/pgen_part.lef
+# Layout picture of the routed top for the README, about 1,000 pixels wide
+README_PICTURE_RESOLUTION := 3.6
+
+$(BUILD)/pgen_top/reports/layout_top.png: $(BUILD)/pgen_top/final.def $(PART)/abstract/pgen_part.lef \
+    $(BUILD)/pgen_top/sig/picture.sig
+	env $(call pnr_env,pgen_top) INPUT=$< OUTPUT=$@ RESOLUTION=$(README_PICTURE_RESOLUTION) \
+	    $(VIEWER_RUN) -log $(BUILD)/pgen_top/logs/layout_picture.log flow/picture.tcl
+
+doc-pictures: $(BUILD)/pgen_part/final.def $(BUILD)/pgen_top/final.def $(PART)/abstract/pgen_part.lef \
+    $(BUILD)/pgen_top/reports/layout_top.png
+	cp $(BUILD)/pgen_top/reports/layout_top.png doc/layout_top.png
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(BUILD)/pgen_part/final.def --lef $(PICTURE_LEFS) --width 700 \
 	    --title "pgen_part, 880 x 1,392.3 um" --output doc/floorplan_pgen_part.png \
 	    --north "north edge: issue and pattern-load buses, fail outputs, scan, BIST" \
