@@ -21,7 +21,8 @@ view                                   made by
 ``pgen_part_{slow,typ,fast}.lib``      timing model of the routed partition,
                                        each corner in a session of its own
 ``LEVEL.v``                            routed netlist, fill cells left out
-``LEVEL_{slow,typ,fast}.spef``         extraction of the routed level
+``LEVEL_nominal.spef``                 extraction of the routed level at
+                                       nominal RC (section 1.1)
 ``LEVEL_{func,mbist,shift}.sdc``       the mode's constraints read on the
                                        routed level and written resolved
 ``pgen_part_budgets.csv``              the partition's port budgets, from its
@@ -29,15 +30,57 @@ view                                   made by
 =====================================  ==========================================
 
 The frozen views come from the flow's stages (``make final``), the ECO's
-from the ECO stage on the signed-off databases (``make eco-final``). The
-kit has one extraction rule set, so the three SPEF files of a level are
-the same extraction. Sign-off scales its capacitance by 1.12 and 0.88 for
-its maximum and minimum RC, which the SPEF does not carry. Each Liberty
-view is written from constraints without the clock port's driving cell,
-so that the top does not count it twice. Because each corner is written
-alone, the fast view carries its own clock-to-output delays: in run 13's
-ECO views the rising arc of ``mbist_done`` starts at 2.00 ns slow, 1.29 ns
-typical and 0.87 ns fast.
+from the ECO stage on the signed-off databases (``make eco-final``). Each
+Liberty view is written from constraints without the clock port's driving
+cell, so that the top does not count it twice. Because each corner is
+written alone, the fast view carries its own clock-to-output delays: in
+run 13's ECO views the rising arc of ``mbist_done`` starts at 2.00 ns slow,
+1.29 ns typical and 0.87 ns fast.
+
+1.1 Extraction
+--------------
+
+The kit has one extraction rule set for the router, at nominal RC, so each
+routed level has exactly one extraction. The final report sessions of the
+slow and the fast corner each extract the level again and write the same
+file (``final_slow.spef`` and ``final_fast.spef`` are equal byte for byte,
+which the hand-off checks before it copies the file as
+``LEVEL_nominal.spef``). No SPEF at minimum or maximum RC is written by
+the flow, and none is handed off.
+
+The following table gives the extraction that each corner's timing used.
+
+=========================  ==================  ==================  ==================
+timing                     slow corner         fast corner         typical corner
+=========================  ==================  ==================  ==================
+flow's stage reports       nominal             nominal             not timed
+partition Liberty views    nominal             nominal             nominal
+flat timing                nominal             nominal             not timed
+sign-off                   maximum RC          minimum RC          nominal
+=========================  ==================  ==================  ==================
+
+Sign-off does not read the flow's SPEF. It extracts the routed database
+again with the same rule set, and writes the result once for each corner.
+The three files differ in the SPEF's capacitance unit alone: 1.12 pF at
+the slow corner (its maximum RC), 1.00 pF at the typical corner and
+0.88 pF at the fast corner (its minimum RC). Resistance is the same in all
+three, so sign-off's maximum and minimum RC differ from its nominal
+extraction in capacitance only, by 12% either way.
+
+Sign-off's nominal extraction is not the flow's. Over the 26,007 nets of
+the ECO partition in run 14, its capacitance is 1.5% lower and its
+resistance 4.3 times higher. The difference lies in the vias: sign-off
+counts the technology LEF's 20 ohm for each via of Via1 to Via4, while the
+router's extraction counts about 2 ohm, which matches the via value of the
+platform's RC settings that the flow reads before it extracts. A net of
+two Via1 and 3 um of Metal2 reads 41.5 ohm at sign-off and 5.2 ohm in the
+flow. The
+flow's reports and flat timing are therefore optimistic for resistive
+paths, and the slack figures that count are sign-off's.
+
+A user of the hand-off views who needs corner extractions can scale the
+capacitance unit of ``LEVEL_nominal.spef`` to 1.12 or 0.88 pF in the same
+way, but the resistance stays the router's.
 
 2. Instantiation and power
 ==========================

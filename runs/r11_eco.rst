@@ -116,6 +116,55 @@ endpoints alone, with every other endpoint a false path in the session. The
 top's ECO paths went from -0.185 ns to +0.176 ns in one round on that
 reading.
 
+The compare stage (the ``u_cmp.fail`` registers, edge 2 of the fail
+return) must keep at least 1.5 ns of setup slack at the slow corner for
+the inversion and mask (specification, section 5.5). Its figure was
+first given as +2.64 ns, the router's nominal estimate from a report
+session on the flow's own extraction. The sign-off figures below replace
+it. They come from run 14's sign-off of ``pgen_part_eco`` in func mode,
+whose timing sessions at the slow corner (maximum RC) and the fast corner
+(minimum RC) were run again from sign-off's own script and inputs, with
+reports of the paths into the 388 ``u_cmp`` registers added. The reruns'
+endpoint slacks, path reports and effective constraints are the same as
+sign-off's own, and mbist mode gives the same figures.
+
+The worst paths into the ``u_cmp`` registers are given in the following
+table, in ns.
+
+=========================  ==========  =======  =====================================  ==========================================
+check                      corner, RC  slack    start                                  end
+=========================  ==========  =======  =====================================  ==========================================
+setup, compare stage       slow, max   +2.171   ``u_plslave.expect_invert[11]``        ``u_cmp.fail[22]``, D
+setup, router's estimate   slow, nom.  +2.64    (not recorded)                         ``u_cmp.fail`` registers
+setup, any ``u_cmp``       slow, max   +1.359   ``u_cmp.fail[30]``                     ``u_cmp.g_count[15].count[11]``, D
+recovery                   slow, max   +0.928   ``vrst_n``                             ``u_cmp.fail[14]``, RESET_B
+hold, compare stage        fast, min   +0.381   ``u_cmp.high_sampled[28]``             ``u_cmp.fail[28]``, D
+hold, any ``u_cmp``        fast, min   +0.156   ``u_expand.fmt_strobe_enable[9]``      ``u_cmp.low_sampled[4]``, SCD
+removal                    fast, min   +0.419   ``vrst_n``                             ``u_cmp.fail_mask[15]``, RESET_B
+=========================  ==========  =======  =====================================  ==========================================
+
+The compare stage meets its 1.5 ns with 0.67 ns to spare, 0.47 ns below
+the router's estimate. Its worst path runs from the inversion register
+through four cells that the ECO added and ends with a 2.08 ns slew at the
+D pin. These lines come from the added report (fanout, capacitance in fF,
+slew, delay and time in ns):
+
+::
+
+     5  163.9844    1.0339    1.0721    2.4397 ^ u_plslave.expect_invert[11]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+     1   50.6236    0.6608    0.9160    3.3557 v eco_630/Y (sg13g2_nand2_1)
+     2   12.0450    0.2905    0.4091    3.7648 ^ eco_631/Y (sg13g2_xnor2_1)
+     1   68.6213    0.4329    0.4594    4.2242 v eco_632/Y (sg13g2_nor3_1)
+     1   78.8897    2.0808    1.8334    6.0576 ^ eco_634/Y (sg13g2_nor4_1)
+                    2.0815    0.0334    6.0910 ^ u_cmp.fail[22]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                        2.1710   slack (MET)
+
+The fail counters behind the fail flops read +1.359 ns, below 1.5 ns.
+They lie after edge 2, so the inversion and mask do not reach them and
+the 1.5 ns does not apply. The counters' clock gates
+(``u_cmp.g_count[*].u_count_cg``) are not registers. Their enable check
+from ``vrst_n`` reads +0.665 ns in sign-off's endpoint list.
+
 4. Checks
 =========
 
