@@ -9,6 +9,7 @@ source flow/common.tcl
 load_design
 
 set block      [ord::get_db_block]
+set db         [ord::get_db]
 set fix_report [open $report_dir/fix.txt w]
 
 proc say {text} {
@@ -75,6 +76,29 @@ while {[gets $map line] >= 0} {
 }
 close $map
 
+proc reads {inst nets} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] in $nets} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A net with the copies that repair buffers made of it
+proc buffered {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 # Every reference resolved before anything changes
 set new_nets [dict create]
 set existing [dict create]
@@ -83,7 +107,34 @@ proc signal {text} {
   switch -glob $text {
     Q:*   { set inst [register [string range $text 2 end]]; set net [[$inst findITerm Q] getNet] }
     D:*   { set inst [register [string range $text 2 end]]; set net [[$inst findITerm D] getNet] }
-    INV:* { set inst [register [string range $text 4 end]]; set net [inverted_net [string range $text 4 end]] }
+    INV:* {
+      set net [inverted_net [string range $text 4 end]]
+      set inst [[$net get1stITerm] getInst]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+    }
+    BOTH:* {
+      lassign [split [string range $text 5 end] ,] first second
+      set second [buffered [signal $second]]
+      set found {}
+      foreach iterm [concat {*}[lmap copy [buffered [signal $first]] {$copy getITerms}]] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[$inst getMaster] getName]] && [reads $inst $second]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend found [list $inst [$output getNet]]
+            }
+          }
+        }
+      }
+      if {[llength $found] != 1} {
+        error "fix: [llength $found] cells read both signals of $text"
+      }
+      lassign [lindex $found 0] inst net
+    }
     0     { return tie }
     default {
       if {![dict exists $::new_nets $text]} {
@@ -104,12 +155,9 @@ foreach gate $gates {
   foreach connection [lrange $gate 2 end] {
     lassign [split $connection =] pin text
     set net [signal $text]
-    lappend pins $pin $net
-    if {[dict exists $anchors $text]} {
-      lappend points [dict get $anchors $text]
-    }
+    lappend pins $pin $net $text
   }
-  lappend plan [list [lindex $gate 0] [lindex $gate 1] $pins $points]
+  lappend plan [list [lindex $gate 0] [lindex $gate 1] $pins]
 }
 foreach move $pin_moves {
   lassign $move target text
@@ -121,11 +169,25 @@ foreach move $load_moves {
   lappend resolved_loads [list [signal $from] [signal $to]]
 }
 
+# Where each new net must reach: a register's pin, or the loads it takes over
+set sinks [dict create]
+foreach move $resolved_pins {
+  lassign $move iterm net
+  dict lappend sinks [$net getName] [centre [$iterm getInst]]
+}
+foreach move $resolved_loads {
+  lassign $move from to
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend sinks [$to getName] [centre [$iterm getInst]]
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Spares, nearest free one of each type
 # -----------------------------------------------------------------------------
 
-set all_points [concat {*}[lmap step $plan {lindex $step 3}]]
 set free [dict create]
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || [[$inst getMaster] isSequential]} {
@@ -143,10 +205,25 @@ foreach inst [$block getInsts] {
 }
 
 set used {}
+# Each gate goes near the signals it reads, already placed or just chosen,
+# and the pins that its output must reach
 foreach step $plan {
-  lassign $step name master pins points
+  lassign $step name master pins
+  set points {}
+  foreach {pin net text} $pins {
+    if {$net eq "tie"} {
+      continue
+    }
+    if {[[[$db findMaster $master] findMTerm $pin] getIoType] ne "OUTPUT"} {
+      if {[dict exists $anchors $text]} {
+        lappend points [dict get $anchors $text]
+      }
+    } elseif {[dict exists $sinks [$net getName]]} {
+      lappend points {*}[dict get $sinks [$net getName]]
+    }
+  }
   if {[llength $points] == 0} {
-    set points $all_points
+    error "fix: no placed input for $name"
   }
   set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
@@ -168,7 +245,12 @@ foreach step $plan {
   }
   lappend used $best
   dict set chosen $name $best
-  say [format "gate %-14s %-16s spare %-34s %6.1f um from its inputs" $name $master [$best getName] [microns $best_distance]]
+  foreach {pin net text} $pins {
+    if {$net ne "tie" && [[$best findITerm $pin] isOutputSignal]} {
+      dict set anchors [string range [$net getName] 4 end] [centre $best]
+    }
+  }
+  say [format "gate %-14s %-16s spare %-34s %6.1f um from its pins' centre" $name $master [$best getName] [microns $best_distance]]
 }
 
 # -----------------------------------------------------------------------------
@@ -207,11 +289,15 @@ foreach move $resolved_pins {
 foreach step $plan {
   lassign $step name master pins
   set inst [dict get $chosen $name]
-  foreach {pin net} $pins {
+  $inst setDoNotTouch 0
+  foreach {pin net text} $pins {
     if {$net eq "tie"} {
       continue
     }
     set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
     touch [$iterm getNet]
     touch $net
     $iterm disconnect
@@ -239,9 +325,61 @@ say "spares used [llength $used], tie nets changed [llength [lsearch -all -glob 
 # -----------------------------------------------------------------------------
 # Wires of the changed nets
 # -----------------------------------------------------------------------------
+# A held wire over a used spare's pin would shut the pin in, so the nets of
+# such wires on the lower layers are routed again as well.
+
+set margin [dbu $fix_pin_margin]
+set pin_boxes {}
+foreach inst $used {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+}
+set shape [odb::dbShape]
+set blocking 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set hit 0
+  while {!$hit && [$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni $fix_pin_layers} {
+      continue
+    }
+    set box [$shape getBox]
+    foreach pin $pin_boxes {
+      lassign $pin x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit} {
+    touch $net
+    incr blocking
+  }
+}
+say "nets over the used spares' pins, routed again: $blocking"
+
 
 set layers [dict create]
-set shape [odb::dbShape]
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {

@@ -7,6 +7,8 @@ read_libraries slow
 read_lefs
 read_def $::env(INPUT)
 
+# The DEF carries no flag of the built tree, which the reports read
+mark_clock_tree_built
 check_antennas -report_file $report_dir/antenna_fix.rpt
 save_design
 write_def $build_dir/final.def

@@ -19,7 +19,7 @@ while {[gets $listing name] >= 0} {
 close $listing
 
 # Held nets as special wires
-set held 0
+set held {}
 set shape [odb::dbShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -36,17 +36,17 @@ foreach net [$block getNets] {
         set via [$shape getVia]
       }
       lassign [$shape getViaXY] x y
-      odb::dbSBox_create $swire $via $x $y ROUTED
+      odb::dbSBox_create $swire $via $x $y NONE
     } else {
       set box [$shape getBox]
-      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] ROUTED
+      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
     }
   }
   odb::dbWire_destroy $wire
   $net setSpecial
-  incr held
+  lappend held $net
 }
-puts "fix_route: $held nets held as special wires, [dict size $fix_nets] to route"
+puts "fix_route: [llength $held] nets held as special wires, [dict size $fix_nets] to route"
 
 # The fix's nets, on the layers that its record names
 lassign $fix_route_layers bottom_layer top_layer
@@ -58,4 +58,11 @@ detailed_route \
   -output_drc           $::env(DRC_REPORT) \
   -verbose              1
 
+# The held wires stay out of the result, which serves only the fix's nets
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
 write_def $::env(OUTPUT)

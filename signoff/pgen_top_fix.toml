@@ -24,7 +24,7 @@ gds   = "$build/fix/pgen_top/final.gds"
 [frozen]
 start  = "$build/eco/pgen_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
+layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
 reason = "a metal-only fix of the bridge's refusal, made with spare cells in the base of release 1.1"
 
 [[goal]]
