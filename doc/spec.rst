@@ -641,3 +641,58 @@ for the top's port buffer and its wires), 4.0 ns on the issue and
 pattern-load buses, and 2.0 ns on the fail outputs, which the top's
 retiming registers just north of the partition capture.
 
+
+10.6 Spare cells
+----------------
+
+Both levels carry spare cells in their base layers, so that a fault found
+after the base layers are released can be fixed in metal alone. They stand
+in clusters of 15 spares, and each cluster has the following mix.
+
+==================  =====  ==============================================
+cell                count  use
+==================  =====  ==============================================
+``sg13g2_inv_1``    3      inversion, polarity of a register's output
+``sg13g2_buf_2``    1      buffering of a changed net
+``sg13g2_buf_4``    1      buffering of a long changed net
+``sg13g2_nand2_1``  3      two-input logic
+``sg13g2_nor2_1``   2      two-input logic
+``sg13g2_a21oi_1``  1      and-or term
+``sg13g2_o21ai_1``  2      or-and term
+``sg13g2_mux2_1``   1      a late signal on the select, a hold or a bypass
+``sg13g2_sdfrbpq_1`` 1     a new register, the design's own scan flop type
+==================  =====  ==============================================
+
+A cluster's 31 inputs are tied low through four ``sg13g2_tielo`` cells, at
+most eight pins each to keep to the kit's fanout limit, and the flop's
+``RESET_B`` is tied high through an ``sg13g2_tiehi``. A cluster therefore
+holds 20 cells and 222 um2. Outputs are left open. Every spare and tie cell
+is named ``spare_CLUSTER_INDEX_CELL``. The gates and ties are dont_touch,
+so that no repair resizes, buffers or removes them. The flops are not,
+because a dont_touch flop stops the clock tree builder.
+
+A spare flop has its clock pin and its data and scan inputs tied low and
+its reset tied inactive, so it holds 0 and draws no clock power. A fix
+that needs it joins ``CLK`` to a leaf net of its domain's clock tree near
+the flop, ``RESET_B`` to that domain's reset net and ``D`` to the new
+logic, and keeps ``SCE`` and ``SCD`` tied, so the flop stays out of the
+scan chains. The fix's record then lists it as an unscanned register and
+the clock tree's new sink.
+
+The count is derived from the level's cells, at 1% to 2% of them. The
+clusters lie on a regular grid over the logic area, where a grid point
+counts when a 50 um window around it holds at least 40 standard cells
+after global placement and a row free of macros, blockages and the top's
+routing passage holds it. Two more clusters stand beside each unit most
+likely to change, at its own cells nearest its centre: the AHB slave,
+bridge and loader at the top, and the compare stage and registers in the
+partition. Detailed placement then legalizes them with the other cells.
+
+The spares are placed after global placement, so they are not counted in
+the 62% start of either level's region (section 10.1). They add their area
+to the placed utilization.
+
+The release 1.1 fix of the bridge (section 7.2) needs two inverters, three
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1`` and three ``sg13g2_mux2_1``, and
+no flop, because the bridge's own abort flag carries the refusal. The two
+clusters beside the bridge and one beside the AHB slave hold them.

@@ -471,12 +471,37 @@ proc scan_successor {net out_port} {
   return [list "" 0]
 }
 
+# Spare flops stay off the chains with their scan pins on a tie cell
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    if {[tied [$inst findITerm SCD]] && [tied [$inst findITerm SCE]]} {
+      incr spare_flops
+    } else {
+      fault "spare flop [$inst getName] has a scan pin off its tie"
+    }
+  } else {
     incr scan_flops
   }
 }
+pass "$spare_flops spare flops are off the chains, with their scan pins tied"
 set on_chains 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [expr {$scan_first_port + $chain}]

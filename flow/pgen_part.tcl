@@ -57,7 +57,7 @@ set place_spare_cluster        {sg13g2_inv_1 3 sg13g2_buf_2 1 sg13g2_buf_4 1 sg1
 set place_spare_tie_fanout     8
 set place_spare_window         50.0
 set place_spare_min_cells      40
-set place_spare_pitch          {160.0 160.0}
+set place_spare_pitch          {180.0 180.0}
 set place_spare_units          {u_cmp u_plslave}
 set place_spare_dense          2
 

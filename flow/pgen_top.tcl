@@ -95,6 +95,9 @@ set place_spare_min_cells      40
 set place_spare_pitch          {400.0 100.0}
 set place_spare_units          {u_ahb u_bridge u_loader}
 set place_spare_dense          2
+# No cluster in the passage under the keep-out, the strip's narrowest cut
+# for east-west wires, where a cluster's ties cross the TopMetal1 strap columns
+set place_spare_lanes          {1400.0 1700.0}
 
 # Clock tree
 set cts_buffers                {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -116,13 +119,19 @@ set repair_slew_margin         40
 set repair_cap_margin          10
 
 # Routing
-set route_adjustments          {Metal2 0.40 Metal3 0.30 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
-set route_setup_margin         0.45
+# Metal4 and Metal5 hold no cell pins and no grid outside the SRAMs, and the
+# via stacks of the TopMetal1 straps are taken off their capacity already,
+# which leaves the passage under the keep-out three tracks short in each
+# strap column. A further cut would count those tracks twice.
+set route_adjustments          {Metal2 0.40 Metal3 0.30 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set route_setup_margin         0.70
 set route_diode                sg13g2_antennanp
 set route_antenna_margin       20
 
 # Metal-only fix: its nets stay below the layers that it holds
-set fix_route_layers           {Metal2 Metal3}
+set fix_route_layers           {Metal2 Metal4}
+set fix_pin_layers             {Metal1 Metal2}
+set fix_pin_margin             0.4
 
 # Final
 set final_fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -21,7 +21,8 @@ proc spare_logic_bins {block window} {
   return $bins
 }
 
-# Rows of the core, and the macros and blockages over them
+# Rows of the core, the macros and blockages over them, and the x spans of
+# the level's routing lanes
 proc spare_obstacles {block} {
   set rows [lmap row [$block getRows] {$row getBBox}]
   set obstacles {}
@@ -33,12 +34,18 @@ proc spare_obstacles {block} {
   foreach blockage [$block getBlockages] {
     lappend obstacles [$blockage getBBox]
   }
-  return [list $rows $obstacles]
+  set lanes {}
+  if {[info exists ::place_spare_lanes]} {
+    foreach {x0 x1} $::place_spare_lanes {
+      lappend lanes [dbu $x0] [dbu $x1]
+    }
+  }
+  return [list $rows $obstacles $lanes]
 }
 
-# A row holds the point, and no macro or blockage covers it
+# A row holds the point, and no macro, blockage or lane covers it
 proc spare_in_row {x y} {
-  lassign $::spare_area rows obstacles
+  lassign $::spare_area rows obstacles lanes
   set in_row 0
   foreach box $rows {
     if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
@@ -51,6 +58,11 @@ proc spare_in_row {x y} {
   }
   foreach box $obstacles {
     if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 0
+    }
+  }
+  foreach {x0 x1} $lanes {
+    if {$x >= $x0 && $x <= $x1} {
       return 0
     }
   }
