@@ -96,7 +96,7 @@ eco-cones: $(ECO_SYNTH) $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/1_synth.
 	    && sed -n '1,/^Same function/p' $(ECO_BUILD)/$(level)/reports/cones.txt &&) true
 
 # The fix's runs, beside every run above, on the fix's copy
-FIX_RUNS       :=
+FIX_RUNS       := fix_pulse_read fix_pulse_write fix_pulse_width fix_pulse_after fix_vreset fix_hreset
 FIX_BENCH_RUNS  = $(ECO_BENCH_RUNS) $(FIX_RUNS)
 
 fix-bench: fix-src
