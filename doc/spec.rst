@@ -60,9 +60,10 @@ Either reset can be asserted alone.
 * ``hrst_n`` alone clears the AHB slave, the hclk registers and the hclk
   half of the bridge. A running pattern continues.
 
-While the internal hclk reset is active, including the two hclk cycles
-after the pin is released, ``ahb_hreadyout`` is driven low, so that no
-transfer is accepted while the slave is in reset. A transfer started in
+While the internal hclk reset is active, ``ahb_hreadyout`` is driven
+low, so that no transfer is accepted while the slave is in reset. Outside
+``test_mode`` this includes the two hclk cycles after the pin is released;
+in ``test_mode`` the internal reset follows the pin. A transfer started in
 the first cycle after the reset ends is extended until the slave can take
 it.
 
@@ -509,16 +510,24 @@ from one left over the reset.
 
 The outcomes are these, for a read or a write to any vclk target:
 
-* An access in flight when ``vrst_n`` is asserted gets ERROR and is not
-  carried out after the reset. Only an access that the vclk half had
-  already acknowledged, and whose acknowledge reached the hclk half, ends
-  with OKAY; the reset then clears what it wrote to a register.
+* An access in flight when ``vrst_n`` is asserted gets ERROR. Only an
+  access that the vclk half had already acknowledged, and whose
+  acknowledge reached the hclk half, ends with OKAY; the reset then clears
+  what it wrote to a register.
 * An access that starts while ``vrst_n`` is low, or in the first two vclk
   cycles after it rises, gets ERROR if the vclk side is still seen in reset
   or the request reaches the vclk half before it has seen the request low.
   Otherwise it completes normally.
-* Either way, the data phase ends no later than ten hclk cycles after
-  ``vrst_n`` rises, and the next access completes normally.
+* An ERROR response comes no later than ten hclk cycles after ``vrst_n``
+  rises, an access that completes takes its normal time, and the next
+  access completes normally.
+
+In the functional and MBIST modes an access answered with ERROR is not
+carried out after the reset. In ``test_mode`` the hclk half can answer
+ERROR on its delayed view of ``vclk_ready`` while the vclk half, already
+out of a short reset, accepts the same request, so a write answered with
+ERROR there may have taken effect. The host reads back what it needs after
+a vclk reset in ``test_mode``.
 
 The same outcomes hold for an access in the first hclk cycle after either
 reset ends. Release 1.0 lacked the refusal, so a reset unseen by the hclk
@@ -666,7 +675,7 @@ cell                count  use
 A cluster's 31 inputs are tied low through four ``sg13g2_tielo`` cells, at
 most eight pins each to keep to the kit's fanout limit, and the flop's
 ``RESET_B`` is tied high through an ``sg13g2_tiehi``. A cluster therefore
-holds 20 cells and 222 um2. Outputs are left open. Every spare and tie cell
+holds 20 cells and 221 um2. Outputs are left open. Every spare and tie cell
 is named ``spare_CLUSTER_INDEX_CELL``. The gates and ties are dont_touch,
 so that no repair resizes, buffers or removes them. The flops are not,
 because a dont_touch flop stops the clock tree builder.
@@ -679,8 +688,18 @@ logic, and keeps ``SCE`` and ``SCD`` tied, so the flop stays out of the
 scan chains. The fix's record then lists it as an unscanned register and
 the clock tree's new sink.
 
-The count is derived from the level's cells, at 1% to 2% of them. The
-clusters lie on a regular grid over the logic area, where a grid point
+The count is derived from the level's cells, at 1% to 2% of them, as the
+following table gives for the grids that the flow's settings name.
+
+=========  ======  ================  ========  ========  =====  ======
+level      cells   grid              regular   beside    cells  share
+                                               units
+=========  ======  ================  ========  ========  =====  ======
+pgen_part  25,700  180 x 180 um      17        4         420    1.6%
+pgen_top   17,700  400 x 100 um      9         6         300    1.7%
+=========  ======  ================  ========  ========  =====  ======
+
+The clusters lie on a regular grid over the logic area, where a grid point
 counts when a 50 um window around it holds at least 40 standard cells
 after global placement and a row free of macros, blockages and the top's
 routing passage holds it. Two more clusters stand beside each unit most
