@@ -68,15 +68,26 @@ foreach {level spef paths} [list top $::env(TOP_SPEF) {{}} pgen_part $::env(PART
   }
 }
 
-# Every driver carries parasitics once both levels have them
+# Every driver on a net carries parasitics once both levels have them. An
+# output with no net, such as a spare cell's, has no wire to extract.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
-foreach {all count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-  incr unannotated $count
+set open_outputs 0
+set unannotated_names {}
+foreach name [lsearch -all -inline -not -regexp [split $annotation "\n"] {^Found|^\s*$}] {
+  set name [string trim $name]
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+    incr open_outputs
+    continue
+  }
+  incr unannotated
+  if {[llength $unannotated_names] < 5} {
+    lappend unannotated_names $name
+  }
 }
 if {$annotated && $unannotated > 0} {
   lappend failures "$unannotated drivers without parasitics"
-  set unannotated_names [lrange [lsearch -all -inline -not -regexp [split $annotation "\n"] {^Found|^\s*$}] 0 4]
 }
 
 # -----------------------------------------------------------------------------
@@ -100,11 +111,9 @@ note "corner $corner mode $mode"
 foreach line $parasitics {
   note "  parasitics $line"
 }
-note "  drivers without full parasitics $unannotated"
-if {[info exists unannotated_names]} {
-  foreach name $unannotated_names {
-    note "    [string trim $name]"
-  }
+note "  drivers without full parasitics $unannotated, outputs without a net $open_outputs"
+foreach name $unannotated_names {
+  note "    $name"
 }
 note "  clocks [expr {$::env(CLOCK_TREE) ? {propagated} : {ideal (no clock tree at the top)}}]"
 note [format "  %-6s worst slack %8.3f ns  tns %10.3f ns" setup $setup_wns $setup_tns]
