@@ -6,9 +6,11 @@ Hoyoso-PGEN integration notes
 =================
 
 The block is delivered as the top ``pgen_top`` with its four partitions
-placed and routed inside it, in two variants: the frozen design and the
-design with the expect inversion and mask ECO (specification, section
-5.7). ``make handoff HANDOFF_VARIANTS="frozen eco"`` collects the views of
+placed and routed inside it. Release 1.1 ships the ``fix`` variant: the
+partition with the expect inversion and mask ECO (specification, section
+5.7) and the top with that ECO and the metal-only fix of the bridge
+(section 7.2). The build also keeps the frozen design and the ECO alone.
+``make handoff HANDOFF_VARIANTS="frozen eco fix"`` collects the views of
 each variant in ``build/handoff/VARIANT/`` with a manifest that names the
 commit and the checksum of every file. ``make signoff`` ends with it.
 
@@ -30,7 +32,9 @@ view                                   made by
 =====================================  ==========================================
 
 The frozen views come from the flow's stages (``make final``), the ECO's
-from the ECO stage on the signed-off databases (``make eco-final``). Each
+from the ECO stage on the signed-off databases (``make eco-final``), and
+the fix's top from the fix stage on the ECO's top (``make fix-final``),
+with the ECO's partition views. Each
 Liberty view is written from constraints without the clock port's driving
 cell, so that the top does not count it twice. Because each corner is
 written alone, the fast view carries its own clock-to-output delays: in
@@ -81,6 +85,27 @@ paths, and the slack figures that count are sign-off's.
 A user of the hand-off views who needs corner extractions can scale the
 capacitance unit of ``LEVEL_nominal.spef`` to 1.12 or 0.88 pF in the same
 way, but the resistance stays the router's.
+
+1.2 Changes in release 1.1
+--------------------------
+
+The following changes reach chip integration.
+
+* Both levels carry spare cell clusters in their base layers (21 in the
+  partition, 15 at the top, specification, section 10.6). Their cells are
+  named ``spare_*`` and sit in the netlists and the GDS with their inputs
+  on tie cells and their outputs open. A cluster takes 221 um2, about 1%
+  of each level's cell area in all, and draws leakage alone.
+* The partition was placed and routed anew around its spares, so every
+  partition view changed: the LEF keeps its outline, pins and pin layers,
+  and the Liberty views carry new timing. The top reads them as before.
+* The fix changes the top's Metal1 to Metal4 and Via1 to Via3 alone. The
+  base layers, Metal5, TopMetal1, TopMetal2 and their vias are those of
+  the ECO's database, as sign-off's ``[frozen]`` table of the fix
+  confirms. It uses ten spare gates of the top and no new cell.
+* An AHB access that meets a vclk reset of any width now ends with ERROR
+  or completes, instead of stalling the bridge (specification, section
+  7.2). Software that retries on ERROR needs no change.
 
 2. Instantiation and power
 ==========================

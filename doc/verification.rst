@@ -147,20 +147,78 @@ access only after ``vclk_ready``, which is partition 0's second stage in
 both cases. The partition's outputs are at their reset values throughout,
 which the vreset run checks after its ``test_mode`` pulse.
 
-4. Open findings
+4. Runs of the release 1.1 fix
+==============================
+
+The fix's runs are written from the specification, section 7.2, and come
+in ``eco/fix_tb.patch``, which make applies after the fix's RTL patch. They
+run beside every frozen and ECO run in ``make fix-bench`` and under the
+``[[extra_bench]]`` of ``pgen_top_fix``. Each access is held to the
+response that section 7.2 allows: an OKAY read returns the stored value, an
+OKAY write takes effect, an ERROR write takes no effect in the functional
+mode, no data phase runs past its bound, and the next access completes
+with the right data. A stalled bus is counted, recovered with a reset, and
+fails the run.
+
+======================  ===================================================
+run                     checks
+======================  ===================================================
+fix_pulse_read          ``vrst_n`` pulses of 0.6 and 1.5 ns in
+                        ``test_mode``, 0.05 ns after each hclk edge of a
+                        read's data phase, 0 to 12 cycles in, at four clock
+                        phases and on three vclk targets (312 probes)
+fix_pulse_write         the same for writes, with the word written and the
+                        one beside it
+fix_pulse_width         pulses of 9.6 and 10.4 ns, just under and just over
+                        one hclk period, in ``test_mode`` and in the
+                        functional mode (416 probes)
+fix_pulse_after         an access started in the first hclk cycle after the
+                        pulse ends (192 probes)
+fix_vreset              a 150 ns ``vrst_n`` alone in back-to-back traffic
+                        and an access in the first cycle after it, in both
+                        modes
+fix_hreset              a 50 ns ``hrst_n`` alone in the same way
+======================  ===================================================
+
+On the design without the fix, ``fix_pulse_read`` stalled the bridge 38
+times and ``fix_pulse_write`` 34 times, which is the fault that release
+1.0 left open. With the fix neither stalls. The six runs take about 5 s in
+Verilator, and the four-state simulator gave the same results.
+
+The first version of the runs also failed on the fixed design, in the same
+way as on the design without it, on two points where the specification
+had said more than the design does.
+
+* In ``test_mode`` a write answered with ERROR was sometimes carried out
+  (18 probes). A short pulse ends before the request reaches the vclk
+  half, which then accepts it, while the hclk half answers ERROR on its
+  view of ``vclk_ready``, two hclk stages late. No probe in the functional
+  mode showed it. A guarantee would need the hclk half to learn that the
+  vclk half had not started the access, a new handshake between the
+  halves rather than a fix in metal, so section 7.2 now says that such a
+  write may have taken effect in ``test_mode``, and the runs accept it
+  there alone. The functional mode is not proved free of it.
+* ``ahb_hreadyout`` rose in the first hclk cycle after ``hrst_n`` in
+  ``test_mode`` (76 checks), where the reset pins reach the flops directly.
+  Section 2.2 now says that the two cycles hold outside ``test_mode``, and
+  the bench's check follows the internal reset there.
+
+The bound of ten hclk cycles holds for ERROR responses (the longest seen
+was five). A memory access that completes takes 11 to 13 cycles, as it
+does without a reset, and section 7.2 says so.
+
+The stall shows only for pulses of about 1.5 ns or less that start just
+after an hclk edge, in one slot of the 40 ns pattern of the two clocks;
+pulses of 3 ns never stalled the bridge without the fix. Only the two probe
+runs catch it, and they depend on the bench's fixed 3.3 ns offset between
+the clocks. The runs change ``test_mode`` while the bus is idle, as the
+``vreset`` run does, although section 2.3 keeps the test pins static
+within a mode.
+
+5. Open findings
 ================
 
-A probe run of the bench, made while the mutants above were studied and
-not committed, found one fault that no run covers. In ``test_mode``, a
-``vrst_n`` pulse shorter than one hclk period while an AHB access to a
-vclk target is in flight can leave the bridge waiting. The hclk half never
-sees ``vclk_ready`` fall, so it keeps its request high and waits for an
-acknowledge, while the vclk half leaves reset waiting for that request to
-fall. The data phase of the access then never completes, and the slave
-stays stalled until the next reset. The same happens without any mutant.
-
-Specification, section 2.3 uses ``test_mode`` only in the shift mode,
-where no AHB access runs, and in the functional mode the synchronized
-reset stays low for at least two vclk cycles, which the hclk half always
-sees. The fault therefore lies outside the specified modes, but the
-frozen RTL does not guard against it, and it stays open.
+None of the bench's runs fails on the release 1.1 design. The fault of
+release 1.0 that section 4 describes, a bridge stalled by a ``vrst_n``
+pulse shorter than one hclk period in ``test_mode``, is fixed in metal in
+release 1.1 (run 16).
