@@ -43,8 +43,7 @@ min    = 0.0
 # ----------------------------------------------------------------------------
 # ECO bench runs
 # ----------------------------------------------------------------------------
-# The inversion and mask runs and the fix's own, beside the twelve that the
-# design holds
+# The inversion and mask runs, beside the twelve that the design holds
 
 [[extra_bench]]
 top      = "pgen_tb"
@@ -57,6 +56,18 @@ plusargs = ["+test=eco_invert_each +cases=build/fix/src/tests/cases/",
             "+test=eco_return +cases=build/fix/src/tests/cases/",
             "+test=eco_access +cases=build/fix/src/tests/cases/",
             "+test=eco_resets +cases=build/fix/src/tests/cases/"]
+
+# The bridge against a vclk reset of any width
+[[extra_bench]]
+top      = "pgen_tb"
+files    = ["build/fix/src/tb/pgen_tb_pkg.sv",
+            "build/fix/src/tb/pgen_tb.sv"]
+plusargs = ["+test=fix_pulse_read +cases=build/fix/src/tests/cases/",
+            "+test=fix_pulse_write +cases=build/fix/src/tests/cases/",
+            "+test=fix_pulse_width +cases=build/fix/src/tests/cases/",
+            "+test=fix_pulse_after +cases=build/fix/src/tests/cases/",
+            "+test=fix_vreset +cases=build/fix/src/tests/cases/",
+            "+test=fix_hreset +cases=build/fix/src/tests/cases/"]
 
 # ----------------------------------------------------------------------------
 # Modes
