@@ -25,10 +25,12 @@ ci-model:
 	diff -q <(cd tests/cases && ls *.hex) <(cd $(CI_OUT)/cases && ls *.hex)
 	for image in $(CI_OUT)/cases/*.hex; do cmp $$image tests/cases/$$(basename $$image) || exit 1; done
 
-# Lock, design, bench, coverage and mutants at both levels
+# Lock, design, bench, coverage and mutants at both levels, and every bench
+# run on the fix's patched sources
 ci-function:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_JOBS) \
 	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$(level) &&) true
+	$(MAKE) fix-bench THREADS=$(THREADS)
 
 # Full-size flow through detailed routing and GDS, with the routed layouts
 # held to the limits and the pending list: unconstrained endpoints,
