@@ -109,7 +109,7 @@ $(BUILD)/%/sig/scan_stitch.sig: FORCE
 	$(call signature,$*,flow/common.tcl flow/scan_stitch.tcl $(@D)/scan_stitch.settings)
 
 $(BUILD)/%/sig/place.sig: FORCE
-	@mkdir -p $(@D); $(call settings_of,place|repair,$*) > $(@D)/place.settings
+	@mkdir -p $(@D); $(call settings_of,place,$*) > $(@D)/place.settings
 	$(call signature,$*,flow/common.tcl flow/place.tcl flow/spares.tcl $(@D)/place.settings)
 
 $(BUILD)/%/sig/congestion.sig: FORCE

@@ -129,14 +129,6 @@ proc compare_names {a b} {
 set flow_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp* sg13g2_sdfrbp_*
   sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
-# Longest wire that a repair leaves unbuffered, where the level sets one
-proc wire_limit {} {
-  if {[info exists ::repair_max_wire_length]} {
-    return [list -max_wire_length $::repair_max_wire_length]
-  }
-  return {}
-}
-
 proc prepare_optimization {} {
   set_dont_use $::flow_dont_use
   set_routing_layers -signal [join $::design_signal_layers -]

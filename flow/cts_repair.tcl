@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # and load keep a margin for the routed wires, which the estimate undercounts. The SRAM
 # address and data pins ask for up to 0.9 ns of hold at the slow corner, so
 # hold repair pads them with delay cells; the margin covers the later wires.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin {*}[wire_limit]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent
 detailed_placement

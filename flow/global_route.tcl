@@ -20,7 +20,7 @@ set block_report {}
 if {$::env(BLOCKS) ne ""} {
   set block_report [align_block_clocks vclk $cts_block_clock_pin global_routing]
 }
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin {*}[wire_limit]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent
 detailed_placement

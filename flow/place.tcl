@@ -72,7 +72,7 @@ if {$place_input_diode ne ""} {
 
 # Electrical repair, scan enable tree included
 estimate_parasitics -placement
-repair_design {*}[wire_limit]
+repair_design
 detailed_placement
 
 # Setup repair at placement
