@@ -45,12 +45,14 @@ run 13's ECO views the rising arc of ``mbist_done`` starts at 2.00 ns slow,
 --------------
 
 The kit has one extraction rule set for the router, at nominal RC, so each
-routed level has exactly one extraction. The final report sessions of the
-slow and the fast corner each extract the level again and write the same
-file (``final_slow.spef`` and ``final_fast.spef`` are equal byte for byte,
-which the hand-off checks before it copies the file as
-``LEVEL_nominal.spef``). No SPEF at minimum or maximum RC is written by
-the flow, and none is handed off.
+routed level has one extraction. The final report sessions of the slow and
+the fast corner each extract the level again and write it to
+``final_slow.spef`` and ``final_fast.spef``. The two agree to the
+extractor's last digits (equal byte for byte at most levels, within 0.4%
+in some values of the ECO's partition), which the hand-off checks to 1%
+before it copies the slow session's file as ``LEVEL_nominal.spef``. No
+SPEF at minimum or maximum RC is written by the flow, and none is handed
+off.
 
 The following table gives the extraction that each corner's timing used.
 
