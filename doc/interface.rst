@@ -233,10 +233,13 @@ pattern                              ERROR until ``STATUS.STOPPED``; register re
                                      and fail counter reads are served at any time.
 Bridge against either reset          An access in flight at ``vrst_n`` of any
                                      width ends with ERROR, unless its acknowledge
-                                     had reached the hclk half; the next access
-                                     completes normally. At ``hrst_n`` the access
-                                     is dropped; a vclk access already accepted
-                                     finishes, and no other word is written.
+                                     had reached the hclk half or, in
+                                     ``test_mode``, the pulse ended before its
+                                     request reached the vclk half; the next
+                                     access completes normally. At ``hrst_n`` the
+                                     access is dropped; a vclk access already
+                                     accepted finishes, and no other word is
+                                     written.
 Fail log reads against logging       Reads are accepted only while stopped, when
                                      the queue is empty and no record can arise.
 MBIST against functional access      AHB memory accesses and ``START`` get ERROR

@@ -510,10 +510,12 @@ from one left over the reset.
 
 The outcomes are these, for a read or a write to any vclk target:
 
-* An access in flight when ``vrst_n`` is asserted gets ERROR. Only an
-  access that the vclk half had already acknowledged, and whose
-  acknowledge reached the hclk half, ends with OKAY; the reset then clears
-  what it wrote to a register.
+* An access in flight when ``vrst_n`` is asserted gets ERROR, with two
+  exceptions. One that the vclk half had already acknowledged, with the
+  acknowledge through to the hclk half, ends with OKAY, and the reset then
+  clears what it wrote to a register. One whose request had not yet
+  passed the vclk half's synchronizer when a pulse shorter than that
+  synchronizer ended, which only ``test_mode`` allows, completes normally.
 * An access that starts while ``vrst_n`` is low, or in the first two vclk
   cycles after it rises, gets ERROR if the vclk side is still seen in reset
   or the request reaches the vclk half before it has seen the request low.

@@ -45,6 +45,13 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 14   pgen_top   sign-off PASS    +0.338  0       +0.051  n/a       0     n/a      r14_release.rst
 14   pgen_part  ECO, release     +0.202  0       +0.127  n/a       0     n/a      r14_release.rst
 14   pgen_top   ECO, release     +0.201  0       +0.059  n/a       0     n/a      r14_release.rst
+15   pgen_top   sign-off slack   -0.304  n/a     +0.077  31        0     356,651  r15_spare_cells.rst
+15   pgen_top   global route     +0.592  0       +0.046  3         n/a   n/a      r15_spare_cells.rst
+15   pgen_top   sign-off slack   -0.059  n/a     +0.051  14        0     350,337  r15_spare_cells.rst
+15   pgen_top   sign-off slack   +0.235  0       +0.050  14        0     350,827  r15_spare_cells.rst
+16   pgen_top   fix, sign-off    -0.145  n/a     +0.063  n/a       0     n/a      r16_metal_fix.rst
+16   pgen_top   fix, sign-off    +0.500  0       +0.033  n/a       0     n/a      r16_metal_fix.rst
+@RUN17@
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -67,3 +74,8 @@ placement instead of tracks. Run 04 was a bench run and has no layout row.
 * ``r12_clean_signoff.rst``: sign-off of both levels and the ECO in a clean clone
 * ``r13_uninterrupted_signoff.rst``: one uninterrupted ``make signoff``, and the release of the ECO
 * ``r14_release.rst``: release 1.0, with the bench's extended mbist run
+* ``r15_spare_cells.rst``: spare cells in the base, the top's overflow and
+  read-path slack
+* ``r16_metal_fix.rst``: development of the metal-only fix of the bridge
+* ``r17_release_1_1.rst``: release 1.1, one ``make signoff`` and ``make
+  release`` on what ships
