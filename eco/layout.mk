@@ -149,4 +149,5 @@ $(eval $(call routed_views,$(FIX),fix_route))
 
 .PHONY: fix-final
 
-fix-final: $(FIX_TOP)/final.odb $(FIX_TOP)/final.gds $(FIX_TOP)/reports/final.txt
+# The fix's patched copy and its synthesis serve its sign-off and checks
+fix-final: $(FIX)/src/.patched $(FIX_TOP)/1_synth.v $(FIX_TOP)/final.odb $(FIX_TOP)/final.gds $(FIX_TOP)/reports/final.txt
