@@ -51,11 +51,18 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 15   pgen_top   sign-off slack   +0.235  0       +0.050  14        0     350,827  r15_spare_cells.rst
 16   pgen_top   fix, sign-off    -0.145  n/a     +0.063  n/a       0     n/a      r16_metal_fix.rst
 16   pgen_top   fix, sign-off    +0.500  0       +0.033  n/a       0     n/a      r16_metal_fix.rst
-@RUN17@
+17   pgen_top   fix, sign-off    n/a     n/a     n/a     n/a       n/a   n/a      r17_release_1_1.rst (failed)
+19   pgen_part  sign-off PASS    +0.771  0       +0.103  n/a       0     n/a      r17_release_1_1.rst
+19   pgen_top   sign-off PASS    +0.235  0       +0.050  n/a       0     n/a      r17_release_1_1.rst
+19   pgen_part  ECO, release     +0.258  0       +0.144  n/a       0     n/a      r17_release_1_1.rst
+19   pgen_top   ECO, PASS        +0.350  0       +0.028  n/a       0     n/a      r17_release_1_1.rst
+19   pgen_top   fix, release     +0.350  0       +0.028  n/a       0     n/a      r17_release_1_1.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
 placement instead of tracks. Run 04 was a bench run and has no layout row.
+Run 18 passed sign-off at all five configurations but has no row: its
+build and logs were lost with the machine (``r17_release_1_1.rst``).
 
 2. Records
 ==========
@@ -77,5 +84,5 @@ placement instead of tracks. Run 04 was a bench run and has no layout row.
 * ``r15_spare_cells.rst``: spare cells in the base, the top's overflow and
   read-path slack
 * ``r16_metal_fix.rst``: development of the metal-only fix of the bridge
-* ``r17_release_1_1.rst``: release 1.1, one ``make signoff`` and ``make
-  release`` on what ships
+* ``r17_release_1_1.rst``: runs 17 to 19, release 1.1: ``make signoff``
+  from a clean clone, and ``make release`` on what ships

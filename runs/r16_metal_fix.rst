@@ -10,7 +10,7 @@ wiring alone (``make fix-final``): ``flow/fix.tcl`` joins the spares that
 session of their own with every other routed net held as special wiring,
 and ``flow/fix_splice.py`` puts their wiring into the patched DEF. These
 are the development builds on run 15's base; the figures of the release
-are in run 17.
+are in run 19 (record of runs 17 to 19).
 
 1. Mapping
 ==========
