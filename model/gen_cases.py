@@ -34,6 +34,19 @@ STREAM_MAX   = IMAGE_WORDS - STREAM
 FORCE_MAX    = 16
 FORMAT_ID    = 0x50474331
 
+# Configuration table of a sweep image, one block per INVERT and MASK setting
+CONFIGS      = 0x4000
+CONFIG_WORDS = 0x80
+C_INVERT     = 0
+C_MASK       = 2
+C_STATUS     = 4
+C_FAILING    = 5
+C_RECORDS    = 6
+C_COUNTS     = 0x08
+C_FLOG       = 0x48
+CONFIG_MAX   = (IMAGE_WORDS - CONFIGS) // CONFIG_WORDS
+C_RECORD_MAX = (CONFIG_WORDS - C_FLOG) // 4
+
 # Header words
 H_FORMAT     = 0
 H_START      = 1
@@ -61,10 +74,16 @@ H_TIMEOUTS   = 22
 H_END        = 23
 H_HELD       = 24
 H_PULSE      = 25
+H_INVERT_LO  = 26
+H_INVERT_HI  = 27
+H_MASK_LO    = 28
+H_MASK_HI    = 29
+H_CONFIGS    = 30
 
 FLAG_ROTATED = 1
 FLAG_CLEAN   = 2
 FLAG_PULSE   = 4
+FLAG_CONFIG  = 8
 STATUS_MASK  = 0x27F
 
 # ----------------------------------------------------------------------------
@@ -163,6 +182,9 @@ def build_image(name, case, result, addresses, flags, queue_range=None):
         H_HELD: _held_vector(result),
         H_PULSE: _pulse_edge(result) if flags & FLAG_PULSE else 0,
     }
+    invert, mask = config_of(case)
+    header.update({H_INVERT_LO: invert & 0xFFFFFFFF, H_INVERT_HI: invert >> 32,
+                   H_MASK_LO: mask & 0xFFFFFFFF, H_MASK_HI: mask >> 32})
     for index, value in header.items():
         image[HEADER + index] = value
     for part in range(PARTS):
@@ -198,6 +220,30 @@ def build_image(name, case, result, addresses, flags, queue_range=None):
                 word |= ((1 << 11) | ((1 << 10) if item.marked else 0) | item.addr) << (16 * slot)
         image[STREAM + offset] = word
     return image
+
+
+def config_block(case, result):
+    """One block of a sweep image: the setting and what the model expects with it."""
+    block = {}
+    invert, mask = config_of(case)
+    records = result.failing
+    assert len(records) <= C_RECORD_MAX and len(result.logged) == len(records)
+    block[C_INVERT] = invert & 0xFFFFFFFF
+    block[C_INVERT + 1] = invert >> 32
+    block[C_MASK] = mask & 0xFFFFFFFF
+    block[C_MASK + 1] = mask >> 32
+    block[C_STATUS] = result.status()
+    block[C_FAILING] = len(records)
+    block[C_RECORDS] = len(records)
+    for channel, count in enumerate(result.counters):
+        block[C_COUNTS + channel] = count
+    for index, (record_mask, cycle, addr, slot) in enumerate(records):
+        base = C_FLOG + 4 * index
+        block[base + 0] = record_mask & 0xFFFFFFFF
+        block[base + 1] = record_mask >> 32
+        block[base + 2] = cycle & 0xFFFFFFFF
+        block[base + 3] = ((cycle >> 32) & 0xFFFF) | (addr << 16) | (slot << 26)
+    return block
 
 
 def _held_vector(result):
@@ -868,6 +914,271 @@ def case_saturation():
     return case, addresses, 0, (8, 17)
 
 
+# ----------------------------------------------------------------------------
+# Expect inversion and mask
+# ----------------------------------------------------------------------------
+
+DIE_CHANNELS = PARTS * CHANNELS
+ALL_CHANNELS = (1 << DIE_CHANNELS) - 1
+
+STATE_LOW     = 0
+STATE_HIGH    = 1
+STATE_NONE    = 6
+STATE_BETWEEN = 12
+
+
+def configure(case, invert=0, mask=0):
+    """INVERT and MASK of every partition from die-wide bit masks, bit 16p + c."""
+    case.invert = [(invert >> (CHANNELS * part)) & 0xFFFF for part in range(PARTS)]
+    case.mask = [(mask >> (CHANNELS * part)) & 0xFFFF for part in range(PARTS)]
+    return case
+
+
+def config_of(case):
+    """Die-wide INVERT and MASK of a case."""
+    invert = sum(value << (CHANNELS * part) for part, value in enumerate(case.invert))
+    mask = sum(value << (CHANNELS * part) for part, value in enumerate(case.mask))
+    return invert, mask
+
+
+def die_lanes(channels, slots=(0, 1)):
+    """Top port bits of die channels for the given slots."""
+    mask = 0
+    for die in channels:
+        for slot in slots:
+            mask |= 1 << port_bit(die // CHANNELS, die % CHANNELS, slot)
+    return mask
+
+
+def set_state(vectors, addr, die, state):
+    part, channel = divmod(die, CHANNELS)
+    word = vectors[part].get(addr, 0) & ~(0xF << (4 * channel))
+    vectors[part][addr] = word | (state << (4 * channel))
+
+
+def state_of(vectors, addr, die):
+    part, channel = divmod(die, CHANNELS)
+    return (vectors[part].get(addr, 0) >> (4 * channel)) & 0xF
+
+
+def level_compared(state):
+    return entry_fields(custom_map()[state])[4] in (EXP_LOW, EXP_HIGH)
+
+
+def compared(state):
+    return entry_fields(custom_map()[state])[4] != EXP_NONE
+
+
+def presented_edges(result, addr, both=True):
+    """Edges at which the vector is presented, in both slots or in any."""
+    edges = []
+    for edge, pair in sorted(result.slots.items()):
+        hits = [item is not None and item.addr == addr for item in pair]
+        if all(hits) if both else any(hits):
+            edges.append(edge)
+    return edges
+
+
+def case_sweep():
+    """Twelve single vectors: the first six on a good device, the last six with every comparator
+    forced to both levels, so that each slot of the second half fails on every compared channel.
+    Every channel has a low or high compare in the first half and a compare in the second."""
+    rng = random.Random(110)
+    program = Program(300)
+    for _ in range(11):
+        program.next(0)
+    program.halt(0)
+    addresses = load_set(program)
+    good, bad = addresses[:6], addresses[6:12]
+    vectors = [random_base(addresses, rng) for _ in range(PARTS)]
+    for die in range(DIE_CHANNELS):
+        if not any(level_compared(state_of(vectors, addr, die)) for addr in good):
+            set_state(vectors, good[die % len(good)], die, STATE_LOW + die % 2)
+        if not any(compared(state_of(vectors, addr, die)) for addr in bad):
+            set_state(vectors, bad[die % len(bad)], die, STATE_BETWEEN)
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=300, delay=4)
+    result = simulate(case)
+    window = [edge for edge, pair in result.slots.items()
+              if any(item is not None and item.addr in bad for item in pair)]
+    for edge in window:
+        assert all(item is None or item.addr in bad for item in result.slots[edge]), edge
+    case.forces = [Force(min(window), max(window), (1 << (2 * DIE_CHANNELS)) - 1, 3)]
+    return case, addresses, FLAG_CONFIG
+
+
+def sweep_invert():
+    settings = [(1 << die, 0) for die in range(DIE_CHANNELS)]
+    settings.append((ALL_CHANNELS, 0))
+    settings += [(1 << die, 1 << die) for die in (9, 30, 47, 63)]
+    return settings
+
+
+def sweep_mask():
+    settings = [(0, 1 << die) for die in range(DIE_CHANNELS)]
+    settings.append((0, ALL_CHANNELS))
+    settings.append((ALL_CHANNELS, ALL_CHANNELS))
+    return settings
+
+
+MASKED = (2, 27, 53)
+UNMASKED_FAIL = 41
+
+
+def case_masked():
+    """Masked channels fail in every slot from the start, also in the held vector of a
+    match-wait; the ready channel rises late and ends the wait. An unmasked channel fails for a
+    short window, so that its records show no masked channel."""
+    rng = random.Random(120)
+    program = Program()
+    program.next(2).next(1).next(3).next(0)
+    program.loopset(0, 6)
+    program.label("body")
+    program.next(1).next(0).next(2)
+    program.loopend(0, "body", 1)
+    program.label("wait")
+    program.match("lost", 400)
+    program.next(1).next(2).next(0)
+    program.halt(1)
+    program.org(60).label("lost")
+    program.halt(0)
+    addresses = load_set(program)
+    ready = 6
+    vectors = match_vectors(addresses, [program.labels["wait"]], ready, rng)
+    compared_states = [s for s in range(16) if compared(s)]
+    for addr in addresses:
+        for die in MASKED + (UNMASKED_FAIL,):
+            if die % CHANNELS != (ready + die // CHANNELS) % CHANNELS:
+                set_state(vectors, addr, die, rng.choice(compared_states))
+    ready_lanes = die_lanes([part * CHANNELS + (ready + part) % CHANNELS for part in range(PARTS)])
+    forces = [Force(0, 100000, die_lanes(MASKED), 3),
+              Force(30, 35, die_lanes([UNMASKED_FAIL]), 3),
+              Force(0, 139, ready_lanes, EXP_LOW)]
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=5, forces=forces)
+    mask = sum(1 << die for die in MASKED)
+    plain = simulate(case)
+    assert plain.timeouts and not plain.matches, "masked fails do not keep the wait from matching"
+    configure(case, mask=mask)
+    result = simulate(case)
+    assert result.matches and not result.timeouts
+    assert result.failing and len(result.failing) < len(plain.failing)
+    return case, addresses, FLAG_CONFIG, None
+
+
+def case_mask_lost():
+    """The fail log fills from an unmasked channel failing slot 0 for 600 cycles while a masked
+    channel fails both slots: slot 1 gives no record and no FLOG_LOST count."""
+    case, addresses, _, _ = case_flog("full")
+    masked = 1 * CHANNELS + 9
+    for addr in addresses:
+        set_state(case.vectors, addr, masked, STATE_HIGH)
+    case.forces.append(Force(60, 659, die_lanes([masked]), EXP_LOW))
+    plain = simulate(case)
+    configure(case, mask=1 << masked)
+    result = simulate(case)
+    assert result.flog_lost > 0 and plain.flog_lost > result.flog_lost
+    assert result.counters[masked] == 0 and plain.counters[masked] > 0
+    return case, addresses, FLAG_CONFIG, None
+
+
+def case_mask_all():
+    """Every channel masked and every comparator forced to both levels: nothing fails, and the
+    match-wait matches at its first countable summary."""
+    rng = random.Random(121)
+    program = Program()
+    program.next(1).next(0)
+    program.label("wait")
+    program.match("lost", 300)
+    program.next(2).next(0)
+    program.halt(0)
+    program.org(40).label("lost")
+    program.halt(1)
+    addresses = load_set(program)
+    vectors = match_vectors(addresses, [program.labels["wait"]], 11, rng)
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=0, delay=8,
+                forces=[Force(0, 100000, (1 << (2 * DIE_CHANNELS)) - 1, 3)])
+    configure(case, mask=ALL_CHANNELS)
+    result = simulate(case)
+    assert result.matches and not result.timeouts and not result.failing
+    return case, addresses, FLAG_ROTATED | FLAG_CONFIG, None
+
+
+INVERTED = (3, 20, 41, 58)
+NEIGHBOURS = (4, 42)
+
+
+def case_invert():
+    """Inverted channels step through low, high, between and not-compared codes, each held
+    for a repeated vector, with the pins forced opposite to the map's code, left alone or
+    forced to a wrong code; two channels that are not inverted take the first force as well.
+    A loop short of the rule ends the pattern with filler slots, where the inverted channels
+    are not compared, so that a filler slot compared by mistake fails."""
+    rng = random.Random(130)
+    program = Program(400)
+    plan = [(STATE_LOW, EXP_HIGH), (STATE_HIGH, EXP_LOW), (STATE_LOW, None),
+            (STATE_BETWEEN, None), (STATE_BETWEEN + 1, EXP_LOW), (STATE_NONE, 3),
+            (STATE_NONE + 1, EXP_LOW), (STATE_HIGH, None)]
+    for _ in plan:
+        program.next(7)
+    program.loopset(0, 20)
+    program.label("short")
+    program.next(0)
+    program.next(0)
+    program.loopend(0, "short", 0)
+    program.halt(0)
+    addresses = load_set(program)
+    vectors = [random_base(addresses, rng) for _ in range(PARTS)]
+    for addr in addresses:
+        for die in INVERTED:
+            set_state(vectors, addr, die, STATE_NONE)
+        for die in NEIGHBOURS:
+            set_state(vectors, addr, die, STATE_LOW)
+    for index, (state, _) in enumerate(plan):
+        for die in INVERTED:
+            set_state(vectors, 400 + index, die, state)
+    case = Case(instr=fill_program(program, addresses), vectors=vectors,
+                maps=[custom_map() for _ in range(PARTS)], start=400, delay=6)
+    result = simulate(case)
+    for index, (_, code) in enumerate(plan):
+        if code is None:
+            continue
+        edges = presented_edges(result, 400 + index)
+        channels = INVERTED + (NEIGHBOURS if index == 0 else ())
+        case.forces.append(Force(min(edges), max(edges), die_lanes(channels), code))
+    fillers = [edge for edge, pair in result.slots.items()
+               if edge > result.first_edge() and edge < result.last_edge() and None in pair]
+    assert fillers, "no filler slot inside the stream"
+    configure(case, invert=sum(1 << die for die in INVERTED))
+    result = simulate(case)
+    for die in INVERTED:
+        assert result.counters[die] > 0
+    return case, addresses, FLAG_CONFIG, None
+
+
+def case_return():
+    """The match exit of the fast match-wait with its ready channels inverted and three other
+    channels masked while they fail in every slot."""
+    case, addresses, flags, queue = case_match_fast()
+    ready = 6
+    ready_dies = [part * CHANNELS + (ready + part) % CHANNELS for part in range(PARTS)]
+    masked = (1, 24, 44)
+    for addr in addresses:
+        for die in masked:
+            set_state(case.vectors, addr, die, STATE_HIGH)
+    case.forces = [Force(0, 119, die_lanes(ready_dies), EXP_HIGH),
+                   Force(120, 100000, die_lanes(ready_dies), EXP_LOW),
+                   Force(0, 100000, die_lanes(masked), 3)]
+    configure(case, invert=sum(1 << die for die in ready_dies), mask=sum(1 << die for die in masked))
+    result = simulate(case)
+    assert len(result.matches) == 1 and not result.failing
+    configure(case, invert=sum(1 << die for die in ready_dies))
+    assert not simulate(case).matches
+    configure(case, invert=sum(1 << die for die in ready_dies), mask=sum(1 << die for die in masked))
+    return case, addresses, FLAG_CONFIG, queue
+
+
 CASES = {
     "wl":            (lambda: case_workload(False), "sustained workload at the throughput rule"),
     "wl_short":      (lambda: case_workload(True), "the workload one slot short at the tight loop"),
@@ -893,6 +1204,16 @@ CASES = {
     "rate":          (case_rate, "issue in nearly every cycle, for reset pulses"),
     "cnt_all":       (case_counters, "every fail counter counts, the FIFO runs full"),
     "cnt_sat":       (case_saturation, "a fail counter saturates"),
+    "eco_masked":    (case_masked, "masked channels failing, also through a match-wait"),
+    "eco_mask_lost": (case_mask_lost, "a masked channel failing while the fail log overflows"),
+    "eco_mask_all":  (case_mask_all, "every channel masked, match on the first summary"),
+    "eco_invert":    (case_invert, "inverted channels on every expected code and filler slots"),
+    "eco_return":    (case_return, "match exit with inverted ready channels and masked fails"),
+}
+
+SWEEPS = {
+    "eco_invert_each": (sweep_invert, "each channel inverted alone, all inverted, both bits on one"),
+    "eco_mask_each":   (sweep_mask, "each channel masked alone, all masked, all masked and inverted"),
 }
 for _seed in range(1, 5):
     CASES[f"rnd{_seed}"] = ((lambda seed: lambda: case_random(seed))(_seed), f"random program, seed {_seed}")
@@ -910,13 +1231,44 @@ def generate(name):
     return case, addresses, flags, queue, result, description
 
 
+def generate_sweep(name):
+    """The sweep pattern once per setting; the stream must not depend on the setting."""
+    settings, description = SWEEPS[name]
+    blocks = []
+    first = None
+    for invert, mask in settings():
+        case, addresses, flags = case_sweep()
+        configure(case, invert, mask)
+        result = simulate(case)
+        stream = [tuple(item and item.addr for item in result.slots.get(edge, (None, None)))
+                  for edge in range(result.first_edge(), result.last_edge() + 9)]
+        if first is None:
+            first = (case, result, stream)
+        assert stream == first[2], f"{name}: stream depends on the setting"
+        blocks.append(config_block(case, result))
+    assert len(blocks) <= CONFIG_MAX
+    case, result, _ = first
+    image = build_image(name, case, result, addresses, flags)
+    assert max(image) < CONFIGS, f"{name}: stream runs into the configuration table"
+    image[HEADER + H_CONFIGS] = len(blocks)
+    for index, block in enumerate(blocks):
+        for offset, value in block.items():
+            image[CONFIGS + CONFIG_WORDS * index + offset] = value
+    return image, description, result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for name in args.names or CASES:
+    for name in args.names or list(CASES) + list(SWEEPS):
+        if name in SWEEPS:
+            image, description, result = generate_sweep(name)
+            write_image(os.path.join(args.out, f"{name}.hex"), name, description, image)
+            print(f"{name:14s} edges {result.end_edge:5d} settings {image[HEADER + H_CONFIGS]}")
+            continue
         case, addresses, flags, queue, result, description = generate(name)
         image = build_image(name, case, result, addresses, flags, queue)
         write_image(os.path.join(args.out, f"{name}.hex"), name, description, image)

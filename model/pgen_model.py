@@ -605,3 +605,52 @@ def rule_margins(result):
             margins.append((vaddr, slot, spare, spare - need))
             spare = 0
     return margins
+
+
+# ----------------------------------------------------------------------------
+# Bridge against a vclk reset
+# ----------------------------------------------------------------------------
+
+BRIDGE_BOUND = 10
+BRIDGE_TIMINGS = ("before", "in_flight", "start", "after")
+
+
+@dataclass(frozen=True)
+class BridgeOutcome:
+    """Response of an access to a vclk target, and whether and when it acted on the target."""
+    response: str
+    carried_out: bool
+    after_reset: bool
+
+
+def vclk_reset_outcome(timing, acknowledged=False, done_before=False, seen_in_reset=False, early_request=False):
+    """Outcome of an AHB access to a vclk target against a vrst_n pulse of any width, in any mode.
+
+    timing places the access against the pulse: "before" when its data phase ended before vrst_n
+    fell, "in_flight" when the data phase was open as vrst_n fell, "start" when the access started
+    while vrst_n was low or in the first two vclk cycles after it rose, and "after" for a later one.
+
+    An access in flight ends with OKAY only if the vclk half had acknowledged it and the acknowledge
+    had reached the hclk half (acknowledged). Otherwise it ends with ERROR and has acted on its target
+    only if the vclk half had carried it out before the reset (done_before). An access that starts
+    near the reset is refused with ERROR if the slave still saw the vclk side in reset
+    (seen_in_reset) or its request reached the vclk half before that half had seen the request low
+    (early_request). Otherwise it completes normally, after the reset. A refused access never acts.
+
+    Whatever the outcome, the data phase ends no later than BRIDGE_BOUND hclk cycles after vrst_n
+    rises, and the next access completes normally. A register that an access wrote before the reset
+    is cleared by it; an SRAM word keeps the value.
+    """
+    if timing not in BRIDGE_TIMINGS:
+        raise ValueError(f"unknown timing {timing!r}")
+    if acknowledged and not done_before:
+        raise ValueError("an acknowledged access has been carried out")
+    if timing == "before":
+        return BridgeOutcome("OKAY", True, False)
+    if timing == "in_flight":
+        if acknowledged:
+            return BridgeOutcome("OKAY", True, False)
+        return BridgeOutcome("ERROR", done_before, False)
+    if timing == "start" and (seen_in_reset or early_request):
+        return BridgeOutcome("ERROR", False, False)
+    return BridgeOutcome("OKAY", True, True)

@@ -2,6 +2,7 @@
 # test_model.py : unit tests of the reference model
 # ----------------------------------------------------------------------------
 
+import itertools
 import os
 import sys
 
@@ -13,7 +14,7 @@ import gen_cases
 from pgen_asm import Program
 from pgen_model import (CHANNELS, PARTS, RESET_MAP, EXP_LOW, EXP_HIGH, EXP_BETWEEN, EXP_NONE, OP_NEXT,
                         Case, Force, decode_pair, instr, rule_margins, simulate, map_entry, fields,
-                        inverted_code)
+                        inverted_code, BRIDGE_TIMINGS, vclk_reset_outcome)
 
 
 def plain_vectors(addresses):
@@ -360,3 +361,41 @@ def test_inverted_ready_channel_matches_on_low():
     result = with_registers("mw_fast", invert=[1 << ((ready + part) % CHANNELS) for part in range(PARTS)])
     assert frozen.matches[0][0] >= 120
     assert result.matches and result.matches[0][0] < 120
+
+
+# ----------------------------------------------------------------------------
+# Bridge against a vclk reset
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("timing, flags, response, carried_out, after_reset", [
+    ("before", {}, "OKAY", True, False),
+    ("in_flight", {"acknowledged": True, "done_before": True}, "OKAY", True, False),
+    ("in_flight", {"done_before": True}, "ERROR", True, False),
+    ("in_flight", {}, "ERROR", False, False),
+    ("start", {"seen_in_reset": True}, "ERROR", False, False),
+    ("start", {"early_request": True}, "ERROR", False, False),
+    ("start", {}, "OKAY", True, True),
+    ("after", {}, "OKAY", True, True),
+])
+def test_vclk_reset_outcomes(timing, flags, response, carried_out, after_reset):
+    outcome = vclk_reset_outcome(timing, **flags)
+    assert (outcome.response, outcome.carried_out, outcome.after_reset) == (response, carried_out, after_reset)
+
+
+def test_refused_access_never_acts_after_reset():
+    for timing in BRIDGE_TIMINGS:
+        for acknowledged, done_before, seen_in_reset, early_request in itertools.product([False, True], repeat=4):
+            if acknowledged and not done_before:
+                continue
+            outcome = vclk_reset_outcome(timing, acknowledged, done_before, seen_in_reset, early_request)
+            if outcome.response == "ERROR":
+                assert not outcome.after_reset
+            else:
+                assert outcome.carried_out
+
+
+def test_vclk_reset_outcome_rejects_bad_input():
+    with pytest.raises(ValueError):
+        vclk_reset_outcome("during")
+    with pytest.raises(ValueError):
+        vclk_reset_outcome("in_flight", acknowledged=True)

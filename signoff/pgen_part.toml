@@ -15,6 +15,59 @@ def   = "$build/pgen_part/final.def"
 gds   = "$build/pgen_part/final.gds"
 
 # ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# The expect inversion and mask, and the bridge against a vclk reset of any
+# width, beside the twelve runs that the design holds
+
+[[extra_bench]]
+top      = "pgen_tb"
+files    = ["rtl/common/pgen_sram_256x32.sv",
+            "rtl/common/pgen_sram_512x64.sv",
+            "rtl/common/pgen_rst_sync.sv",
+            "rtl/top/pgen_ahb.sv",
+            "rtl/top/pgen_bridge.sv",
+            "rtl/top/pgen_loader.sv",
+            "rtl/top/pgen_seq.sv",
+            "rtl/top/pgen_shadow.sv",
+            "rtl/top/pgen_flog.sv",
+            "rtl/top/pgen_tbist.sv",
+            "rtl/top/pgen_rst.sv",
+            "rtl/top/pgen_top.sv",
+            "tb/pgen_tb_pkg.sv",
+            "tb/pgen_tb.sv"]
+plusargs = ["+test=eco_invert_each",
+            "+test=eco_mask_each",
+            "+test=eco_masked",
+            "+test=eco_invert",
+            "+test=eco_return",
+            "+test=eco_access",
+            "+test=eco_resets"]
+
+[[extra_bench]]
+top      = "pgen_tb"
+files    = ["rtl/common/pgen_sram_256x32.sv",
+            "rtl/common/pgen_sram_512x64.sv",
+            "rtl/common/pgen_rst_sync.sv",
+            "rtl/top/pgen_ahb.sv",
+            "rtl/top/pgen_bridge.sv",
+            "rtl/top/pgen_loader.sv",
+            "rtl/top/pgen_seq.sv",
+            "rtl/top/pgen_shadow.sv",
+            "rtl/top/pgen_flog.sv",
+            "rtl/top/pgen_tbist.sv",
+            "rtl/top/pgen_rst.sv",
+            "rtl/top/pgen_top.sv",
+            "tb/pgen_tb_pkg.sv",
+            "tb/pgen_tb.sv"]
+plusargs = ["+test=fix_pulse_read",
+            "+test=fix_pulse_write",
+            "+test=fix_pulse_width",
+            "+test=fix_pulse_after",
+            "+test=fix_vreset",
+            "+test=fix_hreset"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

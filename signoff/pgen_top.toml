@@ -15,6 +15,35 @@ def   = "$build/pgen_top/final.def"
 gds   = "$build/pgen_top/final.gds"
 
 # ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# The expect inversion and mask, and the bridge against a vclk reset of any
+# width, beside the twelve runs that the design holds
+
+[[extra_bench]]
+top      = "pgen_tb"
+files    = ["tb/pgen_tb_pkg.sv",
+            "tb/pgen_tb.sv"]
+plusargs = ["+test=eco_invert_each",
+            "+test=eco_mask_each",
+            "+test=eco_masked",
+            "+test=eco_invert",
+            "+test=eco_return",
+            "+test=eco_access",
+            "+test=eco_resets"]
+
+[[extra_bench]]
+top      = "pgen_tb"
+files    = ["tb/pgen_tb_pkg.sv",
+            "tb/pgen_tb.sv"]
+plusargs = ["+test=fix_pulse_read",
+            "+test=fix_pulse_write",
+            "+test=fix_pulse_width",
+            "+test=fix_pulse_after",
+            "+test=fix_vreset",
+            "+test=fix_hreset"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

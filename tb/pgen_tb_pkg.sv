@@ -44,6 +44,9 @@ package pgen_tb_pkg;
   localparam logic [15:0] P_STATUS       = 16'h0044;
   localparam logic [15:0] P_COUNT        = 16'h0080;
   localparam logic [15:0] P_RESERVED     = 16'h0100;
+  localparam logic [15:0] P_INVERT       = 16'h0100;
+  localparam logic [15:0] P_MASK         = 16'h0104;
+  localparam logic [15:0] P_SPARE        = 16'h0108;
 
   localparam int ID_VALUE = 32'h50474E31;
 
@@ -111,9 +114,26 @@ package pgen_tb_pkg;
   localparam int H_END        = 23;
   localparam int H_HELD       = 24;
   localparam int H_PULSE      = 25;
+  localparam int H_INVERT_LO  = 26;
+  localparam int H_INVERT_HI  = 27;
+  localparam int H_MASK_LO    = 28;
+  localparam int H_MASK_HI    = 29;
+  localparam int H_CONFIGS    = 30;
 
   localparam int FLAG_ROTATED = 1;
   localparam int FLAG_CLEAN   = 2;
+  localparam int FLAG_CONFIG  = 8;
+
+  // Sweep images: one block per INVERT and MASK setting
+  localparam int I_CONFIGS    = 32'h4000;
+  localparam int CONFIG_WORDS = 32'h80;
+  localparam int C_INVERT     = 0;
+  localparam int C_MASK       = 2;
+  localparam int C_STATUS     = 4;
+  localparam int C_FAILING    = 5;
+  localparam int C_RECORDS    = 6;
+  localparam int C_COUNTS     = 32'h08;
+  localparam int C_FLOG       = 32'h48;
 
   // Expected codes
   localparam logic [1:0] E_LOW     = 2'd0;

@@ -17,6 +17,10 @@ module pgen_cmp
   input  logic [2*SLOTS-1:0]          delayed_code,
   input  logic [1:0]                  delayed_mark,
 
+  // Per-channel expect inversion and mask
+  input  logic [CHANNELS-1:0]         expect_invert,
+  input  logic [CHANNELS-1:0]         channel_mask,
+
   // Counter clears
   input  logic                        pattern_start,
   input  logic [CHANNELS-1:0]         count_clear,
@@ -57,10 +61,19 @@ module pgen_cmp
   for (genvar i = 0; i < SLOTS; i++) begin : g_compare
     logic [1:0] sampled;
     logic [1:0] expected;
+    logic [1:0] inverted;
 
     assign sampled      = {high_sampled[i] ~^ low_sampled[i], high_sampled[i]};
     assign expected     = delayed_code[2*i +: 2];
-    assign slot_fail[i] = (expected != EXP_NONE) && (sampled != expected);
+    assign inverted     = {expected[1], expected[0] ^ (expect_invert[i/2] && !expected[1])};
+    assign slot_fail[i] = (expected != EXP_NONE) && (sampled != inverted);
+  end
+
+  // A masked channel never fails, so it also counts as matching in a marked slot
+  logic [SLOTS-1:0] slot_mask;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_mask
+    assign slot_mask[2*c+1:2*c] = {2{channel_mask[c]}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,7 +81,7 @@ module pgen_cmp
       fail <= '0;
       mark <= '0;
     end else begin
-      fail <= slot_fail;
+      fail <= slot_fail & ~slot_mask;
       mark <= delayed_mark;
     end
   end

@@ -85,6 +85,8 @@ module pgen_part
 
   logic [CHANNELS*16-1:0]     fail_count;
   logic [CHANNELS-1:0]        count_clear;
+  logic [CHANNELS-1:0]        expect_invert;
+  logic [CHANNELS-1:0]        channel_mask;
 
   logic                       vec_request;
   logic                       vec_write;
@@ -247,6 +249,8 @@ module pgen_part
     .cmp_low       (cmp_low),
     .delayed_code  (delayed_code),
     .delayed_mark  (delayed_mark),
+    .expect_invert (expect_invert),
+    .channel_mask  (channel_mask),
     .pattern_start (pattern_start),
     .count_clear   (count_clear),
     .fail_mask     (fail_mask),
@@ -275,6 +279,8 @@ module pgen_part
     .fifo_overflow (fifo_overflow),
     .fail_count    (fail_count),
     .count_clear   (count_clear),
+    .expect_invert (expect_invert),
+    .channel_mask  (channel_mask),
     .vec_request   (vec_request),
     .vec_write     (vec_write),
     .vec_addr      (vec_addr),

@@ -25,6 +25,8 @@ module pgen_plslave
   input  logic                        fifo_overflow,
   input  logic [CHANNELS*COUNT_W-1:0] fail_count,
   output logic [CHANNELS-1:0]         count_clear,
+  output logic [CHANNELS-1:0]         expect_invert,
+  output logic [CHANNELS-1:0]         channel_mask,
 
   // Vector access
   output logic                        vec_request,
@@ -38,6 +40,9 @@ module pgen_plslave
 );
 
   localparam int VECTOR_SPACE = PL_ADDR_W - 1;
+
+  localparam logic [7:0] PREG_INVERT = PREG_RESERVED;
+  localparam logic [7:0] PREG_MASK   = PREG_RESERVED + 8'h01;
 
   // State map after reset: drive low, drive high, compare low, high, between
   localparam logic [MAP_W-1:0] MAP_RESET [16] = '{
@@ -159,6 +164,26 @@ module pgen_plslave
     end
   end
 
+  // ==========================================================================
+  // Expect inversion and mask
+  // ==========================================================================
+
+  // Plain enable flops with no clock gate of their own, so that the change
+  // stays inside these registers' fan-in cones in the routed partition
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_invert <= '0;
+      channel_mask  <= '0;
+    end else begin
+      if (reg_write && word == PREG_INVERT) begin
+        expect_invert <= req_wdata[CHANNELS-1:0];
+      end
+      if (reg_write && word == PREG_MASK) begin
+        channel_mask <= req_wdata[CHANNELS-1:0];
+      end
+    end
+  end
+
   // Any write of a counter clears it
   for (genvar c = 0; c < CHANNELS; c++) begin : g_clear
     assign count_clear[c] = reg_write && count_hit && (word[3:0] == 4'(c));
@@ -190,6 +215,14 @@ module pgen_plslave
           if (word[3:0] == 4'(c)) begin
             reg_rdata[COUNT_W-1:0] = fail_count[c*COUNT_W +: COUNT_W];
           end
+        end
+      end
+      PREG_INVERT[7:4]: begin
+        if (word == PREG_INVERT) begin
+          reg_rdata[CHANNELS-1:0] = expect_invert;
+        end
+        if (word == PREG_MASK) begin
+          reg_rdata[CHANNELS-1:0] = channel_mask;
         end
       end
       default: begin

@@ -144,7 +144,7 @@ module pgen_loader
       refuse = 1'b1;
     end else if (write && seq_target && reg_index == REG_CTRL && wdata[0] && (!stopped || mbist_active)) begin
       refuse = 1'b1;
-    end else if (write && preg_target && word_addr[7:4] == 4'h0 && !stopped) begin
+    end else if (write && preg_target && (word_addr[7:4] == 4'h0 || word_addr[7:1] == PREG_RESERVED[7:1]) && !stopped) begin
       refuse = 1'b1;
     end
   end

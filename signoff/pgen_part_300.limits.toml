@@ -1,0 +1,33 @@
+# pgen_part_300: the partition's limits for the 300 Mvector/s grade, vclk at 150 MHz
+# (6.666 ns); every other limit is the 250 Mvector/s grade's
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 44000                      # twice the planned 22,000
+
+[limits]
+ir_drop_pct = 1.5                  # half of the 3% per rail; the top takes the other half
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 6.666
+
+[[timing.clock]]
+name = "vclk"
+modes = ["func", "mbist"]
+period_ns = 6.666
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "vclk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# The grade keeps the outline of the 250 Mvector/s grade: 880 x 1,392 um at the 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1.23e6

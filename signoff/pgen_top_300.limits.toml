@@ -1,0 +1,95 @@
+# pgen_top_300: the top level's limits for the 300 Mvector/s grade, vclk at 150 MHz
+# (6.666 ns); every other limit is the 250 Mvector/s grade's
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 54000                      # twice the planned 27,000
+
+[limits]
+ir_drop_pct = 1.5                  # half of the 3% per rail; each partition takes the other half
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[timing]
+max_delay_ns = 6.666               # hclk and vclk crossings, at the faster clock's period
+
+# Clocks
+
+[[timing.clock]]
+name = "vclk"
+modes = ["func", "mbist"]
+period_ns = 6.666
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func", "mbist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "vclk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# South edge
+
+[[timing.port]]
+name = "fmt_*"
+modes = ["func", "mbist", "shift"]
+output_ns = [0.0, 3.2]
+load_ff = 20
+
+[[timing.port]]
+name = "cmp_*"
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+
+# North edge
+
+[[timing.port]]
+name = ["vclk", "hclk"]
+modes = ["func", "mbist", "shift"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["ahb_*", "irq", "scan_*", "mbist_*"]
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Bench figures
+
+[[goal]]
+figure = "bench_mvectors_per_s"
+min = 300.0
+
+[[goal]]
+figure = "bench_fail_return_cycles"
+max = 6
+
+# The grade keeps the outline of the 250 Mvector/s grade: the four partitions, the south port buffer strip and
+# the top's region at the 62% starting utilization, about 3,600 x 1,790 um
+[[goal]]
+figure = "die_area_um2"
+max = 6.5e6
