@@ -344,7 +344,5 @@ clean:
 FORCE:
 
 include checks/checks.mk
-include eco/layout.mk
 include ci.mk
 include handoff.mk
-include $(wildcard eco/eco.mk)

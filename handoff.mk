@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# handoff.mk : hand-off views of the frozen design, the ECO and the fix
+# handoff.mk : hand-off views of both levels
 # -----------------------------------------------------------------------------
 
 HANDOFF          := $(BUILD)/handoff
@@ -7,16 +7,10 @@ HANDOFF_VARIANTS ?= frozen
 HANDOFF_LEVELS   := pgen_part pgen_top
 
 # Source folder of each variant's routed levels
-# Source folder of each variant's routed levels. The fix changes the top
-# alone and ships with the ECO's partition.
 handoff_source_frozen = $(BUILD)/$(1)
-handoff_source_eco    = $(BUILD)/eco/$(1)
-handoff_source_fix    = $(if $(filter pgen_top,$(1)),$(BUILD)/fix/$(1),$(BUILD)/eco/$(1))
 handoff_config_frozen = signoff/$(1).toml
-handoff_config_eco    = signoff/$(1)_eco.toml
-handoff_config_fix    = $(if $(filter pgen_top,$(1)),signoff/pgen_top_fix.toml,signoff/$(1)_eco.toml)
 
-.PHONY: handoff $(foreach variant,frozen eco fix,handoff-$(variant))
+.PHONY: handoff handoff-frozen
 
 # The final reports' sessions write the frozen levels' extraction
 $(BUILD)/%/final_slow.spef $(BUILD)/%/final_fast.spef: $(BUILD)/%/reports/final.txt ;
@@ -70,7 +64,7 @@ $(HANDOFF)/$(1)/$(level)_$(mode).sdc: $(call handoff_source_$(1),$(level))/final
 ))
 endef
 
-$(foreach variant,frozen eco fix,$(eval $(call handoff_variant,$(variant))))
+$(eval $(call handoff_variant,frozen))
 
 # -----------------------------------------------------------------------------
 # Labelled floorplan pictures for the documents

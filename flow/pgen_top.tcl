@@ -128,11 +128,6 @@ set route_setup_margin         0.70
 set route_diode                sg13g2_antennanp
 set route_antenna_margin       20
 
-# Metal-only fix: its nets stay below the layers that it holds
-set fix_route_layers           {Metal2 Metal4}
-set fix_pin_layers             {Metal1 Metal2}
-set fix_pin_margin             0.4
-
 # Final
 set final_fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

@@ -162,7 +162,7 @@ reason   = "held request data, captured when the synchronized request is seen"
 # Response, held by the vclk half until the request falls
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_loader.access_rdata", "u_loader.access_error"]
+from     = ["u_loader.access_rdata", "u_loader.access_error", "u_bridge.aborted"]
 to       = ["u_ahb.rdata", "u_ahb.phase", "u_ahb.readyout", "u_ahb.resp"]
 gated_by = ["u_bridge.u_ack_sync.sync_stage2"]
 reason   = "held response data, taken when the synchronized acknowledge is seen"
