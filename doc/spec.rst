@@ -8,7 +8,8 @@ Hoyoso-PGEN pattern generator
 Hoyoso-PGEN is the vector pattern sequencer and banked vector memory of a
 64-channel tester pin-card ASIC in IHP SG13G2. It presents two vectors per
 vclk cycle on every channel at 125 MHz, which gives the card's
-250 Mvector/s. A pattern is a list of up to 1,024 vectors, each with one
+250 Mvector/s. The 300 Mvector/s grade runs vclk at 150 MHz (section 11).
+A pattern is a list of up to 1,024 vectors, each with one
 32-bit instruction at the same address. The sequencer at the top runs the
 instructions and broadcasts a vector-pair address each cycle. Four
 identical partitions read the addressed vectors from their own vector
@@ -717,3 +718,302 @@ The release 1.1 fix of the bridge (section 7.2) needs two inverters, three
 ``sg13g2_nand2_1``, two ``sg13g2_nor2_1`` and three ``sg13g2_mux2_1``, and
 no flop, because the bridge's own abort flag carries the refusal. The two
 clusters beside the bridge and one beside the AHB slave hold them.
+
+11. The 300 Mvector/s grade
+===========================
+
+11.1 What changes
+-----------------
+
+The 300 Mvector/s grade runs vclk at 150 MHz (6.666 ns). With two vectors
+per vclk cycle on every channel, the card presents 300 Mvector/s. One
+layout is built and judged as two grades: ``pgen_part`` and ``pgen_top``
+at 8 ns, and ``pgen_part_300`` and ``pgen_top_300`` at 6.666 ns. The bench
+runs every configuration at that configuration's vclk period.
+
+The constraints take the vclk period as a variable and derive every bound
+that depends on it. The crossings between hclk and vclk and the paths from
+the reset pins are bounded by the functional vclk period in every mode,
+shift included, so they are 6.666 ns in the grade. The clocks of the grade
+are the following.
+
+=======  =========  ===========  ===================
+mode     vclk       hclk         setup uncertainty
+=======  =========  ===========  ===================
+func     6.666 ns   10 ns        vclk 0.25, hclk 0.30
+mbist    6.666 ns   10 ns        vclk 0.25, hclk 0.30
+shift    40 ns      40 ns        vclk 0.25, hclk 0.30
+=======  =========  ===========  ===================
+
+Release 2.0 is the base of both grades. Its RTL holds the expect inversion
+and mask (section 5.7) and the bridge's refusal of a request left over a
+vclk reset (section 7.2), which releases 1.0 and 1.1 added as changes to
+their layouts.
+
+11.2 What stays
+---------------
+
+The grade keeps the outline, the pins and their order, the 22 SRAMs and
+the three modes of the 250 Mvector/s grade. hclk stays at 100 MHz and scan
+shift at 25 MHz. The hold uncertainty stays at 0.05 ns, the corners are
+slow, typical and fast, and the early and late derates stay at 5%. The
+die's port budgets keep their values in nanoseconds, so the time that they
+leave inside the die shrinks by 1.334 ns.
+
+The fail return takes at most six cycles (section 5.5), the next-address
+loop keeps its two cycles (section 4.1), and the four partitions stay in
+lockstep. Every level starts at 62% utilization of its region, and the
+routing layers, the grid and the IR drop limit of section 10.5 are
+unchanged.
+
+11.3 Design changes for the grade
+---------------------------------
+
+The following changes make the layout meet 6.666 ns. They hold at 8 ns
+as well, so both grades are judged on the same layout.
+
+* The instruction SRAMs' read data drives only the pair register. The top's
+  BIST reduces the registered pair, not the SRAM outputs. The clock tree
+  clocks the instruction SRAMs early, by about the hold time of their
+  address pins, so the decode paths into the SRAMs need no hold padding.
+  The early clock moves slack from the decode half of the two-cycle loop to
+  the read half and adds none.
+* The fail log SRAMs are clocked early against the registers that capture
+  their read data, through a shorter branch of the clock tree (section
+  11.6). Their functional reads serve only the AHB slave, and the path of
+  a functional read has two cycles (section 11.5).
+* In the partition, ``pl_rdata`` is registered after its multiplexer, and
+  the bridge's wait states take the extra cycle. At the top, the loader's
+  choice of read data is pipelined within the bridge's access rules.
+* The last register of each partition's reset chain stands just north of
+  its partition, at the same depth for all four, so they leave reset in the
+  same cycle. The partition's ``vrst_n`` budget shrinks to about 1.5 ns.
+* ``scan_out``, ``mbist_done`` and ``mbist_fail`` keep their 5.0 ns budgets
+  on vclk in func and mbist, which leave 1.42 ns inside the die at
+  6.666 ns. Each leaves from a register at its pin.
+* The flow's wire resistance, capacitance and via resistance are set to the
+  sign-off extraction's values, and the difference between the two is
+  measured on every routed layout.
+
+11.4 SRAM timing
+----------------
+
+The SRAM figures below come from the kit's Liberty views of the three
+macros at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V,
+-55 C). The capture and launch registers are the design's scan flops,
+``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2``, taken from the standard-cell
+views at 1.08 V, 125 C and at 1.32 V, -40 C, the kit's fast corner for the
+cells. The script ``flow/sram_budget.py`` reads these views and prints
+every table of this section.
+
+Each budget counts from the ideal clock edge. It applies the 5% late
+derate to the SRAM's clock to output, the setup uncertainty of vclk, and
+the setup of the capture flop at its pin slew. The clock tree's latencies
+and their derates come on top, and section 11.6 gives what the tree must
+build. The clock slew at every SRAM clock pin is capped at 0.20 ns and the
+load on each ``A_DOUT`` bit at 10 fF. Figures "at the caps" cover every
+slew and load up to the caps, and figures over the whole table cover every
+slew and load that the Liberty holds.
+
+11.4.1 Read data
+~~~~~~~~~~~~~~~~
+
+Clock to output in ns, from ``A_CLK`` to ``A_DOUT``, rising or falling,
+with the output slew at the capped load, is as follows.
+
+======  ======  ============  ============  ===========
+macro   corner  whole table   at the caps   slew at cap
+======  ======  ============  ============  ===========
+256x32  slow    5.02 to 5.44  5.02 to 5.22  0.082
+256x32  fast    1.84 to 2.00  1.84 to 1.93  0.032
+256x64  slow    5.04 to 5.46  5.04 to 5.24  0.082
+256x64  fast    1.85 to 2.01  1.85 to 1.94  0.032
+512x64  slow    6.31 to 6.73  6.31 to 6.50  0.082
+512x64  fast    2.32 to 2.48  2.32 to 2.41  0.032
+======  ======  ============  ============  =========== 
+
+The capture flop's setup and hold in ns at its clock slew cap and at the
+slowest ``A_DOUT`` slew, and its least clock to output, are the following.
+
+======  =====  =====  =================
+corner  setup  hold   clock to Q, least
+======  =====  =====  =================
+slow    0.30   -0.20  0.36
+fast    0.11   -0.07  0.17
+======  =====  =====  ================= 
+
+The slack in ns of a read into the first register, with no logic between
+the SRAM and the register and ideal clocks, is as follows. The hold slack
+is at the fast corner with the 5% early derate and 0.05 ns uncertainty.
+
+======  =====  ======  ==================  ==================  ==========
+macro   mode   period  setup, whole table  setup, at the caps  hold, fast
+======  =====  ======  ==================  ==================  ==========
+256x32  func   6.666   0.40                0.63                1.77
+256x32  mbist  6.666   0.40                0.63                1.77
+256x32  shift  40.000  33.74               33.97               1.77
+256x64  func   6.666   0.38                0.61                1.77
+256x64  mbist  6.666   0.38                0.61                1.77
+256x64  shift  40.000  33.71               33.94               1.77
+512x64  func   6.666   -0.95               -0.71               2.22
+512x64  mbist  6.666   -0.95               -0.71               2.22
+512x64  shift  40.000  32.38               32.62               2.22
+======  =====  ======  ==================  ==================  ========== 
+
+The instruction SRAMs and the vector banks meet the period with 0.38 ns
+or more over the whole table, before the pair register's and the bank
+read register's multiplexers and wires take their share. The fail log
+SRAMs miss it by 0.71 ns at the caps and by 0.95 ns over the whole table,
+which their early clock covers (section 11.6). In shift every read has
+more than 32 ns of slack.
+
+11.4.2 Address, data, mask and enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup and hold ranges in ns of the inputs over the whole table are as
+follows. Each functional pin and its BIST twin have the same tables. The
+functional pins act in func, the BIST pins in mbist, and both in shift.
+
+======  ===================  ==============  =============  =============  =============
+macro   pins                 setup slow      hold slow      setup fast     hold fast
+======  ===================  ==============  =============  =============  =============
+256x32  A_ADDR, A_BIST_ADDR  -1.27 to -0.07  0.17 to 1.38   -0.54 to 0.11  -0.01 to 0.64
+256x32  A_DIN, A_BIST_DIN    -0.96 to -0.22  0.33 to 1.08   -0.32 to 0.06  0.04 to 0.43
+256x32  A_BM, A_BIST_BM      -0.96 to -0.22  0.33 to 1.08   -0.32 to 0.06  0.04 to 0.43
+256x32  A_MEN, A_BIST_MEN    -0.21 to 0.97   -0.16 to 0.91  -0.17 to 0.51  -0.14 to 0.48
+256x32  A_WEN, A_BIST_WEN    -0.22 to 0.97   -0.17 to 0.91  -0.17 to 0.50  -0.14 to 0.48
+256x32  A_REN, A_BIST_REN    -0.61 to 0.65   -0.12 to 0.94  -0.30 to 0.38  -0.12 to 0.49
+256x64  A_ADDR, A_BIST_ADDR  -1.27 to -0.07  0.17 to 1.38   -0.54 to 0.11  -0.01 to 0.64
+256x64  A_DIN, A_BIST_DIN    -1.10 to -0.31  0.41 to 1.22   -0.37 to 0.03  0.07 to 0.48
+256x64  A_BM, A_BIST_BM      -1.10 to -0.31  0.41 to 1.22   -0.37 to 0.03  0.07 to 0.48
+256x64  A_MEN, A_BIST_MEN    -0.21 to 0.97   -0.16 to 0.91  -0.17 to 0.51  -0.14 to 0.48
+256x64  A_WEN, A_BIST_WEN    -0.22 to 0.97   -0.17 to 0.91  -0.17 to 0.50  -0.14 to 0.48
+256x64  A_REN, A_BIST_REN    -0.61 to 0.65   -0.12 to 0.94  -0.30 to 0.38  -0.12 to 0.49
+512x64  A_ADDR, A_BIST_ADDR  -1.27 to -0.07  0.17 to 1.38   -0.54 to 0.11  -0.01 to 0.64
+512x64  A_DIN, A_BIST_DIN    -1.10 to -0.31  0.41 to 1.22   -0.37 to 0.03  0.07 to 0.48
+512x64  A_BM, A_BIST_BM      -1.10 to -0.31  0.41 to 1.22   -0.37 to 0.03  0.07 to 0.48
+512x64  A_MEN, A_BIST_MEN    -0.21 to 0.97   -0.16 to 0.91  -0.17 to 0.51  -0.14 to 0.48
+512x64  A_WEN, A_BIST_WEN    -0.22 to 0.97   -0.17 to 0.91  -0.17 to 0.50  -0.14 to 0.48
+512x64  A_REN, A_BIST_REN    -0.61 to 0.65   -0.12 to 0.94  -0.30 to 0.38  -0.12 to 0.49
+======  ===================  ==============  =============  =============  ============= 
+
+``A_BIST_EN`` has no setup or hold arc in any of the three macros, so the
+constraints bound it (section 11.6).
+
+The next table gives, at the caps, the largest setup in ns and the time
+left for the launching register's clock to output, the logic and the wires
+at 6.666 ns (func and mbist) and at 40 ns (shift). The last two columns
+give the hold padding that a path from a register straight to the pin
+would need at each corner, after the register's least clock to output
+with the 5% early derate and the 0.05 ns hold uncertainty. A path with
+logic in it needs that much less.
+
+======  ===================  ============  =============  ==========  =========  =========
+macro   pins                 setup at cap  left at 6.666  left at 40  pad, slow  pad, fast
+======  ===================  ============  =============  ==========  =========  =========
+256x32  A_ADDR, A_BIST_ADDR  -0.07         6.49           39.82       0.73       0.39
+256x32  A_DIN, A_BIST_DIN    -0.22         6.64           39.97       0.67       0.29
+256x32  A_BM, A_BIST_BM      -0.22         6.64           39.97       0.67       0.29
+256x32  A_MEN, A_BIST_MEN    0.97          5.44           38.78       0.26       0.23
+256x32  A_WEN, A_BIST_WEN    0.97          5.45           38.78       0.25       0.23
+256x32  A_REN, A_BIST_REN    0.65          5.77           39.10       0.29       0.24
+256x64  A_ADDR, A_BIST_ADDR  -0.07         6.49           39.82       0.73       0.39
+256x64  A_DIN, A_BIST_DIN    -0.31         6.72           40.06       0.82       0.34
+256x64  A_BM, A_BIST_BM      -0.31         6.72           40.06       0.82       0.34
+256x64  A_MEN, A_BIST_MEN    0.97          5.44           38.78       0.26       0.23
+256x64  A_WEN, A_BIST_WEN    0.97          5.45           38.78       0.25       0.23
+256x64  A_REN, A_BIST_REN    0.65          5.77           39.10       0.29       0.24
+512x64  A_ADDR, A_BIST_ADDR  -0.07         6.49           39.82       0.73       0.39
+512x64  A_DIN, A_BIST_DIN    -0.31         6.72           40.06       0.82       0.34
+512x64  A_BM, A_BIST_BM      -0.31         6.72           40.06       0.82       0.34
+512x64  A_MEN, A_BIST_MEN    0.97          5.44           38.78       0.26       0.23
+512x64  A_WEN, A_BIST_WEN    0.97          5.45           38.78       0.25       0.23
+512x64  A_REN, A_BIST_REN    0.65          5.77           39.10       0.29       0.24
+======  ===================  ============  =============  ==========  =========  ========= 
+
+Every input leaves at least 5.44 ns at 6.666 ns, and the enables are the
+tightest. The address and data pins need up to 0.82 ns of padding at the
+slow corner on a direct path. In the partitions the hold repair places it.
+At the top the instruction SRAMs take it from their early clock, and the
+fail log SRAMs from theirs.
+
+11.5 Fail log reads
+-------------------
+
+The fail log SRAMs are read in two ways, and they are timed apart.
+
+A functional read serves only the AHB slave, through the loader, and the
+fail log is read only while ``STATUS.STOPPED`` is 1, when no record can
+be written. The SRAMs latch the record's index at edge r, and the read
+data register at their pins takes the record at edge r + 2, the loader
+taking it from that register at edge r + 3. The path from the SRAMs' clock
+to the read data register in func mode is therefore a multicycle path of
+two cycles for setup, and its hold stays at the launch edge. The
+constraints set it in func mode only.
+
+The RTL asserts what this multicycle path needs: after a functional read,
+no access of either fail log SRAM follows in the next cycle, so the read
+data stays at the SRAM outputs until the second edge, and the read data
+register's content is used only from that edge on. The bench's SRAM model
+gives the data at the first edge and so cannot show a register that would
+capture early, which is why the assertion stands in the RTL. The early
+clock of section 11.6 also meets a single cycle at the caps, so the
+multicycle path is a margin and not the only cover.
+
+An at-speed MBIST read comes on consecutive cycles. The March engine reads
+at every edge, the read data register takes each word at the next edge and
+the compare takes it one edge later. No multicycle path applies, and the
+read path of the 512x64 SRAM is met in mbist by its early clock alone. The
+skew is accepted on the slack of sign-off's mbist endpoints.
+
+If the clock tree cannot build and hold the early clock at every corner,
+the fail log moves to macros that meet the period before routing, and the
+reason is taken from the clock tree's report.
+
+11.6 Clock tree
+---------------
+
+The clock tree builds the following skews and keeps to the following caps.
+Skews are measured between clock pins at the slow corner with the maximum
+RC extraction and the derates, the SRAM's clock counted late and the
+register's early, unless a corner is named.
+
+========================================================  ====
+figure                                                    ns
+========================================================  ====
+fail log, early clock at least                            0.71
+fail log, early clock at least over the whole table       0.95
+fail log, early clock at most for A_DOUT hold             2.22
+fail log, A_DOUT hold at the largest early clock          0.97
+fail log, inputs left at the largest early clock          4.19
+instruction, early clock for A_ADDR and A_REN hold, slow  0.73
+instruction, early clock for A_ADDR and A_REN hold, fast  0.39
+instruction, read slack with the slow early clock         1.37
+instruction, A_DOUT hold with the slow early clock        1.03
+A_BIST_EN bound, instruction macros                       4.71
+A_BIST_EN bound, fail log                                 4.19
+========================================================  ====
+
+* The fail log SRAMs are clocked early against the registers capturing
+  their read data by 0.75 ns to 1.25 ns. The least skew covers the 0.71 ns
+  that the read misses at the caps, with 0.04 ns to spare. Over the whole
+  table it misses by 0.95 ns, which is why the caps bind. At 1.25 ns the
+  read data keeps 0.97 ns of hold at the fast corner, and each input path
+  into the SRAMs keeps at least 4.19 ns.
+* The instruction SRAMs are clocked early against the fetch and decode
+  registers by the hold that their address and read enable pins need on a
+  direct path, 0.73 ns at the slow corner and at least 0.39 ns at the fast
+  corner, and by no more than 0.75 ns at the slow corner. A larger skew
+  would take slack from the decode half with no gain. At 0.73 ns the read
+  into the pair register has 1.37 ns before its multiplexer and wires, and
+  1.03 ns of hold at the fast corner.
+* The vector banks in the partitions have no early clock.
+* The clock slew at every SRAM clock pin is at most 0.20 ns.
+* Each ``A_DOUT`` bit carries at most 10 fF, its one register input and
+  the wire to it.
+* ``A_BIST_EN`` has no arc in the Liberty. The constraints bound its path
+  from the BIST controller's enable register to the SRAM pin as strictly
+  as the slowest enable pin under the early clock: 4.71 ns at the
+  instruction SRAMs and 4.19 ns at the fail log SRAMs, counted from the
+  ideal clock edge. The controller's idle cycle on each side of a change
+  is margin on top of this bound.
