@@ -661,19 +661,19 @@ Both levels carry spare cells in their base layers, so that a fault found
 after the base layers are released can be fixed in metal alone. They stand
 in clusters of 15 spares, and each cluster has the following mix.
 
-==================  =====  ==============================================
-cell                count  use
-==================  =====  ==============================================
-``sg13g2_inv_1``    3      inversion, polarity of a register's output
-``sg13g2_buf_2``    1      buffering of a changed net
-``sg13g2_buf_4``    1      buffering of a long changed net
-``sg13g2_nand2_1``  3      two-input logic
-``sg13g2_nor2_1``   2      two-input logic
-``sg13g2_a21oi_1``  1      and-or term
-``sg13g2_o21ai_1``  2      or-and term
-``sg13g2_mux2_1``   1      a late signal on the select, a hold or a bypass
-``sg13g2_sdfrbpq_1`` 1     a new register, the design's own scan flop type
-==================  =====  ==============================================
+====================  =====  ==============================================
+cell                  count  use
+====================  =====  ==============================================
+``sg13g2_inv_1``      3      inversion, polarity of a register's output
+``sg13g2_buf_2``      1      buffering of a changed net
+``sg13g2_buf_4``      1      buffering of a long changed net
+``sg13g2_nand2_1``    3      two-input logic
+``sg13g2_nor2_1``     2      two-input logic
+``sg13g2_a21oi_1``    1      and-or term
+``sg13g2_o21ai_1``    2      or-and term
+``sg13g2_mux2_1``     1      a late signal on the select, a hold or a bypass
+``sg13g2_sdfrbpq_1``  1      a new register, the design's own scan flop type
+====================  =====  ==============================================
 
 A cluster's 31 inputs are tied low through four ``sg13g2_tielo`` cells, at
 most eight pins each to keep to the kit's fanout limit, and the flop's
