@@ -992,6 +992,7 @@ instruction, read slack with the slow early clock         1.37
 instruction, A_DOUT hold with the slow early clock        1.03
 A_BIST_EN bound, instruction macros                       4.71
 A_BIST_EN bound, fail log                                 4.19
+A_BIST_EN bound, vector banks                             5.44
 ========================================================  ====
 
 * The fail log SRAMs are clocked early against the registers capturing
@@ -1014,6 +1015,6 @@ A_BIST_EN bound, fail log                                 4.19
 * ``A_BIST_EN`` has no arc in the Liberty. The constraints bound its path
   from the BIST controller's enable register to the SRAM pin as strictly
   as the slowest enable pin under the early clock: 4.71 ns at the
-  instruction SRAMs and 4.19 ns at the fail log SRAMs, counted from the
-  ideal clock edge. The controller's idle cycle on each side of a change
+  instruction SRAMs, 4.19 ns at the fail log SRAMs and 5.44 ns at the
+  vector banks, counted from the ideal clock edge. The controller's idle cycle on each side of a change
   is margin on top of this bound.

@@ -379,6 +379,7 @@ def main():
         ["instruction, A_DOUT hold with the slow early clock", ns(read_hold["256x32"] - early["slow"])],
         ["A_BIST_EN bound, instruction macros", ns(MODES[1][1] - SETUP_UNCERTAINTY - control - early["slow"])],
         ["A_BIST_EN bound, fail log", ns(MODES[1][1] - SETUP_UNCERTAINTY - control - FAIL_EARLY_MAX)],
+        ["A_BIST_EN bound, vector banks", ns(MODES[1][1] - SETUP_UNCERTAINTY - control)],
     ]
     print(rst_table(["figure", "ns"], rows))
 
