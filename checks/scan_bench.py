@@ -31,15 +31,19 @@ def fail(message):
 
 def read_chains(path):
     chains = []
+    passes = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip():
             continue
         header = re.match(r"chain (\d+) domain (\S+) length (\d+)$", line)
+        through = re.match(r"pass (\d+) head (\S+) tail (\S+)$", line)
         if header:
             chains.append({"port": int(header[1]), "domain": header[2],
                            "length": int(header[3]), "flops": []})
+        elif through:
+            passes[int(through[1])] = [unescape(through[2]), unescape(through[3])]
         elif line.startswith("  ") and chains:
-            chains[-1]["flops"].append(line.strip().replace("\\[", "[").replace("\\]", "]"))
+            chains[-1]["flops"].append(unescape(line.strip()))
         else:
             fail(f"{path}:{number}: unparsed line")
     for chain in chains:
@@ -47,7 +51,11 @@ def read_chains(path):
             fail(f"{path}: chain {chain['port']} lists {len(chain['flops'])} flops, header says {chain['length']}")
     if not chains:
         fail(f"{path}: no chain")
-    return chains
+    return chains, passes
+
+
+def unescape(name):
+    return name.replace("\\[", "[").replace("\\]", "]")
 
 
 # -----------------------------------------------------------------------------
@@ -69,23 +77,34 @@ def instances(body):
 # Every listed flop must stand in the netlist that is simulated
 def read_level(chain_file, netlist, module, path, first_port):
     cells = instances(module_text(netlist, module))
-    level_chains = read_chains(chain_file)
-    missing = [flop for chain in level_chains for flop in chain["flops"] if flop not in cells]
+    level_chains, passes = read_chains(chain_file)
+    listed = [flop for chain in level_chains for flop in chain["flops"]] + [flop for pair in passes.values() for flop in pair]
+    missing = [flop for flop in listed if flop not in cells]
     if missing:
         fail(f"{len(missing)} flops of {chain_file} are not in {module} of {netlist}, such as {missing[0]}")
     for chain in level_chains:
         chain["port"] += first_port
-        chain["path"] = path
-    return level_chains
+        chain["flops"] = [(path, flop) for flop in chain["flops"]]
+    return level_chains, {port: [(path, flop) for flop in pair] for port, pair in passes.items()}
 
 
-chains = read_level(arguments.chains, arguments.netlist, arguments.module, "dut", 0)
+chains, passes = read_level(arguments.chains, arguments.netlist, arguments.module, "dut", 0)
 for block in arguments.block:
     instance, first_port = block.split(":")
     if not (arguments.block_netlist and arguments.block_chains):
         fail("a partition needs --block-netlist and --block-chains")
     chains += read_level(arguments.block_chains, arguments.block_netlist, arguments.block_module,
-                         f"dut.{instance}", int(first_port))
+                         f"dut.{instance}", int(first_port))[0]
+
+# A partition's chain passes a top flop at each scan pin
+for chain in chains:
+    if chain["port"] in passes:
+        head, tail = passes.pop(chain["port"])
+        chain["flops"] = [head] + chain["flops"] + [tail]
+        chain["length"] += 2
+if passes:
+    fail(f"top flops listed for scan ports with no partition chain: {sorted(passes)}")
+
 chains.sort(key=lambda chain: chain["port"])
 if len({chain["port"] for chain in chains}) != len(chains):
     fail("two chains on one scan port")
@@ -143,8 +162,8 @@ dut = source + [
     "task automatic check_flops(input int shifts);",
 ]
 for index, chain in enumerate(chains):
-    for position, flop in enumerate(chain["flops"]):
-        dut.append(f"  check_flop({index}, {position}, shifts, {chain['path']}.\\{flop} .Q);")
+    for position, (path, flop) in enumerate(chain["flops"]):
+        dut.append(f"  check_flop({index}, {position}, shifts, {path}.\\{flop} .Q);")
 dut.append("endtask")
 
 output = Path(arguments.output)

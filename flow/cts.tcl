@@ -38,6 +38,84 @@ if {$::env(BLOCKS) ne ""} {
 }
 
 # -----------------------------------------------------------------------------
+# Early macro clocks
+# -----------------------------------------------------------------------------
+# The fail log's macros give their data 6.4 ns and more after the clock at
+# the slow corner, and the instruction macros' address hold would otherwise
+# need padding on the decode paths. Each such macro takes its clock from a
+# net higher up its own branch, through one buffer beside the macro, so that
+# its clock pins lead the registers by the set amount.
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc branch_above {iterm} {
+  set branch {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend branch [list $net [slow_arrival vclk [get_pins [$inst getName]/[[$driver getMTerm] getName]]]]
+    set input [lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $branch
+}
+
+set early_report {}
+set early_index 0
+foreach {pattern early} $cts_early_macros {
+  foreach inst [macros_matching $pattern] {
+    set pins [lmap name $cts_early_clock_pins {$inst findITerm $name}]
+    set first [lindex $pins 0]
+    set before [slow_arrival vclk [get_pins [$inst getName]/[[$first getMTerm] getName]]]
+    set target [expr {$before - $early}]
+    set chosen ""
+    foreach step [branch_above $first] {
+      lassign $step net arrival
+      if {$arrival + $cts_early_buffer_delay <= $target + $cts_early_tolerance} {
+        set chosen $net
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "early clock: no net on the branch of [$inst getName] leads by $early ns"
+    }
+    set name "early_clock_$early_index"
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cts_early_buffer] $name]
+    set box [$first getBBox]
+    $buffer setLocation [expr {[$box xCenter]}] [expr {[$box yMin] - [dbu 10]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $chosen
+    incr early_index
+    lappend early_report [list $inst $before $pins]
+  }
+}
+if {$early_index > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
 # Scan enable tree
 # -----------------------------------------------------------------------------
 
@@ -84,6 +162,12 @@ set report [open $report_dir/cts.txt w]
 puts $report [format "%-24s %d buffers, %d levels, largest fanout %d" scan_enable_tree $scan_buffers $scan_depth $scan_fanout]
 foreach line $block_report {
   puts $report $line
+}
+foreach entry $early_report {
+  lassign $entry inst before pins
+  set after [slow_arrival vclk [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]]
+  puts $report [format "%-40s clock %.3f ns, balanced %.3f ns, early by %.3f ns" [$inst getName] $after $before \
+    [expr {$before - $after}]]
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]

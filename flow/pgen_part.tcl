@@ -67,6 +67,7 @@ set cts_root_buffer            sg13g2_buf_16
 set cts_cluster_size           8
 set cts_max_skew               0.15
 set cts_max_fanout             8
+set cts_early_macros           {}
 set cts_scan_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Repair after the tree and on global routes

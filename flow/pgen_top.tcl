@@ -52,6 +52,8 @@ set scan_swap                  {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_sync_first_stage      {*sync_stage1*}
+set scan_port_domain           vclk
+set scan_port_exclude          {u_loader.word_addr* u_loader.phase* u_seq.pair_* u_seq.fetch_* u_flog.read_data*}
 
 # Pins
 set pins_south_prefixes        {fmt_ cmp_}
@@ -110,6 +112,13 @@ set cts_block_clock_pin        vclk
 set cts_block_buffer           sg13g2_buf_4
 set cts_block_tolerance        0.07
 set cts_block_chain_limit      8
+# Fail log macros at least 0.75 ns ahead of their capture registers, the
+# instruction macros by about their address hold (specification, section 11)
+set cts_early_macros           {*u_flog_*.u_macro 1.00 *u_iram_*.u_macro 0.70}
+set cts_early_clock_pins       {A_CLK A_BIST_CLK}
+set cts_early_buffer           sg13g2_buf_8
+set cts_early_buffer_delay     0.15
+set cts_early_tolerance        0.05
 
 # Repair after the tree and on global routes
 set repair_setup_margin        0.45

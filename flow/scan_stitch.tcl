@@ -29,6 +29,88 @@ foreach domain $domains {
 }
 
 # -----------------------------------------------------------------------------
+# Top flops at the scan pins of the partitions' chains
+# -----------------------------------------------------------------------------
+# A partition's chain reaches the die's north pins over the whole strip,
+# which its 5.0 ns port budgets can't span at 6.666 ns. The nearest top
+# flop of the partition's clock domain to each pin heads or ends the chain,
+# so that scan_in and scan_out meet a register at the pin.
+
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc block_pin_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_excluded {inst} {
+  foreach pattern [concat $::scan_sync_first_stage $::scan_port_exclude] {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc take_nearest {bterm} {
+  lassign [pin_centre $bterm] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach inst $::pin_candidates {
+    if {[info exists ::taken($inst)]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no top flop left for [$bterm getName]"
+  }
+  set ::taken($best) 1
+  return [list $best [microns $best_distance]]
+}
+
+set pin_passes {}
+if {$::env(BLOCKS) ne ""} {
+  set pin_candidates {}
+  foreach inst $flops {
+    if {[clock_root [$inst findITerm CLK]] eq $scan_port_domain && ![is_excluded $inst]} {
+      lappend pin_candidates $inst
+    }
+  }
+  for {set port_index 0} {$port_index < $scan_first_port} {incr port_index} {
+    set in_port  [$block findBTerm "scan_in\[$port_index\]"]
+    set out_port [$block findBTerm "scan_out\[$port_index\]"]
+    set in_pin  [block_pin_on [$in_port getNet]]
+    set out_pin [block_pin_on [$out_port getNet]]
+    if {$in_pin eq "" || $out_pin eq ""} {
+      error "scan: scan port $port_index does not reach a partition"
+    }
+    lassign [take_nearest $in_port] head head_distance
+    lassign [take_nearest $out_port] tail tail_distance
+    lappend pin_passes [list $port_index $head $tail $in_pin $out_pin]
+    puts [format "scan: port %d head %s at %.0f um, tail %s at %.0f um" $port_index [$head getName] \
+      $head_distance [$tail getName] $tail_distance]
+  }
+  set flops [lmap inst $flops {expr {[info exists taken($inst)] ? [continue] : $inst}}]
+  array unset domain_flops
+  foreach inst $flops {
+    lappend domain_flops([clock_root [$inst findITerm CLK]]) $inst
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Chains per domain
 # -----------------------------------------------------------------------------
 # Each domain gets chains in proportion to its flops, no chain over the limit.
@@ -163,6 +245,23 @@ proc port_net {port_name} {
 }
 
 set report [open $build_dir/scan_chains.txt w]
+
+# Partition chains through their head and tail flops
+foreach pass $pin_passes {
+  lassign $pass port_index head tail in_pin out_pin
+  set in_net [$in_pin getNet]
+  $in_pin disconnect
+  [$head findITerm SCD] connect $in_net
+  $in_pin connect [net_of [$head findITerm Q] "[$head getName]_scan_q"]
+
+  set out_port [$block findBTerm "scan_out\[$port_index\]"]
+  set part_net [$out_pin getNet]
+  $out_port disconnect
+  [$tail findITerm SCD] connect $part_net
+  $out_port connect [net_of [$tail findITerm Q] "[$tail getName]_scan_q"]
+  puts $report "pass $port_index head [$head getName] tail [$tail getName]"
+}
+
 set chain_index 0
 foreach order $chains domain $chain_domains {
   set port_index [expr {$scan_first_port + $chain_index}]
