@@ -158,8 +158,8 @@ no.  failing case                                severity  fix                  
      that captures at the first edge, which the            fail log SRAMs follows a functional read    assertion, sign-off setup of
      bench's SRAM model cannot show.                       in the next cycle and that the read data    ``pgen_top_300`` in func
                                                            is used only from the second edge.
-24   The plan read the SRAM ranges at one slew   minor     Every range is taken over the whole table   the specification's tables      open
-     and load and took 0.1 ns for the flop's               and at the caps, with the scan flop's own   from the Liberty, sign-off
+24   The first budget read the SRAM ranges at    minor     Every range is taken over the whole table   the specification's tables      open
+     one slew and load, took 0.1 ns for the                and at the caps, with the scan flop's own   from the Liberty, sign-off
      setup, which left 0.24 ns of the fail log             setup, 0.30 ns at the slow corner.          setup of ``pgen_top_300`` and
      read and 0.2 ns of the scan flop's setup                                                          ``pgen_part_300`` at the slow
      unseen.                                                                                           corner

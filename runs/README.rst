@@ -57,6 +57,8 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 19   pgen_part  ECO, release     +0.258  0       +0.144  n/a       0     n/a      r17_release_1_1.rst
 19   pgen_top   ECO, PASS        +0.350  0       +0.028  n/a       0     n/a      r17_release_1_1.rst
 19   pgen_top   fix, release     +0.350  0       +0.028  n/a       0     n/a      r17_release_1_1.rst
+20   pgen_part  slack, 6.666 ns  -1.076  n/a     +0.144  n/a       0     n/a      r20_grade_first_timing.rst
+20   pgen_top   slack, 6.666 ns  -0.984  n/a     +0.028  n/a       0     n/a      r20_grade_first_timing.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
