@@ -105,17 +105,48 @@ module pgen_plslave
 
   logic       reg_access;
   logic       reg_write;
+  logic       reg_read;
   logic [7:0] word;
-  logic       map_hit;
-  logic       delay_hit;
-  logic       count_hit;
 
   assign reg_access = req_valid && !req_addr[VECTOR_SPACE];
   assign reg_write  = reg_access && req_write;
+  assign reg_read   = reg_access && !req_write;
   assign word       = req_addr[7:0];
-  assign map_hit    = (word[7:4] == PREG_MAP[7:4]);
-  assign delay_hit  = (word == PREG_DELAY);
-  assign count_hit  = (word[7:4] == PREG_COUNT[7:4]);
+
+  // Write selects, decoded from the bus when the request is taken and
+  // registered beside the request, so that each register's enable starts at
+  // a flop: they are high in the cycle in which reg_write is high for the
+  // same word, which keeps every write at its edge
+  logic       pl_reg_write;
+  logic [7:0] pl_word;
+  logic [15:0] write_map;
+  logic        write_delay;
+  logic        write_invert;
+  logic        write_mask;
+  logic [CHANNELS-1:0] write_count;
+
+  assign pl_reg_write = pl_valid && pl_write && !pl_addr[VECTOR_SPACE];
+  assign pl_word      = pl_addr[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_map    <= '0;
+      write_delay  <= 1'b0;
+      write_invert <= 1'b0;
+      write_mask   <= 1'b0;
+      write_count  <= '0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        write_map[s] <= pl_reg_write && pl_word == PREG_MAP + 8'(s);
+      end
+      write_delay  <= pl_reg_write && pl_word == PREG_DELAY;
+      write_invert <= pl_reg_write && pl_word == PREG_INVERT;
+      write_mask   <= pl_reg_write && pl_word == PREG_MASK;
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_count[c] <= pl_reg_write && pl_word == PREG_COUNT + 8'(c);
+      end
+    end
+  end
 
   // ==========================================================================
   // State map and expect delay
@@ -129,7 +160,7 @@ module pgen_plslave
     pgen_cg u_map_cg (
       .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (reg_write && map_hit && (word[3:0] == 4'(s))),
+      .enable      (write_map[s]),
       .test_enable (test_enable),
       .gclk        (map_gclk[s])
     );
@@ -151,7 +182,7 @@ module pgen_plslave
   pgen_cg u_delay_cg (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (reg_write && delay_hit),
+    .enable      (write_delay),
     .test_enable (test_enable),
     .gclk        (delay_gclk)
   );
@@ -175,19 +206,17 @@ module pgen_plslave
       expect_invert <= '0;
       channel_mask  <= '0;
     end else begin
-      if (reg_write && word == PREG_INVERT) begin
+      if (write_invert) begin
         expect_invert <= req_wdata[CHANNELS-1:0];
       end
-      if (reg_write && word == PREG_MASK) begin
+      if (write_mask) begin
         channel_mask <= req_wdata[CHANNELS-1:0];
       end
     end
   end
 
   // Any write of a counter clears it
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_clear
-    assign count_clear[c] = reg_write && count_hit && (word[3:0] == 4'(c));
-  end
+  assign count_clear = write_count;
 
   // ==========================================================================
   // Read data and acknowledge
@@ -231,16 +260,34 @@ module pgen_plslave
     endcase
   end
 
-  // Registers answer two cycles after the request, vector writes at the grant
-  // and vector reads when the data is registered at the SRAM pins
+  // The read multiplexer ends in its own register, so that the choice over
+  // the fail counters and the route to the north pins each get a cycle.
+  // Register writes answer two cycles after the request and register reads
+  // three, vector writes at the grant and vector reads when the data is
+  // registered at the SRAM pins (four cycles when the bank is free).
+  logic        read_pending;
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_word    <= '0;
+    end else begin
+      read_pending <= reg_read;
+      if (reg_read) begin
+        read_word <= reg_rdata;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pl_ack   <= 1'b0;
       pl_rdata <= '0;
     end else begin
-      pl_ack <= reg_access || (vec_grant && req_write) || vec_rvalid;
-      if (reg_access && !req_write) begin
-        pl_rdata <= reg_rdata;
+      pl_ack <= reg_write || read_pending || (vec_grant && req_write) || vec_rvalid;
+      if (read_pending) begin
+        pl_rdata <= read_word;
       end else if (vec_rvalid) begin
         pl_rdata <= vec_rdata;
       end else begin
