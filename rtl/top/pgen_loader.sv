@@ -244,9 +244,25 @@ module pgen_loader
   // Access sequencing
   // ==========================================================================
 
+  // The read choice takes two cycles. When an access finishes, the chosen
+  // word is registered in resp_rdata through an AND-OR of sources, each
+  // enabled by a one-hot select register loaded when the access leaves
+  // DECODE; the response registers take it one cycle later, together with
+  // the acknowledge to the bridge. So no select is decoded on the way from
+  // the far sources (partitions, fail log, instruction SRAMs) to the bridge.
   logic [PARTS-1:0] broadcast_acks;
   logic [31:0]      pl_rdata_any;
+  logic             finish;
+  logic             finish_error;
+  logic             sel_reg;
+  logic             sel_imem;
+  logic [3:0]       sel_flog;
+  logic             sel_part;
+  logic [31:0]      flog_rdata_any;
   logic [31:0]      finish_rdata;
+  logic             resp_done;
+  logic             resp_error;
+  logic [31:0]      resp_rdata;
 
   always_comb begin
     pl_rdata_any = '0;
@@ -256,38 +272,85 @@ module pgen_loader
   end
 
   always_comb begin
-    access_done  = 1'b0;
-    finish_rdata = reg_rdata;
+    flog_rdata_any = '0;
+    for (int w = 0; w < 4; w++) begin
+      flog_rdata_any = flog_rdata_any | (flog_read_data[32*w +: 32] & {32{sel_flog[w]}});
+    end
+  end
+
+  always_comb begin
+    finish = 1'b0;
     case (phase)
       PHASE_DECODE: begin
-        access_done = refuse || !(imem_target || flog_target || preg_target || vmem_target || delay_write);
+        finish = refuse || !(imem_target || flog_target || preg_target || vmem_target || delay_write);
       end
       PHASE_IMEM: begin
-        access_done  = imem_ack;
-        finish_rdata = imem_rdata;
+        finish = imem_ack;
       end
       PHASE_FLOG: begin
-        access_done  = flog_read_ack;
-        finish_rdata = flog_read_data[32*word_addr[1:0] +: 32];
+        finish = flog_read_ack;
       end
       PHASE_PART: begin
-        access_done  = |pl_ack;
-        finish_rdata = pl_rdata_any;
+        finish = |pl_ack;
       end
       PHASE_BROADCAST: begin
-        access_done = &(broadcast_acks | pl_ack);
+        finish = &(broadcast_acks | pl_ack);
       end
       default: begin
-        access_done = 1'b0;
+        finish = 1'b0;
       end
     endcase
   end
 
+  assign finish_error = phase == PHASE_DECODE && refuse;
+  assign finish_rdata = (reg_rdata & {32{sel_reg}}) | (imem_rdata & {32{sel_imem}}) | flog_rdata_any
+                        | (pl_rdata_any & {32{sel_part}});
+
+  // Selects of the word that the access returns: the loader's registers in
+  // DECODE and for a broadcast, else the source of the phase, and none while
+  // idle, so that the choice stays still between accesses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_reg  <= 1'b0;
+      sel_imem <= 1'b0;
+      sel_flog <= '0;
+      sel_part <= 1'b0;
+    end else if (access_valid || finish) begin
+      sel_reg  <= access_valid;
+      sel_imem <= 1'b0;
+      sel_flog <= '0;
+      sel_part <= 1'b0;
+    end else if (phase == PHASE_DECODE) begin
+      sel_reg  <= delay_write;
+      sel_imem <= !delay_write && imem_target;
+      sel_flog <= (!delay_write && !imem_target && flog_target) ? 4'(1) << word_addr[1:0] : 4'd0;
+      sel_part <= !delay_write && !imem_target && !flog_target;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_done  <= 1'b0;
+      resp_error <= 1'b0;
+    end else begin
+      resp_done  <= finish;
+      resp_error <= finish_error;
+    end
+  end
+
+  // Chosen word, taken in every cycle and read only at resp_done; it is 0
+  // while no select is set
+  always_ff @(posedge clk) begin
+    resp_rdata <= finish_rdata;
+  end
+
+  assign access_done = resp_done;
+
   // Response, never reset: the hclk side may still be reading it
   always_ff @(posedge clk) begin
-    if (access_done) begin
-      access_rdata <= finish_rdata;
-      access_error <= phase == PHASE_DECODE && refuse;
+    if (resp_done) begin
+      access_rdata <= resp_rdata;
+      access_error <= resp_error;
     end
   end
 
@@ -309,7 +372,7 @@ module pgen_loader
       broadcast_acks <= broadcast_acks | pl_ack;
       if (access_valid) begin
         phase <= PHASE_DECODE;
-      end else if (access_done) begin
+      end else if (finish) begin
         phase <= PHASE_IDLE;
       end else if (phase == PHASE_DECODE) begin
         broadcast_acks <= '0;
