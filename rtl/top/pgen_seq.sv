@@ -504,7 +504,38 @@ module pgen_seq
     .bist_bm   (ibist_bm)
   );
 
-  assign ibist_dout = {dout_o1, dout_o0, dout_e1, dout_e0};
+  // BIST read data, captured at the SRAM pins in the cycle after a BIST read,
+  // so that each A_DOUT drives only flops: the pair register's input and
+  // these. The BIST's compare reduces the captured words a cycle later.
+  logic         ibist_read;
+  logic         ibist_clk;
+  logic [127:0] ibist_capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ibist_read <= 1'b0;
+    end else begin
+      ibist_read <= ibist_en && ibist_men && ibist_ren;
+    end
+  end
+
+  pgen_cg u_ibist_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (ibist_read),
+    .test_enable (test_enable),
+    .gclk        (ibist_clk)
+  );
+
+  always_ff @(posedge ibist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ibist_capture <= '0;
+    end else begin
+      ibist_capture <= {dout_o1, dout_o0, dout_e1, dout_e0};
+    end
+  end
+
+  assign ibist_dout = ibist_capture;
 
   // ==========================================================================
   // Pair register at the SRAM pins

@@ -10,7 +10,8 @@ module pgen_tbist (
   output logic         done,
   output logic         fail,
 
-  // Instruction SRAMs, one port shared by all four
+  // Instruction SRAMs, one port shared by all four, read data registered at
+  // their pins
   output logic         ibist_en,
   output logic         ibist_men,
   output logic         ibist_wen,
@@ -73,9 +74,11 @@ module pgen_tbist (
   logic fexpect;
   logic fdone;
 
+  // Instruction SRAM reads are captured at their pins one cycle after the
+  // read edge and reduced one cycle later
   pgen_march #(
     .ADDR_W       (8),
-    .READ_LATENCY (2)
+    .READ_LATENCY (3)
   ) u_imarch (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -118,8 +121,8 @@ module pgen_tbist (
   // Compare
   // ==========================================================================
 
-  // Solid backgrounds only: each instruction word is reduced to all-ones and
-  // any-one flags beside its SRAM, which is the registered compare
+  // Solid backgrounds only: each captured instruction word is reduced to
+  // all-ones and any-one flags, which is the registered compare
   logic [3:0] imem_ones;
   logic [3:0] imem_any;
   logic       ifail;
