@@ -787,28 +787,47 @@ module pgen_seq
 
   // Marked slots of an earlier held vector can still be in the return path when a new wait starts. A match
   // counts only from the summary of the first slots that the new held vector can reach, expect_delay + 12
-  // cycles after its issue.
-  assign match_open = wait_age >= 5'(expect_delay) + 5'd12;
+  // cycles after its issue. match_open is registered with the age it compares, so that the expect delay's
+  // compare stays off the path into the SRAM address pins. The delay cannot change while a wait runs,
+  // since its write is refused until STATUS.STOPPED.
+  logic [4:0] wait_age_next;
+  logic [4:0] open_age;
+
+  assign open_age = 5'(expect_delay) + 5'd12;
+
+  always_comb begin
+    wait_age_next = wait_age;
+    if (issue && match_taken) begin
+      wait_age_next = '0;
+    end else if (running && waiting && wait_age != '1) begin
+      wait_age_next = wait_age + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_age   <= '0;
+      match_open <= 1'b0;
+    end else begin
+      wait_age   <= wait_age_next;
+      match_open <= wait_age_next >= open_age;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_timer   <= '0;
       wait_last    <= 1'b0;
-      wait_age     <= '0;
       resume_addr  <= '0;
       timeout_addr <= '0;
     end else if (issue && match_taken) begin
       wait_timer   <= word_field[taken_word];
       wait_last    <= word_zero[taken_word];
-      wait_age     <= '0;
       resume_addr  <= take0 ? after_addr[0] : after_addr[1];
       timeout_addr <= word_target[taken_word];
     end else if (running && waiting) begin
       wait_timer <= wait_timer - REPEAT_W'(1);
       wait_last  <= wait_timer == REPEAT_W'(1);
-      if (wait_age != '1) begin
-        wait_age <= wait_age + 5'd1;
-      end
     end
   end
 
