@@ -172,7 +172,6 @@ module pgen_flog
     end
   end
 
-  assign empty = queue_count == 4'd0;
 
   // ==========================================================================
   // Queue of eight records
@@ -221,24 +220,65 @@ module pgen_flog
   // SRAMs
   // ==========================================================================
 
-  logic        sram_men;
-  logic [8:0]  sram_addr;
-  logic [63:0] mask_dout;
-  logic [63:0] info_dout;
-  logic [63:0] info_din;
-  logic        read_issued;
+  // The layout clocks these macros early, so every functional input pin is
+  // driven by a register with no logic after it. A queue entry is popped
+  // into these pin registers and written one edge later; a read is latched
+  // one edge after read_valid. The read data is registered from A_DOUT alone.
+  logic         pin_men;
+  logic         pin_wen;
+  logic         pin_ren;
+  logic [8:0]   pin_addr;
+  logic         pin_clk;
+  logic [63:0]  pin_mask_din;
+  logic [63:0]  pin_info_din;
+  logic [63:0]  mask_dout;
+  logic [63:0]  info_dout;
+  logic         read_issued;
+  logic         read_latched;
 
-  assign sram_men  = (pop || read_valid) && !mbist_active;
-  assign sram_addr = pop ? count[8:0] : read_addr;
-  assign info_din  = {{(64-INFO_W){1'b0}}, entry_info[read_ptr]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_men  <= 1'b0;
+      pin_wen  <= 1'b0;
+      pin_ren  <= 1'b1;
+      pin_addr <= '0;
+    end else begin
+      pin_men  <= (pop || read_valid) && !mbist_active;
+      pin_wen  <= pop;
+      pin_ren  <= !pop;
+      pin_addr <= pop ? count[8:0] : read_addr;
+    end
+  end
+
+  // The last record is written one edge after its pop, from the pin registers
+  assign empty = queue_count == 4'd0 && !pin_wen;
+
+  // Write data, loaded only by a pop
+  pgen_cg u_din_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gclk        (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_mask_din <= '0;
+      pin_info_din <= '0;
+    end else begin
+      pin_mask_din <= entry_mask[read_ptr];
+      pin_info_din <= {{(64-INFO_W){1'b0}}, entry_info[read_ptr]};
+    end
+  end
 
   pgen_sram_512x64 u_flog_mask (
     .clk       (clk),
-    .men       (sram_men),
-    .wen       (pop),
-    .ren       (!pop),
-    .addr      (sram_addr),
-    .din       (entry_mask[read_ptr]),
+    .men       (pin_men),
+    .wen       (pin_wen),
+    .ren       (pin_ren),
+    .addr      (pin_addr),
+    .din       (pin_mask_din),
     .bm        ('1),
     .dout      (mask_dout),
     .bist_en   (bist_en),
@@ -252,11 +292,11 @@ module pgen_flog
 
   pgen_sram_512x64 u_flog_info (
     .clk       (clk),
-    .men       (sram_men),
-    .wen       (pop),
-    .ren       (!pop),
-    .addr      (sram_addr),
-    .din       (info_din),
+    .men       (pin_men),
+    .wen       (pin_wen),
+    .ren       (pin_ren),
+    .addr      (pin_addr),
+    .din       (pin_info_din),
     .bm        ('1),
     .dout      (info_dout),
     .bist_en   (bist_en),
@@ -268,16 +308,20 @@ module pgen_flog
     .bist_bm   (bist_bm)
   );
 
-  // Read data registered at the macro pins, for the read port and for BIST
+  // Read data registered at the macro pins, for the read port and for BIST.
+  // A read is latched by the SRAMs one edge after read_valid and its data
+  // is registered at the next edge, when read_ack rises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data   <= '0;
-      read_issued <= 1'b0;
-      read_ack    <= 1'b0;
+      read_data    <= '0;
+      read_issued  <= 1'b0;
+      read_latched <= 1'b0;
+      read_ack     <= 1'b0;
     end else begin
-      read_data   <= {info_dout, mask_dout};
-      read_issued <= read_valid;
-      read_ack    <= read_issued;
+      read_data    <= {info_dout, mask_dout};
+      read_issued  <= read_valid;
+      read_latched <= read_issued;
+      read_ack     <= read_latched;
     end
   end
 
