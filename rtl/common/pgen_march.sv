@@ -69,7 +69,6 @@ module pgen_march #(
   assign bist_men = (state == RUN);
   assign bist_wen = bist_men && write_op;
   assign bist_ren = bist_men && read_op;
-  assign done     = (state == DONE);
 
   // Reads of r0,w1 elements expect 0 and write 1, r1,w0 the reverse
   always_comb begin
@@ -86,10 +85,15 @@ module pgen_march #(
   // State, element and address
   // ==========================================================================
 
+  // done is high exactly in state DONE, as a register of its own, so that
+  // the status leaves the controller from a flop (the partition's mbist_done
+  // pin is this register)
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
       bist_en   <= 1'b0;
+      done      <= 1'b0;
       element   <= 3'd0;
       phase     <= 1'b0;
       bist_addr <= '0;
@@ -137,17 +141,20 @@ module pgen_march #(
         DRAIN: begin
           if (check_pipe == '0) begin
             state <= run ? DONE : IDLE;
+            done  <= run;
           end
         end
 
         DONE: begin
           if (!run) begin
             state <= IDLE;
+            done  <= 1'b0;
           end
         end
 
         default: begin
           state <= IDLE;
+          done  <= 1'b0;
         end
       endcase
     end
