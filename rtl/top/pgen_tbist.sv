@@ -47,19 +47,23 @@ module pgen_tbist (
     .q     (run_sync)
   );
 
-  // The engines start one cycle after the functional ports are told to stop,
-  // and those ports stay stopped one cycle after the last BIST enable
+  // The functional ports are told to stop one cycle after the synchronized
+  // enable rises, by a register of its own, since the flag crosses the strip
+  // to the loader, the sequencer and the fail log. The engines raise
+  // A_BIST_EN two cycles later, so the SRAMs see at least one idle edge
+  // before it, and the ports stay stopped two cycles after the last BIST
+  // enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run       <= 1'b0;
-      bist_seen <= 1'b0;
+      run          <= 1'b0;
+      bist_seen    <= 1'b0;
+      mbist_active <= 1'b0;
     end else begin
-      run       <= run_sync;
-      bist_seen <= ibist_en || fbist_en;
+      run          <= run_sync;
+      bist_seen    <= ibist_en || fbist_en;
+      mbist_active <= run_sync || run || bist_seen;
     end
   end
-
-  assign mbist_active = run_sync || run || bist_seen;
 
   // ==========================================================================
   // March engines
