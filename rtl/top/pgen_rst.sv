@@ -31,7 +31,13 @@ module pgen_rst
     .rst_sync_n (hrst_sync_n)
   );
 
-  // Partition stages, one chain per partition so that each can sit beside it
+  // Partition stages, one chain per partition so that each can sit beside it.
+  // part_stage2[p] is the last register of partition p's chain and drives only
+  // that partition's vrst_n (through the test-mode bypass below), so the
+  // layout places u_rst.part_stage2[p] just north of u_partN and the
+  // partition's input budget on vrst_n counts from it. All four chains have
+  // the same depth and leave reset at the same edge. part_stage2[0] also
+  // gives vclk_ready to the bridge, whose hclk half stands north of u_part0.
   logic [PARTS-1:0] part_stage1;
   logic [PARTS-1:0] part_stage2;
 
