@@ -10,7 +10,8 @@ module pgen_tbist (
   output logic         done,
   output logic         fail,
 
-  // Instruction SRAMs, one port shared by all four
+  // Instruction SRAMs, one port shared by all four, read data registered at
+  // their pins
   output logic         ibist_en,
   output logic         ibist_men,
   output logic         ibist_wen,
@@ -46,19 +47,23 @@ module pgen_tbist (
     .q     (run_sync)
   );
 
-  // The engines start one cycle after the functional ports are told to stop,
-  // and those ports stay stopped one cycle after the last BIST enable
+  // The functional ports are told to stop one cycle after the synchronized
+  // enable rises, by a register of its own, since the flag crosses the strip
+  // to the loader, the sequencer and the fail log. The engines raise
+  // A_BIST_EN two cycles later, so the SRAMs see at least one idle edge
+  // before it, and the ports stay stopped two cycles after the last BIST
+  // enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run       <= 1'b0;
-      bist_seen <= 1'b0;
+      run          <= 1'b0;
+      bist_seen    <= 1'b0;
+      mbist_active <= 1'b0;
     end else begin
-      run       <= run_sync;
-      bist_seen <= ibist_en || fbist_en;
+      run          <= run_sync;
+      bist_seen    <= ibist_en || fbist_en;
+      mbist_active <= run_sync || run || bist_seen;
     end
   end
-
-  assign mbist_active = run_sync || run || bist_seen;
 
   // ==========================================================================
   // March engines
@@ -73,9 +78,11 @@ module pgen_tbist (
   logic fexpect;
   logic fdone;
 
+  // Instruction SRAM reads are captured at their pins one cycle after the
+  // read edge and reduced one cycle later
   pgen_march #(
     .ADDR_W       (8),
-    .READ_LATENCY (2)
+    .READ_LATENCY (3)
   ) u_imarch (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -118,8 +125,8 @@ module pgen_tbist (
   // Compare
   // ==========================================================================
 
-  // Solid backgrounds only: each instruction word is reduced to all-ones and
-  // any-one flags beside its SRAM, which is the registered compare
+  // Solid backgrounds only: each captured instruction word is reduced to
+  // all-ones and any-one flags, which is the registered compare
   logic [3:0] imem_ones;
   logic [3:0] imem_any;
   logic       ifail;
