@@ -41,6 +41,12 @@ set core_height [expr {($cell_area + $macro_area) / $floorplan_utilization / $co
 set core_height [expr {ceil($core_height / $floorplan_height_step) * $floorplan_height_step}]
 set die_height  [expr {$core_height + 2 * $inset_y}]
 
+# The outline frozen with the RTL holds for every later change of it
+if {$floorplan_die_height ne ""} {
+  set die_height  $floorplan_die_height
+  set core_height [expr {$die_height - 2 * $inset_y}]
+}
+
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $floorplan_die_width $die_height] \
   -core_area [list $inset_x $inset_y [expr {$inset_x + $core_width}] [expr {$inset_y + $core_height}]]

@@ -79,6 +79,11 @@ set part_y       [expr {$row_y0 + $strip_south + $floorplan_block_halo + $floorp
 set part_top     [expr {$part_y + $part_height}]
 set die_height [expr {$part_top + $strip_height}]
 set die_height [expr {ceil(($die_height - 2 * $inset_y) / $floorplan_height_step) * $floorplan_height_step + 2 * $inset_y}]
+
+# The outline frozen with the RTL holds for every later change of it
+if {$floorplan_die_height ne ""} {
+  set die_height $floorplan_die_height
+}
 set die_width  $floorplan_die_width
 set strip_height [expr {$die_height - $part_top}]
 

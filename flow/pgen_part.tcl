@@ -9,6 +9,7 @@ set design_pin_layers          {Metal2 Metal4}
 # Floorplan
 set floorplan_utilization      0.62
 set floorplan_die_width        880.0
+set floorplan_die_height       1392.3
 set floorplan_core_inset       {2.40 2.52}
 set floorplan_height_step      3.78
 set floorplan_macro_halo       4.0
@@ -46,6 +47,7 @@ set grid_metal5_offset         9.45
 
 # Placement
 set place_density              0.66
+set place_beside_pins          {}
 set place_input_diode          sg13g2_antennanp
 set place_facing_distance      0.0
 set place_output_buffer        sg13g2_buf_4

@@ -9,6 +9,7 @@ set design_pin_layers          {Metal2 Metal4}
 # Floorplan
 set floorplan_utilization      0.62
 set floorplan_die_width        3600.0
+set floorplan_die_height       1798.0
 set floorplan_core_inset       {4.80 5.04}
 set floorplan_height_step      3.78
 set floorplan_max_area         7.0e6
@@ -85,6 +86,13 @@ set grid_strip_tie_room        1.64
 set place_density              0.66
 set place_input_diode          ""
 set place_facing_distance      30.0
+set place_beside_distance      6.0
+set place_beside_pins          {
+  {u_rst.part_stage2[0]} u_part0 vrst_n
+  {u_rst.part_stage2[1]} u_part1 vrst_n
+  {u_rst.part_stage2[2]} u_part2 vrst_n
+  {u_rst.part_stage2[3]} u_part3 vrst_n
+}
 set place_output_buffer        sg13g2_buf_2
 set place_route_adjustments    {Metal2 0.60 Metal3 0.45 Metal4 0.20 Metal5 0.15 TopMetal1 0.15}
 # Spare cells (specification, section 10.6): one cluster's mix, a regular

@@ -8,6 +8,24 @@ prepare_optimization
 
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
+# Registers that stand beside a partition pin, such as the last stage of
+# each partition's reset chain, whose budget inside the partition counts
+# from a register just north of it
+foreach {prefix block pin} $place_beside_pins {
+  set pin_box [[[[ord::get_db_block] findInst $block] findITerm $pin] getBBox]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
+      $inst setLocation [$pin_box xCenter] [expr {[$pin_box yMax] + [dbu $place_beside_distance]}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  if {$moved != 1} {
+    error "place: $moved cells match $prefix, one expected beside $block/$pin"
+  }
+}
+
 # Spare cells, legalized with the rest below
 source flow/spares.tcl
 insert_spares
