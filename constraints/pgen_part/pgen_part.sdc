@@ -19,12 +19,34 @@ if {$mode ni {func mbist shift flow}} {
     error "pgen_part.sdc: unknown mode $mode"
 }
 
+# Functional period: the flow's variant names its own, else sign-off's
+# variable, else the environment's, else the 250 Mvector/s grade's
+if {[info exists sdc_vclk_period]} {
+    set vclk_period $sdc_vclk_period
+    unset sdc_vclk_period
+} elseif {[info exists ::VCLK_PERIOD]} {
+    set vclk_period $::VCLK_PERIOD
+} elseif {[info exists ::env(VCLK_PERIOD)]} {
+    set vclk_period $::env(VCLK_PERIOD)
+} else {
+    set vclk_period 8.0
+}
+
+# Grade of the period, which selects the port budgets below
+if {abs($vclk_period - 8.0) < 0.0005} {
+    set grade 250
+} elseif {abs($vclk_period - 6.666) < 0.0005} {
+    set grade 300
+} else {
+    error "pgen_part.sdc: no port budgets for a vclk period of $vclk_period ns"
+}
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
 # Period
-create_clock -name vclk -period [expr {$mode eq "shift" ? 40.0 : 8.0}] [get_ports vclk]
+create_clock -name vclk -period [expr {$mode eq "shift" ? 40.0 : $vclk_period}] [get_ports vclk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -92,23 +114,73 @@ set_input_delay  {*}$vclk_mean -max 4.1 [get_ports cmp_*]
 set_input_delay  {*}$vclk_mean -min 0.0 [get_ports cmp_*]
 
 # ----------------------------------------------------------------------------
-# Issue bus, pattern-load bus and reset (top registers one stage away)
+# Issue bus (top registers one stage away)
 # ----------------------------------------------------------------------------
 
-# A top register drives or captures each of these pins with no logic
-# between. The loader stands by the AHB pins (x below 500 um) and the east
-# partition's north pins reach x = 3,590 um, so with the 375 um strip the
-# longest route is about 3.4 mm, or 2.4 ns of buffered wire at 0.7 ns/mm.
-# The sequencer near the die's center line is at most 2.2 mm from a
-# partition pin. Clock to output or setup (0.5 ns) and 0.3 ns for the
-# spread of each level's registers make 3.2 ns, and with 0.8 ns for routes
-# not yet seen the budget is 4.0 ns.
-set top_inputs  [get_ports {seq_* pl_valid pl_write pl_addr pl_wdata vrst_n}]
-set top_outputs [get_ports {pl_ack pl_rdata}]
-set_input_delay  {*}$vclk_mean -max 4.0 $top_inputs
-set_input_delay  {*}$vclk_mean -min 0.0 $top_inputs
-set_output_delay {*}$vclk_mean -max 4.0 $top_outputs
-set_output_delay {*}$vclk_mean -min 0.0 $top_outputs
+# The top's retiming registers just north of each partition drive the bus
+# with no logic between. Clock to output (0.5 ns), up to 0.3 mm of route
+# (0.25 ns) and 0.3 ns for the spread of each level's registers make
+# 1.05 ns; the placed top reads 0.45 to 0.89 ns at 6.666 ns. With 0.45 ns
+# for routes not yet seen the budget is 1.5 ns. At 8 ns it is 1.334 ns
+# longer, rounded down, so that the partition's share is the same in both
+# grades and the flow's 6.666 ns build covers the slower one.
+set issue_budget [dict get {250 2.8 300 1.5} $grade]
+set issue_inputs [get_ports seq_*]
+set_input_delay {*}$vclk_mean -max $issue_budget $issue_inputs
+set_input_delay {*}$vclk_mean -min 0.0 $issue_inputs
+
+# ----------------------------------------------------------------------------
+# Pattern-load bus (loader registers one stage away)
+# ----------------------------------------------------------------------------
+
+# The loader's registers stand by the AHB pins (x = 270 to 390 um as
+# placed, the valid flags up to 1,250 um). The east partition's pins at
+# x = 3,000 to 3,310 um are up to 3.0 mm away with the 0.27 mm climb into
+# the strip, 2.1 ns of buffered wire at 0.7 ns/mm. Clock to output (0.5 ns)
+# and register spread (0.3 ns) make 2.9 ns, and with 0.5 ns for routes not
+# yet seen the budget at 6.666 ns is 3.4 ns. The placed top reads up to
+# 5.3 ns on pl_wdata, a 2.9 mm route that two small buffers drive while the
+# 8 ns budget left it room, and 4.7 ns on pl_addr, which still passes the
+# loader's phase logic. The 8 ns budget stays 4.0 ns (3.4 mm, 2.4 ns of
+# wire, 0.8 ns for routes not yet seen).
+set load_budget [dict get {250 4.0 300 3.4} $grade]
+set load_inputs [get_ports {pl_valid pl_write pl_addr pl_wdata}]
+set_input_delay {*}$vclk_mean -max $load_budget $load_inputs
+set_input_delay {*}$vclk_mean -min 0.0 $load_inputs
+
+# The loader registers each partition's read word right after the OR of the
+# four. Its response registers stand at x = 1,090 to 1,800 um as placed, up
+# to 2.5 mm from the east partition's pins (1.75 ns). The OR (0.5 ns), the
+# scan flop's setup (0.45 ns) and register spread (0.3 ns) make 3.0 ns, and
+# with 0.5 ns for routes not yet seen the budget at 6.666 ns is 3.5 ns. The
+# 8 ns budget stays 4.0 ns.
+set rdata_budget [dict get {250 4.0 300 3.5} $grade]
+set_output_delay {*}$vclk_mean -max $rdata_budget [get_ports pl_rdata]
+set_output_delay {*}$vclk_mean -min 0.0 [get_ports pl_rdata]
+
+# The acknowledges end the access through the loader's and bridge's logic,
+# which the placed top reads at 3.3 ns after a route as long as pl_rdata's:
+# 5.35 ns at the east partition at 6.666 ns. The partition's acknowledge
+# register drives its pin directly (0.8 ns inside), so the partition gives
+# the top 5.0 ns and keeps 0.6 ns; the top's logic must lose the other
+# 0.35 ns. The 8 ns budget stays 4.0 ns.
+set ack_budget [dict get {250 4.0 300 5.0} $grade]
+set_output_delay {*}$vclk_mean -max $ack_budget [get_ports pl_ack]
+set_output_delay {*}$vclk_mean -min 0.0 [get_ports pl_ack]
+
+# ----------------------------------------------------------------------------
+# Reset (last register of the reset chain)
+# ----------------------------------------------------------------------------
+
+# The last register of each partition's reset chain stands just north of
+# it. Clock to output (0.5 ns), the test-mode bypass mux (0.45 ns), up to
+# 0.3 mm of route (0.25 ns) and register spread (0.3 ns) make 1.5 ns; the
+# placed top reads 0.87 to 1.31 ns at 6.666 ns with the register up to
+# 0.6 mm away. The pin feeds the recovery checks of every register and the
+# clock gates' enables. At 8 ns the budget is 1.334 ns longer, rounded down.
+set reset_budget [dict get {250 2.8 300 1.5} $grade]
+set_input_delay {*}$vclk_mean -max $reset_budget [get_ports vrst_n]
+set_input_delay {*}$vclk_mean -min 0.0 [get_ports vrst_n]
 
 # ----------------------------------------------------------------------------
 # Fail return (to the top's retiming registers)
@@ -117,17 +189,36 @@ set_output_delay {*}$vclk_mean -min 0.0 $top_outputs
 # The retiming registers stand just north of the partition. Up to 0.3 mm of
 # route (0.25 ns), their setup (0.2 ns) and 0.3 ns of register spread make
 # 0.75 ns. With 1 ns for routes not yet seen and rounded up that gives
-# 2.0 ns, and the partition keeps 5.75 ns for its output registers.
+# 2.0 ns in both grades.
 set_output_delay {*}$vclk_mean -max 2.0 [get_ports {fail_mask fail_match}]
 set_output_delay {*}$vclk_mean -min 0.0 [get_ports {fail_mask fail_match}]
 
 # ----------------------------------------------------------------------------
-# Scan, BIST and test pins (die ports through the top)
+# Scan chains (top registers one stage away)
+# ----------------------------------------------------------------------------
+
+# Each chain's head and tail are top registers. A head stands by its die
+# port, whose 5.0 ns budget leaves it 1.4 ns at 6.666 ns, and the
+# partition's scan_in pins are up to 1.1 mm from those ports (0.78 ns).
+# Clock to output (0.5 ns) and register spread (0.3 ns) make 1.6 ns, and
+# with 0.5 ns for routes not yet seen the budget is 2.1 ns. The tails stand
+# by the die's scan_out ports, at most 0.39 mm above the partition's pins
+# (0.27 ns): with their setup (0.45 ns), spread (0.3 ns) and 0.5 ns for
+# routes not yet seen, 1.5 ns. At 8 ns both are 1.334 ns longer, rounded down.
+set scan_in_budget  [dict get {250 3.4 300 2.1} $grade]
+set scan_out_budget [dict get {250 2.8 300 1.5} $grade]
+set_input_delay  {*}$vclk_mean -max $scan_in_budget [get_ports scan_in]
+set_input_delay  {*}$vclk_mean -min 0.0 [get_ports scan_in]
+set_output_delay {*}$vclk_mean -max $scan_out_budget [get_ports scan_out]
+set_output_delay {*}$vclk_mean -min 0.0 [get_ports scan_out]
+
+# ----------------------------------------------------------------------------
+# BIST and test pins (die ports through the top)
 # ----------------------------------------------------------------------------
 
 # Die budgets, as at the top
-set test_inputs  [get_ports {scan_in mbist_en test_mode scan_en}]
-set test_outputs [get_ports {scan_out mbist_done mbist_fail}]
+set test_inputs  [get_ports {mbist_en test_mode scan_en}]
+set test_outputs [get_ports {mbist_done mbist_fail}]
 set_input_delay  {*}$vclk_mean -max 5.0 $test_inputs
 set_input_delay  {*}$vclk_mean -min 0.0 $test_inputs
 set_output_delay {*}$vclk_mean -max 5.0 $test_outputs

@@ -20,12 +20,25 @@ if {$mode ni {func mbist shift flow}} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# Functional vclk period: the flow's variant names its own, else sign-off's
+# variable, else the environment's, else the 250 Mvector/s grade's
+if {[info exists sdc_vclk_period]} {
+    set vclk_period $sdc_vclk_period
+    unset sdc_vclk_period
+} elseif {[info exists ::VCLK_PERIOD]} {
+    set vclk_period $::VCLK_PERIOD
+} elseif {[info exists ::env(VCLK_PERIOD)]} {
+    set vclk_period $::env(VCLK_PERIOD)
+} else {
+    set vclk_period 8.0
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
 # Periods
-create_clock -name vclk -period [expr {$shift ? 40.0 :  8.0}] [get_ports vclk]
+create_clock -name vclk -period [expr {$shift ? 40.0 : $vclk_period}] [get_ports vclk]
 create_clock -name hclk -period [expr {$shift ? 40.0 : 10.0}] [get_ports hclk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -166,13 +179,13 @@ dict for {clock chains} $chain_clock {
 
 # vrst_n and hrst_n are asserted asynchronously and have no clock outside.
 # They reach the reset synchronizers, and in test mode every register, so
-# their path is bounded by one vclk period instead of a port budget. The
-# zero input delay only gives each pin its domain, so that check_setup finds
-# no input without one.
+# their path is bounded by one functional vclk period instead of a port
+# budget, in shift mode too. The zero input delay only gives each pin its
+# domain, so that check_setup finds no input without one.
 set_input_delay -clock vclk 0.0 [get_ports vrst_n]
 set_input_delay -clock hclk 0.0 [get_ports hrst_n]
 # Bound of the asynchronous reset pins, as above
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {vrst_n hrst_n}]
+set_max_delay $vclk_period -ignore_clock_latency -from [get_ports {vrst_n hrst_n}]
 # No clock edge launches them, so they have no hold check
 set_false_path -hold -from [get_ports {vrst_n hrst_n}]
 
@@ -181,11 +194,12 @@ set_false_path -hold -from [get_ports {vrst_n hrst_n}]
 # ----------------------------------------------------------------------------
 
 # The clocks are asynchronous. Every crossing goes through a synchronizer or
-# is held data qualified by one, and is bounded to one vclk period so that
-# the qualified data settles before the synchronized flag can select it.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks vclk]
+# is held data qualified by one, and is bounded to one functional vclk
+# period, in shift mode too, so that the qualified data settles before the
+# synchronized flag can select it.
+set_max_delay $vclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks vclk]
 # Bounded as above in the other direction
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks hclk]
+set_max_delay $vclk_period -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks hclk]
 # Hold between unrelated edges has no meaning, and the bounds above stay
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks vclk]
 # Hold between unrelated edges has no meaning, in the other direction too
