@@ -74,14 +74,17 @@ plusargs = ["+test=fix_pulse_read",
 [[mode]]
 name = "func"
 sdc  = ["constraints/pgen_part/pgen_part.sdc"]
+vars = { VCLK_PERIOD = "8.0" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/pgen_part/pgen_part.sdc"]
+vars = { VCLK_PERIOD = "8.0" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pgen_part/pgen_part.sdc"]
+vars = { VCLK_PERIOD = "8.0" }
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -108,10 +111,19 @@ modes     = ["func", "mbist", "shift"]
 input_ns  = [0.0, 4.1]
 driver    = "sg13g2_buf_2"
 
-# Driven by top registers one stage away: 0.5 ns clock to output, up to
+# The top's retiming registers just north of the partition: 0.5 ns clock to
+# output, 0.25 ns route, 0.3 ns register spread, 0.45 ns for unseen routes,
+# and the 1.334 ns between the grades' periods
+[[timing.port]]
+name      = "seq_*"
+modes     = ["func", "mbist", "shift"]
+input_ns  = [0.0, 2.8]
+driver    = "sg13g2_buf_2"
+
+# The loader's registers one stage away: 0.5 ns clock to output, up to
 # 3.4 mm of route at 0.7 ns/mm, 0.3 ns register spread, 0.8 ns for unseen routes
 [[timing.port]]
-name      = ["seq_*", "pl_valid", "pl_write", "pl_addr", "pl_wdata", "vrst_n"]
+name      = ["pl_valid", "pl_write", "pl_addr", "pl_wdata"]
 modes     = ["func", "mbist", "shift"]
 input_ns  = [0.0, 4.0]
 driver    = "sg13g2_buf_2"
@@ -123,6 +135,15 @@ modes     = ["func", "mbist", "shift"]
 output_ns = [0.0, 4.0]
 load_ff   = 20
 
+# The last register of the reset chain just north of the partition: 0.5 ns
+# clock to output, 0.45 ns bypass mux, 0.25 ns route, 0.3 ns register spread,
+# and the 1.334 ns between the grades' periods
+[[timing.port]]
+name      = "vrst_n"
+modes     = ["func", "mbist", "shift"]
+input_ns  = [0.0, 2.8]
+driver    = "sg13g2_buf_2"
+
 # Captured by the top's retiming registers just north of the partition:
 # 0.25 ns route, 0.2 ns setup, 0.3 ns spread, 1 ns for unseen routes
 [[timing.port]]
@@ -131,7 +152,22 @@ modes     = ["func", "mbist", "shift"]
 output_ns = [0.0, 2.0]
 load_ff   = 20
 
-# Scan, BIST and test pins: as at the top
+# Chain heads and tails at the top, by the die's scan ports: up to 1.1 mm
+# and 0.39 mm of route, 0.5 ns for unseen routes, and the 1.334 ns between
+# the grades' periods
+[[timing.port]]
+name      = "scan_in"
+modes     = ["func", "mbist", "shift"]
+input_ns  = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func", "mbist", "shift"]
+output_ns = [0.0, 2.8]
+load_ff   = 20
+
+# BIST and test pins: as at the top
 [[timing.port]]
 name      = "*"
 modes     = ["func", "mbist", "shift"]

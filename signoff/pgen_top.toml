@@ -50,14 +50,17 @@ plusargs = ["+test=fix_pulse_read",
 [[mode]]
 name = "func"
 sdc  = ["constraints/pgen_top/pgen_top.sdc"]
+vars = { VCLK_PERIOD = "8.0" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/pgen_top/pgen_top.sdc"]
+vars = { VCLK_PERIOD = "8.0" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pgen_top/pgen_top.sdc"]
+vars = { VCLK_PERIOD = "8.0" }
 
 # ----------------------------------------------------------------------------
 # Kit views
