@@ -45,6 +45,8 @@ export DONT_USE    := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 
 # -----------------------------------------------------------------------------
 
 SDC_ROOT       ?= constraints
+# The layout is built and reported at the faster grade's period
+FLOW_VCLK_PERIOD := 6.666
 MODES          := func mbist shift
 CORNERS        := slow typ fast
 TIMING_CORNERS := slow fast
@@ -74,7 +76,7 @@ sdc_files     = $(sort $(wildcard $(SDC_ROOT)/$(1)/*.sdc) $(call mode_sdc,$(1),f
 
 define signature
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS) $(3)"; cat $(2) /dev/null; } | sha256sum > $@.new
+	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS) period=$(FLOW_VCLK_PERIOD) $(3)"; cat $(2) /dev/null; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
@@ -164,6 +166,7 @@ stage_script  = $(firstword $(wildcard flow/$(1)_$(2).tcl) flow/$(1).tcl)
 
 # Environment of a layout session at level $(1)
 pnr_env       = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) FLOW_SDC=$(call mode_sdc,$(1),flow) \
+                VCLK_PERIOD=$(FLOW_VCLK_PERIOD) \
                 MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)"
 
 # One layout stage: $(1) script, $(2) input database, $(3) output database

@@ -112,4 +112,4 @@ $(filter equiv-pgen_%,$(SIGNOFF_CHECKS)): equiv-%:
 
 # Flat timing of the same layout at the faster grade's period
 flat-timing-300:
-	$(MAKE) flat-timing FLAT_NAME=flat-timing-300 VCLK_PERIOD=6.666
+	$(MAKE) flat-timing FLAT_NAME=flat-timing-300 FLAT_VCLK_PERIOD=6.666

@@ -77,8 +77,9 @@ FLAT_PREROUTE     ?= 0
 FLAT_CLOCK_TREE   ?= $(if $(filter %/final.v,$(FLAT_TOP_NETLIST)),1,0)
 FLAT_CORNERS      ?= slow fast
 FLAT_NAME         ?= flat-timing
+FLAT_VCLK_PERIOD  ?= 8.0
 
-flat_timing_env = CORNER=$(1) MODE=$(2) MODE_SDC=$(call mode_sdc,pgen_top,$(2)) OUTPUT=$(CHECKS)/$(FLAT_NAME)/$(1)_$(2).txt \
+flat_timing_env = VCLK_PERIOD=$(FLAT_VCLK_PERIOD) CORNER=$(1) MODE=$(2) MODE_SDC=$(call mode_sdc,pgen_top,$(2)) OUTPUT=$(CHECKS)/$(FLAT_NAME)/$(1)_$(2).txt \
     MACROS="$(sort $(pgen_top_MACROS) $(pgen_part_MACROS))" TOP_NETLIST=$(FLAT_TOP_NETLIST) \
     PART_NETLIST=$(FLAT_PART_NETLIST) PART_INSTANCES="u_part0 u_part1 u_part2 u_part3" \
     TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) PART_SPEF=$(subst CORNER,$(1),$(FLAT_PART_SPEF)) PREROUTE=$(FLAT_PREROUTE) CLOCK_TREE=$(FLAT_CLOCK_TREE)

@@ -31,6 +31,7 @@ set scan_swap                  {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_sync_first_stage      {*sync_stage1*}
+set scan_port_exclude          {}
 
 # Pins
 set pins_south_groups          {fmt_drive_level fmt_drive_enable fmt_strobe_enable fmt_timing_set cmp_high cmp_low}
@@ -46,7 +47,7 @@ set grid_metal5_pitch          75.60
 set grid_metal5_offset         9.45
 
 # Placement
-set place_density              0.66
+set place_density              0.57
 set place_beside_pins          {}
 set place_input_diode          sg13g2_antennanp
 set place_facing_distance      0.0

@@ -83,7 +83,7 @@ set grid_strip_tie_end         1.00
 set grid_strip_tie_room        1.64
 
 # Placement
-set place_density              0.66
+set place_density              0.64
 set place_input_diode          ""
 set place_facing_distance      30.0
 set place_beside_distance      6.0

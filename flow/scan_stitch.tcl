@@ -219,6 +219,48 @@ foreach domain $domains {
 }
 
 # -----------------------------------------------------------------------------
+# Heads and tails of the level's own chains at their pins
+# -----------------------------------------------------------------------------
+# The flop of the chain's domain nearest each scan pin moves to the chain's
+# start or end, from whichever chain held it.
+
+proc nearest_in {bterm candidates} {
+  lassign [pin_centre $bterm] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach inst $candidates {
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set pinned {}
+for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
+  set port_index [expr {$scan_first_port + $chain_index}]
+  set domain [lindex $chain_domains $chain_index]
+  foreach {side port_name} [list head "scan_in\[$port_index\]" tail "scan_out\[$port_index\]"] {
+    set candidates [lmap inst $domain_flops($domain) {
+      expr {([is_excluded $inst] || $inst in $pinned) ? [continue] : $inst}
+    }]
+    set chosen [nearest_in [$block findBTerm $port_name] $candidates]
+    lappend pinned $chosen
+    set updated {}
+    foreach order $chains {
+      set position [lsearch -exact $order $chosen]
+      lappend updated [expr {$position < 0 ? $order : [lreplace $order $position $position]}]
+    }
+    set order [lindex $updated $chain_index]
+    set order [expr {$side eq "head" ? [linsert $order 0 $chosen] : [concat $order [list $chosen]]}]
+    set chains [lreplace $updated $chain_index $chain_index $order]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Stitch
 # -----------------------------------------------------------------------------
 
