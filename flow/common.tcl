@@ -68,6 +68,8 @@ proc load_design {{corners slow} {sdc ""}} {
     set sdc $::env(FLOW_SDC)
   }
   read_sdc $sdc
+  set ::rc_corners $corners
+  set ::rc_sdc $sdc
   source $::env(RC_SCRIPT)
 }
 
@@ -84,10 +86,45 @@ proc mark_clock_tree_built {} {
   set ::clock_tree_built 1
 }
 
-# Extracted parasitics of the routed wires, handed to the timer through SPEF
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# Extraction follows sign-off's: the kit LEF's cut resistances, in ohms, and
+# one extraction whose capacitance each corner scales against the typical one.
+
+set cut_resistances   {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+# Extracted parasitics of the routed wires at the session's one corner,
+# handed to the timer through SPEF. The estimates' via values replace the
+# cuts' resistance in the database, so the LEF's go back first. The port
+# budgets' reference register was chosen when the constraints were read,
+# before any wire, so they are read again on the extracted wires and the
+# SPEF after them, in sign-off's order.
 proc extract_routed {spef} {
+  if {[llength $::rc_corners] != 1} {
+    error "extract_routed: one corner a session, not $::rc_corners"
+  }
+  foreach {layer ohms} $::cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+
+  # Capacitance of the corner by the SPEF's unit, resistance as extracted
+  set scale [dict get $::corner_capacitance $::rc_corners]
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [format %g $scale] PF" text] != 1} {
+    error "extract_routed: $spef has no capacitance unit of 1 PF"
+  }
+  set channel [open $spef w]
+  puts -nonewline $channel $text
+  close $channel
+  read_spef $spef
+  read_sdc $::rc_sdc
   read_spef $spef
 }
 
