@@ -25,10 +25,13 @@ ci-model:
 	diff -q <(cd tests/cases && ls *.hex) <(cd $(CI_OUT)/cases && ls *.hex)
 	for image in $(CI_OUT)/cases/*.hex; do cmp $$image tests/cases/$$(basename $$image) || exit 1; done
 
-# Lock, design, bench, coverage and mutants at both levels
+# Lock, design, bench, coverage and mutants at both levels, and the bench
+# again at the faster grade's period
 ci-function:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_JOBS) \
 	    --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$(level) &&) true
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level)_300.toml -j $(SIGNOFF_JOBS) \
+	    --only design,bench --out $(CI_OUT)/function_$(level)_300 &&) true
 
 # Full-size flow through detailed routing and GDS, with the routed layouts
 # held to the limits and the pending list: unconstrained endpoints,
@@ -38,7 +41,7 @@ LAYOUT_CHECKS := placement,macros,grid,routing,antenna,parasitics,slack,clocks,e
 
 ci-flow:
 	$(MAKE) final THREADS=$(THREADS)
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_JOBS) \
+	$(foreach level,$(LEVELS) $(addsuffix _300,$(LEVELS)),$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_JOBS) \
 	    --only $(LAYOUT_CHECKS) --out $(CI_OUT)/layout_$(level) &&) true
 
 # Constraints and taps on the placed designs

@@ -215,9 +215,9 @@ offset          name          access  content
 0x108 - 0x1FC   reserved      R/W     reads 0, writes are ignored
 ==============  ============  ======  =========================================
 
-Bits 31:16 of ``INVERT`` and ``MASK`` read 0. Both registers come with the
-ECO (specification, section 5.7). In the frozen database their offsets are
-reserved, and the access rules are those of the reserved window.
+Bits 31:16 of ``INVERT`` and ``MASK`` read 0. Both registers are part of
+the RTL from release 2.0 on (specification, section 5.7). In release 1.0's
+frozen database their offsets were reserved.
 
 5. Where requests meet
 ======================

@@ -444,8 +444,8 @@ is a configuration write, as for a state map entry: it gets ERROR while
 ``STATUS.STOPPED`` is 0, so the values never change while slots are in
 flight. Reads are served at any time.
 
-The two registers come with the design's only ECO. The frozen database
-has neither and behaves as with both at 0.
+The two registers came as the ECO of release 1.0 and are part of the RTL
+from release 2.0 on.
 
 6. Fail log
 ===========
@@ -534,8 +534,9 @@ a vclk reset in ``test_mode``.
 
 The same outcomes hold for an access in the first hclk cycle after either
 reset ends. Release 1.0 lacked the refusal, so a reset unseen by the hclk
-half left the bridge waiting until the next reset (release 1.1 fixes this
-in metal, section 10.6).
+half left the bridge waiting until the next reset. Release 1.1 fixed this
+in metal (section 10.6), and from release 2.0 on the refusal is part of the
+RTL.
 
 8. Memory BIST
 ==============

@@ -245,7 +245,7 @@ proc align_block_clocks {clock pin_name parasitics} {
       continue
     }
     set pin [get_pins [$inst getName]/$pin_name]
-    set target [expr {$mean - [block_insertion $block $pin_name]}]
+    set target [expr {$mean - [block_insertion $block $pin_name] - $::cts_block_lead}]
     for {set step 0} {$step < $::cts_block_chain_limit} {incr step} {
       set miss [expr {[slow_arrival $clock $pin] - $target}]
       if {abs($miss) <= $::cts_block_tolerance} {

@@ -119,6 +119,9 @@ set cts_scan_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_block_clock_pin        vclk
 set cts_block_buffer           sg13g2_buf_4
 set cts_block_tolerance        0.07
+# The partitions' registers lead the top's by this much, since the south
+# pins' hold at the fast corner rests on it alone
+set cts_block_lead             0.08
 set cts_block_chain_limit      8
 # Fail log macros at least 0.75 ns ahead of their capture registers, the
 # instruction macros by about their address hold (specification, section 11)

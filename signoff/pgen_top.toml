@@ -101,8 +101,9 @@ lib    = { slow = "$build/pgen_part/abstract/pgen_part_slow.lib", typical = "$bu
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
-# The kit's extra rules run on one core and take over an hour on this die, so
-# the top's DRC runs the main rules, as a release of this size does.
+# The kit's extra rules run on one core and take over an hour on this die.
+# Both grades judge the same GDS, and pgen_top_300 runs the whole deck on
+# it, so this run takes the main rules.
 
 [decks]
 extra_rules = false

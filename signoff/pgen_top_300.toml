@@ -101,11 +101,11 @@ lib    = { slow = "$build/pgen_part/abstract/pgen_part_slow.lib", typical = "$bu
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
-# The kit's extra rules run on one core and take over an hour on this die, so
-# the top's DRC runs the main rules, as a release of this size does.
+# The whole deck, extra rules included, on the GDS that both grades share.
+# The extra rules run on one core and take over an hour on this die.
 
 [decks]
-extra_rules = false
+extra_rules = true
 
 # ----------------------------------------------------------------------------
 # Structure
