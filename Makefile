@@ -76,7 +76,7 @@ sdc_files     = $(sort $(wildcard $(SDC_ROOT)/$(1)/*.sdc) $(call mode_sdc,$(1),f
 
 define signature
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS) period=$(FLOW_VCLK_PERIOD) $(3)"; cat $(2) /dev/null; } | sha256sum > $@.new
+	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS) period=$(FLOW_VCLK_PERIOD) $(3)"; cat $(2) $(RC_SCRIPT) /dev/null; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 

@@ -10,6 +10,11 @@ HANDOFF_LEVELS   := pgen_part pgen_top
 handoff_source_frozen = $(BUILD)/$(1)
 handoff_config_frozen = signoff/$(1).toml
 
+# Each grade's constraints: LEVEL_MODE_250.sdc at 8 ns, LEVEL_MODE_300.sdc at 6.666 ns
+HANDOFF_GRADES := _250 _300
+grade_period_250 := 8.0
+grade_period_300 := 6.666
+
 .PHONY: handoff handoff-frozen
 
 # The final reports' sessions write the frozen levels' extraction
@@ -22,11 +27,10 @@ handoff: $(foreach variant,$(HANDOFF_VARIANTS),handoff-$(variant))
 # -----------------------------------------------------------------------------
 # $(1) variant. Liberty and LEF come from the partition's own sessions, one
 # corner each, and the SDC is written resolved from the routed design.
-# A level has one extraction: the kit has a single rule set, at nominal RC,
-# and the final reports' sessions of both corners write it alike to
-# final_slow.spef and final_fast.spef, which agree to the extractor's last
-# digits. It goes out once, as LEVEL_nominal.spef, and the rule stops if
-# the two files differ by more than 1% in any value.
+# Each level goes out with the extraction of each timing corner, as its
+# final report sessions wrote it: the kit's rules and cut resistances, with
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
+# as sign-off does.
 
 define handoff_variant
 handoff-$(1): $(HANDOFF)/$(1)/MANIFEST.txt
@@ -35,33 +39,33 @@ $(HANDOFF)/$(1)/MANIFEST.txt: \
     $(foreach level,$(HANDOFF_LEVELS),$(call handoff_source_$(1),$(level))/final.gds \
       $(call handoff_source_$(1),$(level))/final.v \
       $(foreach corner,slow fast,$(call handoff_source_$(1),$(level))/final_$(corner).spef) \
-      $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(level)_$(mode).sdc)) \
+      $(foreach mode,$(MODES),$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$(1)/$(level)_$(mode)$(grade).sdc))) \
     $(call handoff_source_$(1),pgen_part)/abstract/pgen_part.lef \
     $(foreach corner,$(CORNERS),$(call handoff_source_$(1),pgen_part)/abstract/pgen_part_$(corner).lib) \
-    $(call handoff_config_$(1),pgen_part) flow/write_budgets.py
+    $(call handoff_config_$(1),pgen_part) signoff/pgen_part_300.toml flow/write_budgets.py
 	@mkdir -p $$(@D)/logs
 	rm -f $$(@D)/*.spef
 	$(foreach level,$(HANDOFF_LEVELS),\
 	  cp $(call handoff_source_$(1),$(level))/final.gds $$(@D)/$(level).gds && \
 	  cp $(call handoff_source_$(1),$(level))/final.v $$(@D)/$(level).v && \
-	  $(PYTHON) flow/spef_agree.py $(call handoff_source_$(1),$(level))/final_slow.spef \
-	      $(call handoff_source_$(1),$(level))/final_fast.spef && \
-	  cp $(call handoff_source_$(1),$(level))/final_slow.spef $$(@D)/$(level)_nominal.spef && ) true
+	  cp $(call handoff_source_$(1),$(level))/final_slow.spef $$(@D)/$(level)_slow.spef && \
+	  cp $(call handoff_source_$(1),$(level))/final_fast.spef $$(@D)/$(level)_fast.spef && ) true
 	cp $(call handoff_source_$(1),pgen_part)/abstract/pgen_part.lef $$(@D)/pgen_part.lef
 	$(foreach corner,$(CORNERS),cp $(call handoff_source_$(1),pgen_part)/abstract/pgen_part_$(corner).lib $$(@D)/ &&) true
 	$(PYTHON) flow/write_budgets.py $(call handoff_config_$(1),pgen_part) $$(@D)/pgen_part_budgets.csv
+	$(PYTHON) flow/write_budgets.py signoff/pgen_part_300.toml $$(@D)/pgen_part_300_budgets.csv
 	{ echo "# Hand-off views, variant $(1), from commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- . || echo ' with local changes')"; \
-	  echo "# LEVEL_nominal.spef: the level's one extraction, at nominal RC, which the flow reads at every corner"; \
-	  echo "# Sign-off extracts again and scales capacitance by 1.12 at the slow corner and 0.88 at the fast one"; \
+	  echo "# LEVEL_slow.spef and LEVEL_fast.spef: extraction at maximum and minimum RC (capacitance x1.12, x0.88)"; \
+	  echo "# LEVEL_MODE_250.sdc at 8 ns and LEVEL_MODE_300.sdc at 6.666 ns"; \
 	  (cd $$(@D) && sha256sum $$$$(ls -p | grep -v -e / -e MANIFEST)); } > $$@.new && mv $$@.new $$@
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),
-$(HANDOFF)/$(1)/$(level)_$(mode).sdc: $(call handoff_source_$(1),$(level))/final.odb $(call sdc_files,$(level)) flow/write_sdc.tcl
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach grade,$(HANDOFF_GRADES),
+$(HANDOFF)/$(1)/$(level)_$(mode)$(grade).sdc: $(call handoff_source_$(1),$(level))/final.odb $(call sdc_files,$(level)) flow/write_sdc.tcl
 	@mkdir -p $$(@D)/logs
 	env $$(call pnr_env,$(level)) BUILD_DIR=$(call handoff_source_$(1),$(level)) INPUT=$$< OUTPUT=$$@ \
-	    MODE_SDC=$(call mode_sdc,$(level),$(mode)) \
-	    $$(PNR_RUN) -log $(HANDOFF)/$(1)/logs/$(level)_$(mode)_sdc.log flow/write_sdc.tcl
-))
+	    MODE_SDC=$(call mode_sdc,$(level),$(mode)) VCLK_PERIOD=$(grade_period$(grade)) \
+	    $$(PNR_RUN) -log $(HANDOFF)/$(1)/logs/$(level)_$(mode)$(grade)_sdc.log flow/write_sdc.tcl
+)))
 endef
 
 $(eval $(call handoff_variant,frozen))

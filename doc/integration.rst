@@ -6,108 +6,82 @@ Hoyoso-PGEN integration notes
 =================
 
 The block is delivered as the top ``pgen_top`` with its four partitions
-placed and routed inside it. Release 1.1 ships the ``fix`` variant: the
-partition with the expect inversion and mask ECO (specification, section
-5.7) and the top with that ECO and the metal-only fix of the bridge
-(section 7.2). The build also keeps the frozen design and the ECO alone.
-``make handoff HANDOFF_VARIANTS="frozen eco fix"`` collects the views of
-each variant in ``build/handoff/VARIANT/`` with a manifest that names the
-commit and the checksum of every file. ``make signoff`` ends with it.
+placed and routed inside it. Release 2.0 ships one layout in two speed
+grades, 250 Mvector/s with vclk at 8 ns and 300 Mvector/s with vclk at
+6.666 ns (specification, section 11). The two grades differ only in their
+constraints. ``make handoff`` collects the views in
+``build/handoff/frozen/`` with a manifest that names the commit and the
+checksum of every file. ``make signoff`` ends with it.
 
-=====================================  ==========================================
-view                                   made by
-=====================================  ==========================================
-``pgen_part.gds``, ``pgen_top.gds``    the flow's GDS merge of the routed level;
-                                       the top's holds the partition's
-``pgen_part.lef``                      abstract of the routed partition
-``pgen_part_{slow,typ,fast}.lib``      timing model of the routed partition,
-                                       each corner in a session of its own
-``LEVEL.v``                            routed netlist, fill cells left out
-``LEVEL_nominal.spef``                 extraction of the routed level at
-                                       nominal RC (section 1.1)
-``LEVEL_{func,mbist,shift}.sdc``       the mode's constraints read on the
-                                       routed level and written resolved
-``pgen_part_budgets.csv``              the partition's port budgets, from its
-                                       sign-off configuration
-=====================================  ==========================================
+The following table lists the views.
 
-The frozen views come from the flow's stages (``make final``), the ECO's
-from the ECO stage on the signed-off databases (``make eco-final``), and
-the fix's top from the fix stage on the ECO's top (``make fix-final``),
-with the ECO's partition views. Each
-Liberty view is written from constraints without the clock port's driving
-cell, so that the top does not count it twice. Because each corner is
-written alone, the fast view carries its own clock-to-output delays: in
-run 13's ECO views the rising arc of ``mbist_done`` starts at 2.00 ns slow,
-1.29 ns typical and 0.87 ns fast.
+=======================================  ==========================================
+view                                     made by
+=======================================  ==========================================
+``pgen_part.gds``, ``pgen_top.gds``      the flow's GDS merge of the routed level;
+                                         the top's holds the partition's
+``pgen_part.lef``                        abstract of the routed partition
+``pgen_part_{slow,typ,fast}.lib``        timing model of the routed partition,
+                                         each corner in a session of its own
+``LEVEL.v``                              routed netlist, fill cells left out
+``LEVEL_slow.spef``,                     extraction of the routed level at
+``LEVEL_fast.spef``                      maximum and minimum RC (section 1.1)
+``LEVEL_{func,mbist,shift}_250.sdc``     the mode's constraints at 8 ns, read on
+                                         the routed level and written resolved
+``LEVEL_{func,mbist,shift}_300.sdc``     the same at 6.666 ns
+``pgen_part_budgets.csv``,               the partition's port budgets of each
+``pgen_part_300_budgets.csv``            grade, from its sign-off configuration
+=======================================  ==========================================
+
+Each Liberty view is written from constraints without the clock port's
+driving cell, so that the top does not count it twice. Because each corner
+is written alone, the fast view carries its own clock-to-output delays.
 
 1.1 Extraction
 --------------
 
-The kit has one extraction rule set for the router, at nominal RC, so each
-routed level has one extraction. The final report sessions of the slow and
-the fast corner each extract the level again and write it to
-``final_slow.spef`` and ``final_fast.spef``. The two agree to the
-extractor's last digits (equal byte for byte at most levels, within 0.4%
-in some values of the ECO's partition), which the hand-off checks to 1%
-before it copies the slow session's file as ``LEVEL_nominal.spef``. No
-SPEF at minimum or maximum RC is written by the flow, and none is handed
-off.
+The flow extracts each routed level as sign-off does: with the kit's rule
+set, the technology LEF's cut resistances (20 ohm for Via1 to Via4, 4 ohm
+for TopVia1 and 2.2 ohm for TopVia2), and capacitance scaled by 1.12 at
+the slow corner (maximum RC) and 0.88 at the fast corner (minimum RC).
+Resistance is the same at both corners. The flow's placement and routing
+estimates use per-layer values fitted to the same extraction. In release
+1.1 the router's vias counted about 2 ohm and a single nominal SPEF went
+out; from release 2.0 on both corners' files are handed off.
 
-The following table gives the extraction that each corner's timing used.
-
-=========================  ==================  ==================  ==================
-timing                     slow corner         fast corner         typical corner
-=========================  ==================  ==================  ==================
-flow's stage reports       nominal             nominal             not timed
-partition Liberty views    nominal             nominal             nominal
-flat timing                nominal             nominal             not timed
-sign-off                   maximum RC          minimum RC          nominal
-=========================  ==================  ==================  ==================
-
-Sign-off does not read the flow's SPEF. It extracts the routed database
-again with the same rule set, and writes the result once for each corner.
-The three files differ in the SPEF's capacitance unit alone: 1.12 pF at
-the slow corner (its maximum RC), 1.00 pF at the typical corner and
-0.88 pF at the fast corner (its minimum RC). Resistance is the same in all
-three, so sign-off's maximum and minimum RC differ from its nominal
-extraction in capacitance only, by 12% either way.
-
-Sign-off's nominal extraction is not the flow's. Over the 26,007 nets of
-the ECO partition in run 14, its capacitance is 1.5% lower and its
-resistance 4.3 times higher. The difference lies in the vias: sign-off
-counts the technology LEF's 20 ohm for each via of Via1 to Via4, while the
-router's extraction counts about 2 ohm, which matches the via value of the
-platform's RC settings that the flow reads before it extracts. A net of
-two Via1 and 3 um of Metal2 reads 41.5 ohm at sign-off and 5.2 ohm in the
-flow. The
-flow's reports and flat timing are therefore optimistic for resistive
-paths, and the slack figures that count are sign-off's.
-
-A user of the hand-off views who needs corner extractions can scale the
-capacitance unit of ``LEVEL_nominal.spef`` to 1.12 or 0.88 pF in the same
-way, but the resistance stays the router's.
-
-1.2 Changes in release 1.1
+1.2 Changes in release 2.0
 --------------------------
 
 The following changes reach chip integration.
 
-* Both levels carry spare cell clusters in their base layers (21 in the
-  partition, 15 at the top, specification, section 10.6). Their cells are
-  named ``spare_*`` and sit in the netlists and the GDS with their inputs
-  on tie cells and their outputs open. A cluster takes 221 um2, about 1%
-  of each level's cell area in all, and draws leakage alone.
-* The partition was placed and routed anew around its spares, so every
-  partition view changed: the LEF keeps its outline, pins and pin layers,
-  and the Liberty views carry new timing. The top reads them as before.
-* The fix changes the top's Metal1 to Metal4 and Via1 to Via3 alone. The
-  base layers, Metal5, TopMetal1, TopMetal2 and their vias are those of
-  the ECO's database, as sign-off's ``[frozen]`` table of the fix
-  confirms. It uses ten spare gates of the top and no new cell.
-* An AHB access that meets a vclk reset of any width now ends with ERROR
-  or completes, instead of stalling the bridge (specification, section
-  7.2). Software that retries on ERROR needs no change.
+* vclk may run at 150 MHz in the 300 Mvector/s grade. Both grades share
+  the outline, pins, pin order, macro places, layers and supply pins of
+  release 1.1.
+* The expect inversion and mask registers and the bridge's refusal of a
+  request left over a vclk reset are part of the RTL and of both levels'
+  base layers. There is no separate ECO or fix variant.
+* The fail log and instruction SRAMs are clocked early by the top's clock
+  tree, through a buffer of their own beside each macro. The fail log's
+  macros lead their read data registers by about 0.9 ns and the
+  instruction macros lead the fetch and decode registers by about 0.5 ns
+  at the slow corner. The chip's clock must reach the block's ``vclk`` pin
+  only, as before.
+* Register reads of a partition answer one cycle later, and every vclk
+  access of the AHB bridge one vclk cycle later, within the interface's
+  wait states. Software sees only longer waits.
+* The last register of each partition's reset chain stands just north of
+  its partition, so ``vrst_n`` inside the partition has a 1.5 ns budget at
+  6.666 ns.
+* Each scan chain starts and ends at a top flop beside its scan pins.
+  The chains keep their ports and stay under 700 flops.
+* Spare cell clusters stay in the base layers of both levels.
+
+1.3 Changes in release 1.1
+--------------------------
+
+Release 1.1 added spare cell clusters to both levels, the release 1.0
+ECO on that base, and the metal-only fix of the bridge after a vclk
+reset. Its views stay buildable from its commit (``573c65a``).
 
 2. Instantiation and power
 ==========================
@@ -129,35 +103,42 @@ vias can land on the straps.
 ==========
 
 The partition's port budgets follow from the top's paths. They are
-written in the partition's constraints and its sign-off configuration,
-and ``pgen_part_budgets.csv`` lists them. Delays are in ns from the mean
-clock arrival at the partition's registers.
+written in the partition's constraints for each grade, and
+``pgen_part_budgets.csv`` and ``pgen_part_300_budgets.csv`` list them.
+Delays are in ns from the mean clock arrival at the partition's
+registers. The following table gives both grades.
 
-======================================  ======  =======  ===================================
-ports                                   input   output   derivation
-======================================  ======  =======  ===================================
-``fmt_*``                                       3.7      die's 3.2 ns with 0.5 ns for the
-                                                         top's port buffer and its wires
-``cmp_*``                               4.1              die's 3.6 ns with the same 0.5 ns
-``seq_*``, ``pl_valid``, ``pl_write``,  4.0              a top register, up to 3.4 mm of
-``pl_addr``, ``pl_wdata``, ``vrst_n``                    route, 0.8 ns for unseen routes
-``pl_ack``, ``pl_rdata``                        4.0      the loader's registers, same route
-``fail_mask``, ``fail_match``                   2.0      the top's retiming registers just
-                                                         north of the partition
-scan, BIST and test pins                5.0     5.0      the die's budgets
-======================================  ======  =======  ===================================
+======================================  ==============  ==============  ===================================
+ports                                   8 ns            6.666 ns        derivation
+======================================  ==============  ==============  ===================================
+``fmt_*``                               out 3.7         out 3.7         die's 3.2 ns with 0.5 ns for the
+                                                                        top's port buffer and its wires
+``cmp_*``                               in 4.1          in 4.1          die's 3.6 ns with the same 0.5 ns
+``seq_*``, ``vrst_n``                   in 2.8          in 1.5          a top register just north of the
+                                                                        partition
+``pl_valid``, ``pl_write``,             in 4.0          in 3.4          the loader's registers, up to
+``pl_addr``, ``pl_wdata``                                               3.0 mm of route
+``pl_rdata``                            out 4.0         out 3.5         the loader's response registers
+``pl_ack``                              out 4.0         out 5.0         the loader's and bridge's logic
+``fail_mask``, ``fail_match``           out 2.0         out 2.0         the top's retiming registers just
+                                                                        north of the partition
+``scan_in``, ``scan_out``               in 3.4, out     in 2.1, out     a top flop at each chain's head and
+                                        2.8             1.5             tail
+other test and BIST pins                5.0             5.0             the die's budgets
+======================================  ==============  ==============  ===================================
 
 Minimum delays are 0 ns. Inputs are driven by ``sg13g2_buf_2`` and outputs
-load 20 fF. Flat timing across both levels (``make flat-timing``) checks
-the budgets against the routed top.
+load 20 fF. Flat timing across both levels (``make flat-timing`` at 8 ns
+and ``make flat-timing-300`` at 6.666 ns) checks the budgets against the
+routed top.
 
 4. Clocks and resets
 ====================
 
 ``vclk`` and ``hclk`` enter on the north edge and are asynchronous to each
 other. The chip must bring ``vclk`` from the card's vector clock at
-125 MHz and ``hclk`` from the host bus at 100 MHz, and both at 25 MHz in
-scan shift. ``vrst_n`` and ``hrst_n`` may be asserted at any time and
+125 MHz (150 MHz in the 300 Mvector/s grade) and ``hclk`` from the host
+bus at 100 MHz, and both at 25 MHz in scan shift. ``vrst_n`` and ``hrst_n`` may be asserted at any time and
 alone. Either may be released asynchronously, because each is synchronized
 inside the block. In scan, ``test_mode`` connects the reset pins straight
 to every flop, so the tester must hold them high during shift.

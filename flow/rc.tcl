@@ -4,9 +4,9 @@
 
 # Per micron at the typical corner: resistance in kohm and capacitance in pF,
 # the Liberty's units. Fitted by least squares to sign-off's typical
-# extraction of both levels' routed nets (30,000 signal nets), against each
-# net's routed length on each layer; resistance with the vias' share taken
-# off. Metal1 carries pins only: its resistance is the extraction rules' and
+# extraction of release 1.1's routed nets at both levels (30,000 signal
+# nets), against each net's routed length on each layer; resistance with
+# the vias' share taken off. Metal1 carries pins only: its resistance is the extraction rules' and
 # its capacitance Metal2's.
 set rc_layers {
   Metal1     6.875e-4  1.20e-4

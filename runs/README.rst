@@ -59,6 +59,8 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 19   pgen_top   fix, release     +0.350  0       +0.028  n/a       0     n/a      r17_release_1_1.rst
 20   pgen_part  slack, 6.666 ns  -1.076  n/a     +0.144  n/a       0     n/a      r20_grade_first_timing.rst
 20   pgen_top   slack, 6.666 ns  -0.984  n/a     +0.028  n/a       0     n/a      r20_grade_first_timing.rst
+21   pgen_part  slack, 6.666 ns  +0.427  0       +0.080  n/a       0     n/a      r21_flow_rc.rst
+21   pgen_top   slack, 6.666 ns  -2.325  n/a     +0.028  9         0     n/a      r21_flow_rc.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -88,3 +90,7 @@ build and logs were lost with the machine (``r17_release_1_1.rst``).
 * ``r16_metal_fix.rst``: development of the metal-only fix of the bridge
 * ``r17_release_1_1.rst``: runs 17 to 19, release 1.1: ``make signoff``
   from a clean clone, and ``make release`` on what ships
+* ``r20_grade_first_timing.rst``: release 1.1's layout timed at 6.666 ns,
+  failing paths by class
+* ``r21_flow_rc.rst``: the flow's parasitics brought to sign-off's, and
+  its timing measured against sign-off's at both grades
