@@ -16,7 +16,7 @@ include tools/tools.mk
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan place route gds abstract views picture flow final check-floorplan check-floorplan-bad clean FORCE
+.PHONY: synth floorplan place route gds abstract views picture flow final early-clocks check-floorplan check-floorplan-bad clean FORCE
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -327,6 +327,15 @@ picture: $(B)/reports/place.png
 flow: $(call routed,pgen_part) $(call block_views,pgen_top) $(call routed,pgen_top)
 
 final: $(call finished,pgen_part) $(call block_views,pgen_top) $(call finished,pgen_top)
+
+# Early macro clocks of the routed top against their registers, each corner
+early-clocks: $(BUILD)/pgen_top/final.odb
+	for corner in $(CORNERS); do \
+	  env $(call pnr_env,pgen_top) INPUT=$< OUTPUT=$(BUILD)/pgen_top/reports/early_clocks_$$corner.txt CORNER=$$corner \
+	      MODE_SDC=$(SDC_ROOT)/pgen_top/func.sdc $(PNR_RUN) -log $(BUILD)/pgen_top/logs/early_clocks_$$corner.log \
+	      flow/report_early_clocks.tcl || exit 1; \
+	done
+	cat $(foreach corner,$(CORNERS),$(BUILD)/pgen_top/reports/early_clocks_$(corner).txt)
 
 check-floorplan: $(BUILD)/pgen_part/3_3_place.odb $(BUILD)/pgen_top/3_3_place.odb
 	$(foreach level,pgen_part pgen_top,env $(call pnr_env,$(level)) INPUT=$(BUILD)/$(level)/3_3_place.odb \

@@ -127,6 +127,8 @@ set cts_block_chain_limit      8
 # instruction macros by about their address hold (specification, section 11)
 set cts_early_macros           {*u_flog_*.u_macro 1.00 *u_iram_*.u_macro 0.70}
 set cts_early_clock_pins       {A_CLK A_BIST_CLK}
+# Registers that each early macro group is reported against
+set early_clock_captures       {*u_flog_*.u_macro u_flog.read_data* *u_iram_*.u_macro u_seq.pair_*}
 set cts_early_buffer           sg13g2_buf_8
 set cts_early_buffer_delay     0.15
 set cts_early_tolerance        0.05
