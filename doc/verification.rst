@@ -17,8 +17,11 @@ changes, which the kit's datasheet forbids.
 
 A run is chosen with ``+test=NAME`` and passes when its last line is
 ``BENCH PASS``. The twelve runs take about 25 s together, against the
-sign-off limit of 40 s, and every one of them passes on the RTL and on the
-ECO's patched design.
+sign-off limit of 40 s. From release 2.0 on, the bench also holds the
+runs of the expect inversion and mask and of the bridge's refusal, which
+came as bench patches in releases 1.0 and 1.1. The sign-off configurations
+run them as further bench runs beside the twelve. All 25 runs pass on
+release 2.0's RTL at 8 ns and at 6.666 ns.
 
 2. Runs
 =======
@@ -68,27 +71,34 @@ mbist_fault (coupling)  ``mbist_fail`` for a coupling fault in
 3.1 Outcome
 -----------
 
-Run 13 met both mutant bars, and seven mutants survived it. Partition
-mutants sit in ``u_part0`` of the top bench. The table gives the outcome
-for each of them. The ECO's configurations draw the same mutants, with
-partition numbers 22 and 28 in place of 20 and 26.
+Release 2.0's RTL draws a new set of mutants. In the sign-off runs of
+run 22 the partition's bench caught 26 of 30 mutants over all modules
+(86.7%, two more proved equivalent) and 17 of 20 in control logic (85%),
+and the top's caught 29 of 30 and 20 of 20. Both meet the specification's
+bars of 85% and 70%. The partition is below release 1.1's 27 of 30 and
+18 of 20, because two mutants of the new code survive and the draw
+changed. The bench is locked, so no survivor can get a better test in this
+release. The following table gives each survivor.
 
-=========  ======  ===============================================  ==========
-level      number  change                                           caught by
-=========  ======  ===============================================  ==========
-partition  0       write count 1 instead of 0 during a FIFO flush   none
-partition  6       ``bist_en_last`` stuck at 0                      mbist
-partition  20      FIFO overflow flag never set                     none
-partition  26      fail counter 11 clocked every cycle              none
-partition  104     ``bank_vec_read`` without reset                  none
-partition  109     BIST read enable also on write cycles            none
+=========  ======  ===============================================  ===================
+level      number  change                                           section
+=========  ======  ===============================================  ===================
+partition  0       MBIST ``done`` held at 1 when the engine leaves  3.4, bench weakness
+                   its done state
+partition  1       write count 1 instead of 0 during a FIFO flush   3.3
+partition  19      FIFO overflow flag never set                     3.3
+partition  25      fail counter 11 clocked every cycle              3.3
+partition  103     ``bank_vec_read`` without reset                  3.3
+partition  107     BIST read enable also on write cycles            3.3
+partition  108     ``read_pending`` of the register read stage      3.4
+                   without reset
 top        20      partition 0 reset through the stages in
-                   ``test_mode``                                    none
-=========  ======  ===============================================  ==========
+                   ``test_mode``                                    3.3
+=========  ======  ===============================================  ===================
 
-With the extended mbist run, run 14 caught the partition's mutants 27 of
-30 in the draw over all modules and 18 of 20 in control logic, both for
-the frozen design and for the ECO, and the top's 29 of 30 and 20 of 20.
+Release 1.1's partition mutants 0, 20, 26, 104 and 109 are the mutants
+1, 19, 25, 103 and 107 of this draw, and section 3.3 gives why each is not
+observable at the ports under the old numbers.
 
 3.2 Caught
 ----------
@@ -147,13 +157,33 @@ access only after ``vclk_ready``, which is partition 0's second stage in
 both cases. The partition's outputs are at their reset values throughout,
 which the vreset run checks after its ``test_mode`` pulse.
 
+3.4 New survivors
+-----------------
+
+Partition mutant 0 keeps the MBIST engine's ``done`` flag at 1 after
+``mbist_en`` falls. The flag is now a register of its own. The mbist runs
+check that ``mbist_done`` rises and that ``mbist_fail`` is right, but not
+that ``mbist_done`` falls after ``mbist_en`` falls, so the mutant is
+visible at the ports and the locked bench misses it.
+
+Partition mutant 108 leaves ``read_pending`` of the register read stage
+out of reset. The flag loads the request stage's read strobe at every
+edge, and that strobe is reset, so in the functional mode the flag is 0
+from the first edge of any partition reset on, which spans at least three
+edges (specification, section 2.2). Only a ``test_mode`` reset pulse
+between two edges, in the cycle after a register read was taken, leaves
+it set and gives one stray acknowledge, which the loader, reset by the
+same pin and idle, ignores, as for mutant 103 (104 in section 3.3). The
+bench has no such pulse during a read, and the mutant is not observable
+otherwise.
+
 4. Runs of the release 1.1 fix
 ==============================
 
-The fix's runs are written from the specification, section 7.2, and come
-in ``eco/fix_tb.patch``, which make applies after the fix's RTL patch. They
-run beside every frozen and ECO run in ``make fix-bench`` and under the
-``[[extra_bench]]`` of ``pgen_top_fix``. Each access is held to the
+The fix's runs are written from the specification, section 7.2. In
+release 1.1 they came as a bench patch that make applied to a copy, and
+from release 2.0 on they are part of the bench and run under the
+``[[extra_bench]]`` of every configuration. Each access is held to the
 response that section 7.2 allows: an OKAY read returns the stored value, an
 OKAY write takes effect, an ERROR write takes no effect in the functional
 mode, no data phase runs past its bound, and the next access completes

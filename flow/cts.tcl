@@ -94,7 +94,7 @@ foreach {pattern early} $cts_early_macros {
       error "early clock: no net on the branch of [$inst getName] leads by $early ns"
     }
     set name "early_clock_$early_index"
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cts_early_buffer] $name]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cts_early_buffer] ${name}_buffer]
     set box [$first getBBox]
     $buffer setLocation [expr {[$box xCenter]}] [expr {[$box yMin] - [dbu 10]}]
     $buffer setPlacementStatus PLACED
