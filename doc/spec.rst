@@ -773,16 +773,19 @@ unchanged.
 The following changes make the layout meet 6.666 ns. They hold at 8 ns
 as well, so both grades are judged on the same layout.
 
-* The instruction SRAMs' read data drives only the pair register. The top's
-  BIST reduces the registered pair, not the SRAM outputs. The clock tree
-  clocks the instruction SRAMs early, by about the hold time of their
+* The instruction SRAMs' read data drives only registers at their pins:
+  the pair register and the BIST's capture register
+  (``u_seq.ibist_capture``, clock-gated while no BIST read is due). The
+  top's BIST reduces the captured word, not the SRAM outputs. The clock
+  tree clocks the instruction SRAMs early, by about the hold time of their
   address pins, so the decode paths into the SRAMs need no hold padding.
   The early clock moves slack from the decode half of the two-cycle loop to
   the read half and adds none.
 * The fail log SRAMs are clocked early against the registers that capture
   their read data, through a shorter branch of the clock tree (section
-  11.6). Their functional reads serve only the AHB slave, and the path of
-  a functional read has two cycles (section 11.5).
+  11.6). Their functional reads serve only the AHB slave (section 11.5).
+  Every functional input pin of these SRAMs is driven by a register, so the
+  early clock takes nothing from the write and address paths.
 * In the partition, ``pl_rdata`` is registered after its multiplexer, and
   the bridge's wait states take the extra cycle. At the top, the loader's
   choice of read data is pipelined within the bridge's access rules.
@@ -945,21 +948,11 @@ The fail log SRAMs are read in two ways, and they are timed apart.
 
 A functional read serves only the AHB slave, through the loader, and the
 fail log is read only while ``STATUS.STOPPED`` is 1, when no record can
-be written. The SRAMs latch the record's index at edge r, and the read
-data register at their pins takes the record at edge r + 2, the loader
-taking it from that register at edge r + 3. The path from the SRAMs' clock
-to the read data register in func mode is therefore a multicycle path of
-two cycles for setup, and its hold stays at the launch edge. The
-constraints set it in func mode only.
-
-The RTL asserts what this multicycle path needs: after a functional read,
-no access of either fail log SRAM follows in the next cycle, so the read
-data stays at the SRAM outputs until the second edge, and the read data
-register's content is used only from that edge on. The bench's SRAM model
-gives the data at the first edge and so cannot show a register that would
-capture early, which is why the assertion stands in the RTL. The early
-clock of section 11.6 also meets a single cycle at the caps, so the
-multicycle path is a margin and not the only cover.
+be written. The SRAMs latch the record's index at one edge and the read
+data register at their pins takes the record at the next, as for any
+single-cycle read. The read is timed in one cycle, which the early clock
+of section 11.6 meets, so no multicycle path is kept and no assertion is
+needed for one.
 
 An at-speed MBIST read comes on consecutive cycles. The March engine reads
 at every edge, the read data register takes each word at the next edge and

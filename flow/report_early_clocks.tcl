@@ -15,8 +15,23 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Latest arrival of a data pin's rising or falling edge
+proc late_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set latest ""
+  foreach {match value} [regexp -all -inline {[rf] [-\d.]+:([-\d.]+)} $text] {
+    if {$latest eq "" || $value > $latest} {
+      set latest $value
+    }
+  }
+  if {$latest eq ""} {
+    error "early clocks: no arrival at $pin"
+  }
+  return $latest
+}
+
 set report [open $::env(OUTPUT) w]
-puts $report [format "%-8s %-32s %9s %9s %9s" corner macro clock registers lead]
+puts $report [format "%-8s %-32s %9s %9s %9s %12s" corner macro clock registers lead bist_enable]
 foreach {pattern capture} $early_clock_captures {
   set registers [get_pins -of_objects [get_cells $capture] -filter "name == CLK"]
   if {[llength $registers] == 0} {
@@ -25,8 +40,10 @@ foreach {pattern capture} $early_clock_captures {
   set register_arrival [mean_arrival $registers]
   foreach inst [macros_matching $pattern] {
     set clock [slow_arrival vclk [get_pins [$inst getName]/A_CLK]]
-    puts $report [format "%-8s %-32s %9.3f %9.3f %9.3f" $corner [$inst getName] $clock $register_arrival \
-      [expr {$register_arrival - $clock}]]
+    # A_BIST_EN has no arc in the Liberty: its arrival after the macro's clock
+    set enable [expr {[late_arrival [get_pins [$inst getName]/A_BIST_EN]] - $clock}]
+    puts $report [format "%-8s %-32s %9.3f %9.3f %9.3f %12.3f" $corner [$inst getName] $clock $register_arrival \
+      [expr {$register_arrival - $clock}] $enable]
   }
 }
 close $report
