@@ -299,6 +299,9 @@ foreach pass $pin_passes {
   set out_port [$block findBTerm "scan_out\[$port_index\]"]
   set part_net [$out_pin getNet]
   $out_port disconnect
+  # The partition's net keeps the port's name, which a netlist would then
+  # read as a second driver of the port
+  $part_net rename "[[$out_pin getInst] getName]_scan_out_$port_index"
   [$tail findITerm SCD] connect $part_net
   $out_port connect [net_of [$tail findITerm Q] "[$tail getName]_scan_q"]
   puts $report "pass $port_index head [$head getName] tail [$tail getName]"
