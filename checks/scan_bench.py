@@ -36,12 +36,12 @@ def read_chains(path):
         if not line.strip():
             continue
         header = re.match(r"chain (\d+) domain (\S+) length (\d+)$", line)
-        through = re.match(r"pass (\d+) head (\S+) tail (\S+)$", line)
+        through = re.match(r"pass (\d+) tail (\S+)$", line)
         if header:
             chains.append({"port": int(header[1]), "domain": header[2],
                            "length": int(header[3]), "flops": []})
         elif through:
-            passes[int(through[1])] = [unescape(through[2]), unescape(through[3])]
+            passes[int(through[1])] = unescape(through[2])
         elif line.startswith("  ") and chains:
             chains[-1]["flops"].append(unescape(line.strip()))
         else:
@@ -78,14 +78,14 @@ def instances(body):
 def read_level(chain_file, netlist, module, path, first_port):
     cells = instances(module_text(netlist, module))
     level_chains, passes = read_chains(chain_file)
-    listed = [flop for chain in level_chains for flop in chain["flops"]] + [flop for pair in passes.values() for flop in pair]
+    listed = [flop for chain in level_chains for flop in chain["flops"]] + list(passes.values())
     missing = [flop for flop in listed if flop not in cells]
     if missing:
         fail(f"{len(missing)} flops of {chain_file} are not in {module} of {netlist}, such as {missing[0]}")
     for chain in level_chains:
         chain["port"] += first_port
         chain["flops"] = [(path, flop) for flop in chain["flops"]]
-    return level_chains, {port: [(path, flop) for flop in pair] for port, pair in passes.items()}
+    return level_chains, {port: (path, flop) for port, flop in passes.items()}
 
 
 chains, passes = read_level(arguments.chains, arguments.netlist, arguments.module, "dut", 0)
@@ -96,12 +96,11 @@ for block in arguments.block:
     chains += read_level(arguments.block_chains, arguments.block_netlist, arguments.block_module,
                          f"dut.{instance}", int(first_port))[0]
 
-# A partition's chain passes a top flop at each scan pin
+# A partition's chain ends on a top flop at its scan_out pin
 for chain in chains:
     if chain["port"] in passes:
-        head, tail = passes.pop(chain["port"])
-        chain["flops"] = [head] + chain["flops"] + [tail]
-        chain["length"] += 2
+        chain["flops"] = chain["flops"] + [passes.pop(chain["port"])]
+        chain["length"] += 1
 if passes:
     fail(f"top flops listed for scan ports with no partition chain: {sorted(passes)}")
 

@@ -153,20 +153,19 @@ no.  failing case                                severity  fix                  
      the Liberty asks for at least 0.71 ns of              load at 10 fF. If the tree cannot hold the  latencies
      skew at the caps.                                     skew at every corner, the fail log moves
                                                            to macros that meet the period.
-23   A multicycle path on the fail log's         minor     The path has two cycles in func mode only,  ``+test=flog``,                 open
-     functional read would pass a register                 and the RTL asserts that no access of the   ``+test=loadback`` with the
-     that captures at the first edge, which the            fail log SRAMs follows a functional read    assertion, sign-off setup of
-     bench's SRAM model cannot show.                       in the next cycle and that the read data    ``pgen_top_300`` in func
-                                                           is used only from the second edge.
+23   A multicycle path on the fail log's         minor     No multicycle path is kept. The functional  ``+test=flog``,                 open
+     functional read would pass a register                 read is timed in one cycle, which the       ``+test=loadback``, sign-off
+     that captures at the first edge, which the            early clock meets, so no assertion is       setup of ``pgen_top_300`` in
+     bench's SRAM model cannot show.                       needed for one.                             func
 24   The first budget read the SRAM ranges at    minor     Every range is taken over the whole table   the specification's tables      open
      one slew and load, took 0.1 ns for the                and at the caps, with the scan flop's own   from the Liberty, sign-off
      setup, which left 0.24 ns of the fail log             setup, 0.30 ns at the slow corner.          setup of ``pgen_top_300`` and
      read and 0.2 ns of the scan flop's setup                                                          ``pgen_part_300`` at the slow
      unseen.                                                                                           corner
-25   ``A_BIST_EN`` has no arc in the Liberty,    minor     Its path from the BIST controller is        sign-off's sdc check and mbist  open
-     so a late enable under an early clock                 bounded as the slowest enable pin under     slack of ``pgen_top_300`` and
-     goes unchecked.                                       the early clock: 4.71 ns, 4.19 ns and       ``pgen_part_300``,
-                                                           5.44 ns at the instruction, fail log and    ``+test=mbist``
+25   ``A_BIST_EN`` has no arc in the Liberty,    minor     Its path from the BIST controller is        ``make early-clocks``, which    open
+     so a late enable under an early clock                 bounded as the slowest enable pin under     reports the enable's latest
+     goes unchecked.                                       the early clock: 4.71 ns, 4.19 ns and       arrival after each early
+                                                           5.44 ns at the instruction, fail log and    SRAM's clock, ``+test=mbist``
                                                            vector SRAMs.
 26   ``scan_out`` misses its 5.0 ns budget by    minor     ``scan_out``, ``mbist_done`` and            sign-off output slack of        open
      0.603 ns, since the budget leaves 1.42 ns             ``mbist_fail`` leave from registers at      ``pgen_top_300`` in func and

@@ -123,7 +123,16 @@ if {abs($target - 0.62) > 0.02} {
   set row_area [expr {$die_width * $floorplan_height_step}]
   set text [format "region %.0f um2 at %.3f of the %s, %.0f um2 needed at %.2f" $region_area \
     [expr {$start_area / $region_area}] $basis $needed $target]
-  if {$region_area < $needed || $region_area - $needed >= $row_area} {
+  if {$floorplan_die_height ne ""} {
+    # The outline is frozen, so the region is what it is: the start must
+    # not fall below the target, and stays within two points above it
+    set start [expr {$start_area / $region_area}]
+    if {$start < $target || $start > $target + 0.02} {
+      fault "$text, outline frozen, start outside $target to [expr {$target + 0.02}]" utilization
+    } else {
+      pass "$text, outline frozen"
+    }
+  } elseif {$region_area < $needed || $region_area - $needed >= $row_area} {
     fault "$text, not within a row" utilization
   } else {
     pass $text
@@ -450,7 +459,8 @@ proc scan_successor {net out_port} {
     }
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $out_port} {
+      set name [$bterm getName]
+      if {$name eq $out_port || ($out_port eq "" && [string match scan_out* $name])} {
         return [list "" 1]
       }
     }
@@ -545,6 +555,39 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     pass $text
   }
 }
+# Partition chains end on top flops at their scan_out pins
+set tails 0
+set open_tails 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set ended 0
+    for {set step 0} {$step < 4} {incr step} {
+      lassign [scan_successor $net ""] next ended
+      if {$next eq ""} {
+        break
+      }
+      incr tails
+      set net [[$next findITerm Q] getNet]
+    }
+    if {!$ended} {
+      incr open_tails
+    }
+  }
+}
+if {$open_tails > 0} {
+  fault "$open_tails partition scan outputs reach no scan_out port"
+} elseif {$tails > 0} {
+  pass "$tails top flops end the partitions' chains"
+}
+incr on_chains $tails
+
 if {$on_chains != $scan_flops} {
   fault "$on_chains of $scan_flops scan flops are on the chains"
 } else {

@@ -29,12 +29,15 @@ foreach domain $domains {
 }
 
 # -----------------------------------------------------------------------------
-# Top flops at the scan pins of the partitions' chains
+# Top flops at the scan outputs of the partitions' chains
 # -----------------------------------------------------------------------------
 # A partition's chain reaches the die's north pins over the whole strip,
-# which its 5.0 ns port budgets can't span at 6.666 ns. The nearest top
-# flop of the partition's clock domain to each pin heads or ends the chain,
-# so that scan_in and scan_out meet a register at the pin.
+# which the 5.0 ns budget of scan_out can't span at 6.666 ns. The nearest top
+# flop of the partition's clock domain to each scan_out pin ends the chain,
+# so that scan_out leaves from a register at the pin. The partition's
+# scan_in pins stay on their ports: a flop there would change what the
+# partition's pins see in the functional mode, and the partition's own
+# chains start at flops beside those pins.
 
 proc pin_centre {bterm} {
   set box [$bterm getBBox]
@@ -90,18 +93,14 @@ if {$::env(BLOCKS) ne ""} {
     }
   }
   for {set port_index 0} {$port_index < $scan_first_port} {incr port_index} {
-    set in_port  [$block findBTerm "scan_in\[$port_index\]"]
     set out_port [$block findBTerm "scan_out\[$port_index\]"]
-    set in_pin  [block_pin_on [$in_port getNet]]
     set out_pin [block_pin_on [$out_port getNet]]
-    if {$in_pin eq "" || $out_pin eq ""} {
+    if {$out_pin eq ""} {
       error "scan: scan port $port_index does not reach a partition"
     }
-    lassign [take_nearest $in_port] head head_distance
     lassign [take_nearest $out_port] tail tail_distance
-    lappend pin_passes [list $port_index $head $tail $in_pin $out_pin]
-    puts [format "scan: port %d head %s at %.0f um, tail %s at %.0f um" $port_index [$head getName] \
-      $head_distance [$tail getName] $tail_distance]
+    lappend pin_passes [list $port_index $tail $out_pin]
+    puts [format "scan: port %d tail %s at %.0f um" $port_index [$tail getName] $tail_distance]
   }
   set flops [lmap inst $flops {expr {[info exists taken($inst)] ? [continue] : $inst}}]
   array unset domain_flops
@@ -288,14 +287,9 @@ proc port_net {port_name} {
 
 set report [open $build_dir/scan_chains.txt w]
 
-# Partition chains through their head and tail flops
+# Partition chains through their tail flops
 foreach pass $pin_passes {
-  lassign $pass port_index head tail in_pin out_pin
-  set in_net [$in_pin getNet]
-  $in_pin disconnect
-  [$head findITerm SCD] connect $in_net
-  $in_pin connect [net_of [$head findITerm Q] "[$head getName]_scan_q"]
-
+  lassign $pass port_index tail out_pin
   set out_port [$block findBTerm "scan_out\[$port_index\]"]
   set part_net [$out_pin getNet]
   $out_port disconnect
@@ -304,7 +298,7 @@ foreach pass $pin_passes {
   $part_net rename "[[$out_pin getInst] getName]_scan_out_$port_index"
   [$tail findITerm SCD] connect $part_net
   $out_port connect [net_of [$tail findITerm Q] "[$tail getName]_scan_q"]
-  puts $report "pass $port_index head [$head getName] tail [$tail getName]"
+  puts $report "pass $port_index tail [$tail getName]"
 }
 
 set chain_index 0
