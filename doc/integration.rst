@@ -72,8 +72,11 @@ The following changes reach chip integration.
 * The last register of each partition's reset chain stands just north of
   its partition, so ``vrst_n`` inside the partition has a 1.5 ns budget at
   6.666 ns.
-* Each scan chain starts and ends at a top flop beside its scan pins.
-  The chains keep their ports and stay under 700 flops.
+* Each scan chain ends at a top flop beside its scan_out pin, and each
+  chain of the top starts at the flop nearest its scan_in pin. The
+  partitions' chains start at their own pins, which the die's scan_in
+  ports drive directly. The chains keep their ports and stay under 700
+  flops.
 * Spare cell clusters stay in the base layers of both levels.
 
 1.3 Changes in release 1.1
@@ -122,8 +125,8 @@ ports                                   8 ns            6.666 ns        derivati
 ``pl_ack``                              out 4.0         out 5.0         the loader's and bridge's logic
 ``fail_mask``, ``fail_match``           out 2.0         out 2.0         the top's retiming registers just
                                                                         north of the partition
-``scan_in``, ``scan_out``               in 3.4, out     in 2.1, out     a top flop at each chain's head and
-                                        2.8             1.5             tail
+``scan_in``, ``scan_out``               in 3.4, out     in 2.1, out     scan_out: a top flop at each chain's
+                                        2.8             1.5             tail; scan_in: the die's port
 other test and BIST pins                5.0             5.0             the die's budgets
 ======================================  ==============  ==============  ===================================
 

@@ -61,6 +61,10 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 20   pgen_top   slack, 6.666 ns  -0.984  n/a     +0.028  n/a       0     n/a      r20_grade_first_timing.rst
 21   pgen_part  slack, 6.666 ns  +0.427  0       +0.080  n/a       0     n/a      r21_flow_rc.rst
 21   pgen_top   slack, 6.666 ns  -2.325  n/a     +0.028  9         0     n/a      r21_flow_rc.rst
+22   pgen_part  sign-off PASS    +0.852  0       +0.091  6         0     460,849  r22_release_2_0.rst
+22   pgen_part  300, PASS        +0.036  0       +0.091  6         0     460,849  r22_release_2_0.rst
+22   pgen_top   slack, 8 ns      +1.213  0       +0.015  13        0     389,873  r22_release_2_0.rst
+22   pgen_top   slack, 300       -0.121  n/a     +0.015  13        0     389,873  r22_release_2_0.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -94,3 +98,5 @@ build and logs were lost with the machine (``r17_release_1_1.rst``).
   failing paths by class
 * ``r21_flow_rc.rst``: the flow's parasitics brought to sign-off's, and
   its timing measured against sign-off's at both grades
+* ``r22_release_2_0.rst``: release 2.0's clean sign-off run, the
+  partition at both grades and the top's checks after its scan fix

@@ -2,20 +2,37 @@ name,figure,value
 pgen_part,bench_cycles,1728
 pgen_part,bench_fail_return_cycles,6
 pgen_part,bench_mvectors_per_s,250
-pgen_part,bench_workload_from_ns,34328
-pgen_part,bench_workload_to_ns,48144
-pgen_part,cell_area_um2,441493
+pgen_part,bench_workload_from_ns,34832
+pgen_part,bench_workload_to_ns,48648
+pgen_part,cell_area_um2,460849
 pgen_part,core_area_um2,1.2106e+06
 pgen_part,die_area_um2,1.22522e+06
 pgen_part,excepted_endpoints,0
 pgen_part,exceptions,5
-pgen_part,hold_slack_ns,0.103058
+pgen_part,hold_slack_ns,0.090616
 pgen_part,period_ns,8
-pgen_part,power_mw,11.3494
-pgen_part,setup_slack_ns,0.770893
-pgen_part,synth_cells,18969
-pgen_part,timed_endpoints,37155
-pgen_part,wire_length_um,1.50363e+06
+pgen_part,power_mw,12.5646
+pgen_part,setup_slack_ns,0.852348
+pgen_part,synth_cells,19034
+pgen_part,timed_endpoints,38064
+pgen_part,wire_length_um,1.72208e+06
+pgen_part_300,bench_cycles,1728
+pgen_part_300,bench_fail_return_cycles,6
+pgen_part_300,bench_mvectors_per_s,300
+pgen_part_300,bench_workload_from_ns,34303
+pgen_part_300,bench_workload_to_ns,45815
+pgen_part_300,cell_area_um2,460849
+pgen_part_300,core_area_um2,1.2106e+06
+pgen_part_300,die_area_um2,1.22522e+06
+pgen_part_300,excepted_endpoints,0
+pgen_part_300,exceptions,5
+pgen_part_300,hold_slack_ns,0.090616
+pgen_part_300,period_ns,6.666
+pgen_part_300,power_mw,14.5067
+pgen_part_300,setup_slack_ns,0.036038
+pgen_part_300,synth_cells,19034
+pgen_part_300,timed_endpoints,38064
+pgen_part_300,wire_length_um,1.72208e+06
 pgen_part_eco,bench_cycles,1728
 pgen_part_eco,bench_fail_return_cycles,6
 pgen_part_eco,bench_mvectors_per_s,250

@@ -197,14 +197,17 @@ set_output_delay {*}$vclk_mean -min 0.0 [get_ports {fail_mask fail_match}]
 # Scan chains (top registers one stage away)
 # ----------------------------------------------------------------------------
 
-# Each chain's head and tail are top registers. A head stands by its die
-# port, whose 5.0 ns budget leaves it 1.4 ns at 6.666 ns, and the
-# partition's scan_in pins are up to 1.1 mm from those ports (0.78 ns).
-# Clock to output (0.5 ns) and register spread (0.3 ns) make 1.6 ns, and
-# with 0.5 ns for routes not yet seen the budget is 2.1 ns. The tails stand
-# by the die's scan_out ports, at most 0.39 mm above the partition's pins
-# (0.27 ns): with their setup (0.45 ns), spread (0.3 ns) and 0.5 ns for
-# routes not yet seen, 1.5 ns. At 8 ns both are 1.334 ns longer, rounded down.
+# The budgets were derived for top registers at both ends of each chain. A
+# head by the die's port, whose 5.0 ns budget leaves it 1.4 ns at 6.666 ns,
+# with the partition's scan_in pins up to 1.1 mm away (0.78 ns), clock to
+# output (0.5 ns), register spread (0.3 ns) and 0.5 ns for routes not yet
+# seen gives 2.1 ns. The tails stand by the die's scan_out ports, at most
+# 0.39 mm above the partition's pins (0.27 ns): with their setup (0.45 ns),
+# spread (0.3 ns) and 0.5 ns for routes not yet seen, 1.5 ns. At 8 ns both
+# are 1.334 ns longer, rounded down. The top has the tails only, since a
+# head flop changed the partition's pins in the functional mode, so its
+# scan_in ports drive these pins directly and the top's own timing judges
+# that path.
 set scan_in_budget  [dict get {250 3.4 300 2.1} $grade]
 set scan_out_budget [dict get {250 2.8 300 1.5} $grade]
 set_input_delay  {*}$vclk_mean -max $scan_in_budget [get_ports scan_in]

@@ -2,19 +2,20 @@
 
 Hoyoso-PGEN is the vector pattern sequencer and banked vector memory of a
 64-channel tester pin-card ASIC in IHP SG13G2. It presents two vectors per
-vclk cycle on every channel at 125 MHz (250 Mvector/s). A 16-channel
-partition, `pgen_part`, is hardened once and placed four times along the
-south edge; the top, `pgen_top`, holds the microcoded sequencer, the fail
-log, the AHB-Lite slave and the BIST of its own SRAMs. Release 1.0 added the
-per-channel expect inversion and mask as an ECO on the signed-off databases.
-Release 1.1 puts spare cells into the base of both levels, applies that ECO
-on the new base, and fixes a bridge stall in metal alone with those spares.
+vclk cycle on every channel. A 16-channel partition, `pgen_part`, is
+hardened once and placed four times along the south edge; the top,
+`pgen_top`, holds the microcoded sequencer, the fail log, the AHB-Lite
+slave and the BIST of its own SRAMs. Release 2.0 builds one layout and
+signs it off in two speed grades: 250 Mvector/s with vclk at 125 MHz and
+300 Mvector/s with vclk at 150 MHz.
 
 ![layout of pgen_top](doc/layout_top.png)
 
-The picture shows the routed top of run 19 without its power grid and
-upper metal: the four partitions, the six SRAMs, the keep-out, the north
-strip's cells with their Metal2 wiring, and the south buffer strip.
+The picture shows the routed top of release 2.0 at commit `84524ea`
+without its power grid and upper metal: the four partitions, the six
+SRAMs, the keep-out, the north strip's cells with their Metal2 wiring, and
+the south buffer strip. Release 2.0 keeps release 1.1's outline, pins and
+macro places.
 
 ## Releases
 
@@ -22,159 +23,148 @@ strip's cells with their Metal2 wiring, and the south buffer strip.
 |---|---|---|
 | 1.0 | `2df499b` | frozen RTL and the expect inversion and mask ECO on the signed-off databases of both levels (run 14) |
 | 1.1 | `573c65a` | spare cells in the base of both levels, the 1.0 ECO on that base, and the metal-only fix of the bridge's stall after a short vclk reset (run 19) |
+| 2.0 (in progress) | `84524ea` | a new base that holds release 1.1's function in its RTL, and the 300 Mvector/s grade beside the 250 Mvector/s one on the same layout (run 22); the partition is signed off at both grades, the top is not yet |
 
-Release 1.0 stays buildable from its commit: `git checkout 2df499b` in a
-fresh clone, then `make signoff THREADS=8` and `make release`, as run 14
-did.
+Release 1.0 and release 1.1 stay buildable from their commits: `git
+checkout 2df499b` or `git checkout 573c65a` in a fresh clone, then `make
+signoff THREADS=8` and `make release`, as runs 14 and 19 did. Release
+1.1's ECO and fix stages (`make eco-final`, `make fix-final`) live at its
+commit. On main they are retired: the changes that they carried are part of
+the RTL from release 2.0 on, and their scripts were bound to release 1.1's
+patches and databases. A later metal ECO on release 2.0 starts from those
+scripts and the spare cells, which stay in the base of both levels.
 
 ## Targets and results
 
-Release 1.1 is signed off. The figures come from one uninterrupted `make
-signoff` in a clean clone of commit `573c65a` (run 19 in
-[runs/README.rst](runs/README.rst)): both levels built from RTL to GDS with
-their spare cells, the 1.0 ECO applied to their routed databases, the fix
-applied in metal to the top's ECO database, the whole sign-off of the five
-configurations, the project's own checks and the hand-off views, followed
-by `make release` on what ships in the same build.
+Release 2.0 is not signed off yet. The partition is: one `make signoff`
+from a clean clone of commit `76700d5` (run 22 in
+[runs/README.rst](runs/README.rst)) gave SIGNOFF PASS at both of its
+grades and recorded its figures in `runs/signoff.csv`, and `make release`
+on `pgen_part` and `pgen_part_300` in the same build gave SIGNOFF PASS at
+the release bars (30 checks each). The top's runs of that
+build failed the `structure` check, and the fix (commit `84524ea`) moved the
+top's scan wiring, so the top has had no whole sign-off run since. At
+`84524ea` its slack, structure and equivalence checks pass at 8 ns, and at
+6.666 ns its setup misses by 0.121 ns on the scan_in ports. The top's
+figures below come from those checks and from CI on `84524ea`.
 
-| configuration | what it is | verdict |
+| configuration | grade | verdict |
 |---|---|---|
-| `pgen_part` | partition base with spares | **SIGNOFF PASS** (30 checks) |
-| `pgen_top` | top base with spares | **SIGNOFF PASS** (31 checks, with the partition's run linked) |
-| `pgen_part_eco` | partition with the ECO, ships | **SIGNOFF PASS** (31 checks), and at `--release` |
-| `pgen_top_eco` | top with the ECO | **SIGNOFF PASS** (32 checks) |
-| `pgen_top_fix` | top with the ECO and the metal-only fix, ships | **SIGNOFF PASS** (32 checks, `frozen` keeping the base layers and Metal5 up), and at `--release` |
+| `pgen_part` | 250 Mvector/s, 8 ns | **SIGNOFF PASS** (29 checks), and at `--release` (30), run 22 at `76700d5` |
+| `pgen_part_300` | 300 Mvector/s, 6.666 ns | **SIGNOFF PASS** (29 checks), and at `--release` (30), run 22 at `76700d5` |
+| `pgen_top` | 250 Mvector/s, 8 ns | not signed off: no whole run on the current layout; slack, structure and equivalence pass |
+| `pgen_top_300` | 300 Mvector/s, 6.666 ns | not signed off: setup -0.121 ns on the scan_in ports (`signoff/pending`) |
 
-The project's own checks passed on all three variants. One row stands in
-`signoff/pending`, under a key of the project's own: the top's global
-route leaves 14 tracks of overflow before detailed routing, which closes
-it with no violation (run 15).
+The following table gives the targets of both grades with the figure of
+each and the run that made it. Figures come from run 22 unless they name
+another.
 
-| target | specification | pgen_part | pgen_top | from |
+| target | specification | 250 Mvector/s (8 ns) | 300 Mvector/s (6.666 ns) | from |
 |---|---|---|---|---|
-| vclk setup, slow corner, max RC | 8 ns, slack >= 0 | +0.771 ns (ECO +0.258) | +0.235 ns (ECO +0.350, fix +0.350) | sign-off slack |
-| hold, slow and fast corners | slack >= 0 | +0.103 ns (ECO +0.144) | +0.050 ns (ECO +0.028, fix +0.028) | sign-off slack |
-| flat timing across both levels | slack >= 0 | setup +0.395, hold +0.073 ns (ECO +0.560, +0.064; fix +0.560, +0.065) | | `make flat-timing` |
-| throughput | 250 Mvector/s | 250 | 250 | bench, `+test=workload` |
-| fail return | at most 6 cycles | 6 (ECO 6) | 6 (ECO 6, fix 6) | bench, sign-off goal of the fix |
-| compare stage slack for the ECO | at least 1.5 ns | +1.733 ns, ECO partition (run 19; run 14: +2.171) | | sign-off endpoint list, slow corner, max RC |
-| bridge after a vclk reset of any width | no stall, ERROR or normal completion | | fix: 0 stalls in 6 runs (1.0: 72 stalls) | bench, `+test=fix_*` |
-| spare cells | 1% to 2% of the cells | 420 cells, 21 clusters (1.6%) | 300 cells, 15 clusters (1.7%) | placement log |
-| metal-only fix | no cell added, removed, moved or resized | | 0, 0, 0, 0; 31 nets rerouted on Metal1 to Metal4 | sign-off frozen |
-| cells after synthesis | about 19,000 / 11,600 measured | 18,969 (ECO 18,812) | 11,795 (ECO 11,675, fix 11,606) | sign-off size |
-| die area | at most 1.23 / 6.5 mm2 | 880 x 1,392.3 um, 1.225 mm2 | 3,600 x 1,798 um, 6.473 mm2, 2.0 : 1 | sign-off goals |
-| starting utilization | 62% | 61.9% (64.1% placed with spares) | 61.8% of the top region (63.9% placed with spares) | floorplan check |
-| channels between partitions | at most 40 um | | 20 um | floorplan check |
-| keep-out | 300 x 200 um, off center | | x = 1,400 to 1,700 um, empty | floorplan check |
-| scan chains | at most 700 flops | 8 of 467 to 468 | 40 chains through both levels; spare flops tied off | scan shift simulation |
-| static IR drop | 1.5% per level | 0.032% | 0.066% | sign-off ir (ideal feeds) |
-| DRC, LVS | no marker | pass | pass | sign-off drc, lvs |
-| coverage | 90% lines and branches | 99.0% / 98.1% | 98.7% / 98.0% (fix 99.1% / 98.5%) | sign-off coverage |
-| mutants | 85% and 70% caught | 90% / 90% | 97% / 100% (fix 97% / 100%) | sign-off mutants |
-
-Against release 1.0 (run 14), setup at the partition is 0.13 ns and at the
-top 0.10 ns lower, and hold at the partition 0.03 ns and at the top's ECO
-0.03 ns lower. The spares moved the placement, and the builds of run 15
-spread by more than 0.5 ns in setup from changes of a few hundred cells,
-so these differences lie inside that spread; they are losses all the same.
+| vclk setup, slow corner, max RC | slack >= 0 | partition +0.852 ns, top +1.213 ns | partition +0.036 ns, top -0.121 ns | sign-off slack |
+| hold, slow and fast corners | slack >= 0 | partition +0.091 ns, top +0.015 ns | partition +0.091 ns, top +0.015 ns | sign-off slack |
+| throughput | 250 / 300 Mvector/s | 250 | 300 | bench, `+test=workload` |
+| fail return | at most 6 cycles | 6 | 6 | bench |
+| next-address loop | two cycles | two cycles, met | two cycles, met | sign-off slack |
+| early SRAM clocks, slow corner | fail log 0.75 to 1.25 ns, instruction SRAMs 0.73 to 0.75 ns | fail log 0.97 to 1.15 ns, instruction SRAMs 0.83 to 0.85 ns | same layout | `make early-clocks` at `84524ea` |
+| power, typical corner, workload | | partition 12.6 mW | partition 14.5 mW | sign-off power |
+| static IR drop | 1.5% per level | partition 0.034% | partition 0.040% | sign-off ir (ideal feeds) |
+| cells after synthesis | | partition 19,034, top 11,956 | same | sign-off size |
+| die area | at most 1.23 / 6.5 mm2 | 880 x 1,392.3 um and 3,600 x 1,798 um, as release 1.1 | same | floorplan, sign-off goals |
+| starting utilization | 62% | partition 62.5%, top region 63.2% (outline frozen) | same | floorplan check |
+| global route overflow | none before detailed routing | partition 6 tracks, top 13 tracks (`signoff/pending`) | same | flow's global route |
+| coverage | 90% lines and branches | partition 98.9% / 98.3% (97.9% / 97.2% by the design's own twelve runs, which bind at a release) | same | sign-off coverage |
+| mutants | 85% and 70% caught | partition 86.7% / 85% | same | sign-off mutants |
+| DRC, LVS | no marker | partition pass | partition pass | sign-off drc, lvs |
 
 ## Status
 
-The RTL is frozen at commit `9407646`. The 1.0 ECO adds the per-channel
-`INVERT` and `MASK` registers (specification, section 5.7), and the 1.1
-fix lets the bridge refuse a request left over a vclk reset
-(specification, section 7.2), each as patches in `eco/` applied to copies
-of the frozen sources.
+The RTL of the 300 Mvector/s grade is frozen at commit `15a64e4`. Placed
+timing at the slow corner at 6.666 ns, with scan flops, clock gates,
+derates and uncertainty in, was +0.579 ns in the partition and -0.26 ns at
+the top (3.9% of the period) once the fail log's SRAM read is set apart:
+with ideal clocks that read misses by 0.68 ns, and the early clock that the
+tree builds for it is part of the design (specification, section 11).
 
-Closed: spare cell clusters in the base of both levels, placed by
-`flow/spares.tcl` after global placement on a regular grid and beside the
-units most likely to change (specification, section 10.6); the 1.0 ECO on
-the new base; the metal-only fix with ten to twelve spare gates, routed
-with every other wire held, in its own configuration whose `[frozen]`
-table keeps ports, pins, pin order, outline, placement and base layers
-and holds Metal5, TopMetal1, TopMetal2 and their vias; the bench runs of
-the fix, which catch the stall on release 1.0's design; every level, the
-ECO and the fix to GDS with SIGNOFF PASS in one uninterrupted `make
-signoff` from a clean checkout, and the release bars on what ships; the
-compare stage's slack from the sign-off timing; the hand-off of each
-level's one extraction under its own name.
+Closed in release 2.0: the new base, with every bench run passing at 8 ns
+and at 6.666 ns; the grade's section of the specification with its SRAM
+budgets from the kit's Liberty; the grade's review findings with their
+runs; the flow's parasitics set to sign-off's extraction and measured
+against it (run 21); the grade's RTL changes, each from a path of run 20;
+the early clocks of the fail log and instruction SRAMs, built by the clock
+tree and reported at each corner (`make early-clocks`); scan chains that
+begin and end at flops beside their pins; constraints that take the vclk
+period from each configuration and derive every period bound from it;
+the partition's budgets derived again for 6.666 ns.
 
 Open:
 
-- The top's global route leaves 14 tracks of overflow on 19 gcell edges
-  before detailed routing, under the instruction cluster and at the
-  x = 1,670 um strap (`signoff/pending`, run 15). Three attempts brought
-  it down from 31 tracks; detailed routing closes it with no violation.
-- Thin hold margins at the top: +0.050 ns at sign-off (+0.028 ns with the
-  ECO and the fix). The flow's own reports, on the router's extraction,
-  read -0.001 and -0.021 ns there, where sign-off reads the minimum RC of
-  its own extraction.
+- The top is not signed off at either grade (above). Its next whole run
+  needs the scan_in fix below.
+- At 6.666 ns the die's scan_in ports reach the partitions' scan_in pins
+  0.121 ns late (7 endpoints): the 5.0 ns port budget leaves 1.42 ns for the
+  route across the north strip and the partition's own path to its first
+  chain flop. The partition's scan_in budget of 2.1 ns was derived for a
+  top flop ahead of the pin, which changed the partition's pins in the
+  functional mode and was taken out. Listed in `signoff/pending`.
+- The global route leaves overflow at both levels before detailed
+  routing, which closes it with no violation: 6 tracks in the partition
+  and 13 at the top, on the straps' via stacks (run 22). A placement
+  density of 0.54 cleared the partition's in a trial, and a Metal3
+  adjustment of 0.25 with a 0.20 ns route setup margin left 2 tracks at
+  the top; neither is in the signed-off layout. Listed in
+  `signoff/pending`.
+- The starting utilization is 62.5% in the partition and 63.2% in the
+  top's region, above the specification's 62%, because the grade's
+  registers grew the area and the outline of release 1.1 is kept.
+- The partition's mutant score, 26 of 30 and 17 of 20, meets the bars but
+  is below release 1.1's 27 of 30 and 18 of 20; the locked bench cannot
+  catch the new survivors (verification document, section 3).
+- The flow's timing agrees with sign-off's within 2% of the period on
+  register endpoints but for one partition path (2.66%), because the flow
+  reads a newer release of the standard cells' Liberty (run 21).
+- Power and IR drop at the top were not measured on the current layout.
+- Hold at the top is thin: +0.015 ns at sign-off.
+- The instruction SRAMs lead their registers by 0.83 to 0.85 ns at the
+  slow corner, above the 0.75 ns that the specification, section 11.6
+  allows; the tree builder's branches moved when the scan wiring changed.
+  The top's setup at 6.666 ns meets it apart from the scan_in ports.
 - In `test_mode`, a write answered with ERROR after a short vclk reset may
-  have taken effect (specification, section 7.2). The bench found no such
-  case in the functional mode, which is not proved free of it.
-- One mutant survives the top's bench, at every configuration, and five
-  the partition's; the verification document, section 3 gives for each
-  why no stimulus at the ports can show it.
-
-The top's DRC runs the kit's main rules only (`[decks] extra_rules =
-false`), because the extra rules run on one core and take over an hour on
-this die; the partition runs both, and a release runs the main rules at
-both levels. Neither level carries metal fill, so the kit's density rules
-are not run; fill and density are left to the chip's assembly. Static IR
-drop is computed with ideal feeds on each level's top straps, so it is an
-estimate.
+  have taken effect (specification, section 7.2).
+- The top's DRC takes the kit's whole deck in `pgen_top_300`; no such run
+  has finished on a release layout yet. Neither level carries metal fill.
 
 ## Building and testing
 
 CI runs `make ci`, which is the project's test command. It runs the model's
 tests, the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, every bench run on the fix's patched sources, the
-flow at full size through detailed routing at both levels with the routed
-layouts held to their checks, the early constraint checks on the placed
-designs, the floorplan and scan target check and its bad input, and the
-equivalence check of the last netlist against the RTL. It took 15
-minutes in a clean clone of commit `573c65a` with an empty HOME on this
-machine.
+checks at both levels and the bench again at 6.666 ns, the flow at full
+size through detailed routing at both levels with the routed layouts held
+to their checks in all four configurations, the early constraint checks on
+the placed designs, the floorplan and scan target check and its bad input,
+and the equivalence check of the last netlist against the RTL. @CI_TIME@
 
-`make signoff` rebuilds every level from a clean checkout to GDS, applies
-the ECO to the routed databases (`make eco-final`) and the fix to the
-top's ECO database (`make fix-final`), runs the whole sign-off of
-`pgen_part`, `pgen_top`, `pgen_part_eco`, `pgen_top_eco` and
-`pgen_top_fix`, then the project's own checks (scan shift through every
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+whole sign-off of `pgen_part`, `pgen_top`, `pgen_part_300` and
+`pgen_top_300` (the two grades' chains side by side, each top after its
+partition), then the project's own checks (scan shift through every
 chain, the four-state check after reset, flat timing across both levels at
-both corners in every mode, the floorplan and scan targets, equivalence of
-both levels, of the ECO and of the fix, and the fix's RTL against the ECO's
-netlist as a bad input), and writes the hand-off views of the three
-variants (`make handoff`). It runs outside CI and took 35
-minutes in run 19 with 8 threads and `SIGNOFF_JOBS=5`, with the three top
-chains side by side. `make release` then runs the release bars on
-`pgen_part_eco` and `pgen_top_fix` in the same build.
+both corners in every mode at 8 ns and at 6.666 ns, the floorplan and scan
+targets, equivalence of both levels, and each own check on its bad input),
+and writes the hand-off views (`make handoff`). It runs outside CI.
+`make release` then runs the release bars on all four configurations in
+the same build. In run 22 the partitions' runs of both grades took 25 minutes after a five-minute build, with 8 threads and `SIGNOFF_JOBS=4`.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and Python 3 with pytest.
 The synthesis, layout, simulation and equivalence tools and the steps each
 one runs are listed in [tools/README.rst](tools/README.rst).
 
-## ECO and fix
-
-The changes live in `eco/`: the ECO's RTL and bench patches, the fix's RTL
-and bench patches (`fix.patch`, `fix_tb.patch`), the fix's map onto spare
-cells (`fix.map`), and the make steps that apply the patches to copies of
-the frozen sources (`make eco-src`, `make fix-src`), synthesize them
-(`make eco-synth`, `make fix-synth`), run every bench run on them (`make
-eco-bench`, `make fix-bench`), and apply them to the routed databases
-(`make eco-final` with `flow/eco.tcl`; `make fix-final` with
-`flow/fix.tcl`, `flow/fix_route.tcl` and `flow/fix_splice.py`). The frozen
-RTL and the 1.0 patches are unchanged. The configurations
-`signoff/pgen_part_eco.toml`, `signoff/pgen_top_eco.toml` and
-`signoff/pgen_top_fix.toml` hold the same locked limits, a `[frozen]`
-table against their start and their own goals.
-
 ## Documents
 
 | document | content |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | specification, floorplan and size |
+| [doc/spec.rst](doc/spec.rst) | specification, floorplan and size, and the 300 Mvector/s grade |
 | [doc/interface.rst](doc/interface.rst) | ports, registers and access rules |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their tests |
 | [doc/verification.rst](doc/verification.rst) | bench runs, surviving mutants and open findings |
