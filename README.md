@@ -142,7 +142,12 @@ checks at both levels and the bench again at 6.666 ns, the flow at full
 size through detailed routing at both levels with the routed layouts held
 to their checks in all four configurations, the early constraint checks on
 the placed designs, the floorplan and scan target check and its bad input,
-and the equivalence check of the last netlist against the RTL. @CI_TIME@
+and the equivalence check of the last netlist against the RTL. In a clean
+clone of commit `84524ea` with an empty HOME on this machine, the model,
+function and flow stages took 20 minutes and stopped at the top's slack at
+6.666 ns, whose pending rows had a wrong key. With the key mended
+(`0f15829`) the flow, early and check stages passed in 10 minutes, of
+which the rebuild took 5, so a whole run takes about 25 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of `pgen_part`, `pgen_top`, `pgen_part_300` and
