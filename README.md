@@ -132,7 +132,12 @@ Open:
 - In `test_mode`, a write answered with ERROR after a short vclk reset may
   have taken effect (specification, section 7.2).
 - The top's DRC takes the kit's whole deck in `pgen_top_300`; no such run
-  has finished on a release layout yet. Neither level carries metal fill.
+  has finished on a release layout yet. A trial of the DRC alone, on the
+  top of commit `76700d5`, found 16,384 `metal1_pin_Offgrid` markers in
+  the main rules with the extra rules switched on. Release 1.0 found
+  markers of that rule and count all inside the kit's 256x64 SRAMs of the
+  partitions; where these lie was not read. The extra rules' own deck had
+  not ended after an hour on one core. Neither level carries metal fill.
 
 ## Building and testing
 
