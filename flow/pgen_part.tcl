@@ -47,7 +47,10 @@ set grid_metal5_pitch          75.60
 set grid_metal5_offset         9.45
 
 # Placement
-set place_density              0.57
+# At 0.57 the grade's registers and repair crowded the vector banks' read
+# nets under the Metal5 strap rows at x = 150 to 300 um (6 tracks of global
+# route overflow); 0.54 spreads them and left none in a trial
+set place_density              0.54
 set place_beside_pins          {}
 set place_input_diode          sg13g2_antennanp
 set place_facing_distance      0.0

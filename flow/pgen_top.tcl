@@ -144,9 +144,14 @@ set repair_cap_margin          10
 # Metal4 and Metal5 hold no cell pins and no grid outside the SRAMs, and the
 # via stacks of the TopMetal1 straps are taken off their capacity already,
 # which leaves the passage under the keep-out three tracks short in each
-# strap column. A further cut would count those tracks twice.
-set route_adjustments          {Metal2 0.40 Metal3 0.30 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
-set route_setup_margin         0.70
+# strap column. A further cut would count those tracks twice. Metal3 keeps
+# 0.25: at 0.30 the channel under the instruction SRAMs and the gap between
+# partitions 1 and 2 were short of Metal3 tracks.
+set route_adjustments          {Metal2 0.40 Metal3 0.25 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# With the flow's extraction set to sign-off's, the routed setup agrees
+# within 2% of the period (run 21), so the margin covers only the detailed
+# route's detours
+set route_setup_margin         0.20
 set route_diode                sg13g2_antennanp
 set route_antenna_margin       20
 

@@ -152,13 +152,14 @@ modes     = ["func", "mbist", "shift"]
 output_ns = [0.0, 2.0]
 load_ff   = 20
 
-# Chain heads and tails at the top, by the die's scan ports: up to 1.1 mm
+# Chain heads and tails at the top, by the die's scan ports (the top
+# repairs the hold of scan_in, whose earliest arrival is 0.25 ns): up to 1.1 mm
 # and 0.39 mm of route, 0.5 ns for unseen routes, and the 1.334 ns between
 # the grades' periods
 [[timing.port]]
 name      = "scan_in"
 modes     = ["func", "mbist", "shift"]
-input_ns  = [0.0, 3.4]
+input_ns  = [0.25, 3.4]
 driver    = "sg13g2_buf_2"
 
 [[timing.port]]

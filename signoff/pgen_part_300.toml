@@ -159,13 +159,14 @@ modes     = ["func", "mbist", "shift"]
 output_ns = [0.0, 2.0]
 load_ff   = 20
 
-# Chain heads and tails at the top, by the die's scan ports: up to 1.1 mm
+# Chain heads and tails at the top, by the die's scan ports (the top
+# repairs the hold of scan_in, whose earliest arrival is 0.25 ns): up to 1.1 mm
 # and 0.39 mm of route, 0.5 ns clock to output or 0.45 ns setup, 0.3 ns
 # spread, 0.5 ns for unseen routes
 [[timing.port]]
 name      = "scan_in"
 modes     = ["func", "mbist", "shift"]
-input_ns  = [0.0, 2.1]
+input_ns  = [0.25, 2.1]
 driver    = "sg13g2_buf_2"
 
 [[timing.port]]

@@ -4,7 +4,7 @@
 
 include  = "signoff/pgen_top_300.limits.toml"
 design   = "designs/pgen_top_300.json"
-patience = 4
+patience = 8
 
 [vars]
 build = "build"
