@@ -16,7 +16,7 @@ include tools/tools.mk
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan place route gds abstract views picture flow final early-clocks check-floorplan check-floorplan-bad clean FORCE
+.PHONY: synth floorplan place route gds abstract views picture flow final early-clocks bist-enable check-floorplan check-floorplan-bad clean FORCE
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -336,6 +336,22 @@ early-clocks: $(BUILD)/pgen_top/final.odb
 	      flow/report_early_clocks.tcl || exit 1; \
 	done
 	cat $(foreach corner,$(CORNERS),$(BUILD)/pgen_top/reports/early_clocks_$(corner).txt)
+
+# Latest A_BIST_EN arrival at every SRAM of both routed levels, at each
+# corner, held to the specification's bounds (section 11.6), counted from
+# the ideal clock edge: A_BIST_EN has no arc in the SRAMs' Liberty
+BIST_ENABLE_BOUNDS := RM_IHPSG13_1P_256x32_c2_bm_bist=4.71 RM_IHPSG13_1P_512x64_c2_bm_bist=4.19 \
+                      RM_IHPSG13_1P_256x64_c2_bm_bist=5.44
+
+bist-enable: $(BUILD)/pgen_part/final.odb $(BUILD)/pgen_top/final.odb
+	$(foreach level,pgen_part pgen_top,for corner in $(CORNERS); do \
+	  env $(call pnr_env,$(level)) INPUT=$(BUILD)/$(level)/final.odb CORNER=$$corner \
+	      OUTPUT=$(BUILD)/$(level)/reports/bist_enable_$$corner.txt MODE_SDC=$(SDC_ROOT)/$(level)/mbist.sdc \
+	      $(PNR_RUN) -log $(BUILD)/$(level)/logs/bist_enable_$$corner.log flow/report_bist_enable.tcl || exit 1; \
+	done &&) true
+	mkdir -p $(BUILD)/checks
+	$(PYTHON) flow/check_bist_enable.py $(addprefix --bound ,$(BIST_ENABLE_BOUNDS)) --report $(BUILD)/checks/bist-enable.txt \
+	    $(foreach level,pgen_part pgen_top,$(foreach corner,$(CORNERS),$(BUILD)/$(level)/reports/bist_enable_$(corner).txt))
 
 check-floorplan: $(BUILD)/pgen_part/3_3_place.odb $(BUILD)/pgen_top/3_3_place.odb
 	$(foreach level,pgen_part pgen_top,env $(call pnr_env,$(level)) INPUT=$(BUILD)/$(level)/3_3_place.odb \

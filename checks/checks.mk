@@ -146,4 +146,9 @@ checks-bad:
 	    $(PYTHON) checks/mutate_netlist.py $(SCAN_PART_NETLIST) tests/cases/equiv_bad_pgen_part.txt $(BAD)/equiv_pgen_part.v && \
 	    ! ( $(call equiv_run,pgen_part,$(BAD)/equiv_pgen_part.v,$(BAD)/equiv,$(BAD)/equiv.txt) ) > /dev/null && \
 	    grep -q "FAIL (not equivalent)" $(BAD)/equiv.txt); \
+	$(call bad_case,bist-enable (tests/cases/bist_enable_bad.txt),\
+	    ! $(PYTHON) flow/check_bist_enable.py $(addprefix --bound ,$(BIST_ENABLE_BOUNDS)) --report $(BAD)/bist-enable.txt \
+	        tests/cases/bist_enable_bad.txt > /dev/null && \
+	    grep -q "^FAIL slow   u_flog.u_flog_info.u_macro " $(BAD)/bist-enable.txt && \
+	    grep -q "^pass slow   u_seq.u_iram_e0.u_macro " $(BAD)/bist-enable.txt); \
 	exit $$status

@@ -62,9 +62,9 @@ The following changes reach chip integration.
   base layers. There is no separate ECO or fix variant.
 * The fail log and instruction SRAMs are clocked early by the top's clock
   tree, through a buffer of their own beside each macro. The fail log's
-  macros lead their read data registers by about 0.9 ns and the
-  instruction macros lead the fetch and decode registers by about 0.5 ns
-  at the slow corner. The chip's clock must reach the block's ``vclk`` pin
+  macros lead their read data registers by about 1.05 ns and the
+  instruction macros lead the fetch and decode registers by about 0.7 ns
+  at the slow corner (run 23). The chip's clock must reach the block's ``vclk`` pin
   only, as before.
 * Register reads of a partition answer one cycle later, and every vclk
   access of the AHB bridge one vclk cycle later, within the interface's
@@ -77,6 +77,9 @@ The following changes reach chip integration.
   partitions' chains start at their own pins, which the die's scan_in
   ports drive directly. The chains keep their ports and stay under 700
   flops.
+* The partition's ``scan_in`` pins expect their earliest data 0.25 ns
+  after the partition's mean clock arrival; the top repairs their hold
+  (section 3).
 * Spare cell clusters stay in the base layers of both levels.
 
 1.3 Changes in release 1.1
@@ -126,12 +129,18 @@ ports                                   8 ns            6.666 ns        derivati
 ``fail_mask``, ``fail_match``           out 2.0         out 2.0         the top's retiming registers just
                                                                         north of the partition
 ``scan_in``, ``scan_out``               in 3.4, out     in 2.1, out     scan_out: a top flop at each chain's
-                                        2.8             1.5             tail; scan_in: the die's port
+                                        2.8             1.5             tail; scan_in: the die's port,
+                                                                        earliest 0.25 (see below)
 other test and BIST pins                5.0             5.0             the die's budgets
 ======================================  ==============  ==============  ===================================
 
-Minimum delays are 0 ns. Inputs are driven by ``sg13g2_buf_2`` and outputs
-load 20 fF. Flat timing across both levels (``make flat-timing`` at 8 ns
+Minimum delays are 0 ns, but for ``scan_in``, whose earliest arrival is
+0.25 ns: the hold of those pins is repaired at the top, where the route
+from the die's port is known, and the top is timed against the
+partition's Liberty views, which hold the partition's own requirement.
+A partition that assumed 0 ns put a 0.63 ns delay cell (slow corner)
+behind each ``scan_in`` pin, which the top then paid for in setup at
+6.666 ns. Inputs are driven by ``sg13g2_buf_2`` and outputs load 20 fF. Flat timing across both levels (``make flat-timing`` at 8 ns
 and ``make flat-timing-300`` at 6.666 ns) checks the budgets against the
 routed top.
 

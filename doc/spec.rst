@@ -1002,13 +1002,26 @@ A_BIST_EN bound, vector banks                             5.44
   would take slack from the decode half with no gain. At 0.73 ns the read
   into the pair register has 1.37 ns before its multiplexer and wires, and
   1.03 ns of hold at the fast corner.
+* As built in run 23 the instruction SRAMs lead by 0.69 to 0.71 ns at the
+  slow corner and 0.30 to 0.32 ns at the fast corner, and the fail log
+  SRAMs by 1.04 to 1.05 ns and 0.44 ns (``make early-clocks``). A lead
+  taken from the tree's own branches shrinks with the buffers' delay, to
+  about 0.44 of its slow value at the fast corner, so 0.75 ns at the slow
+  corner gives no more than about 0.33 ns at the fast one: the 0.39 ns
+  above cannot be met together with the 0.75 ns cap. The direct address
+  and read enable paths keep up to 0.09 ns of hold repair at the fast
+  corner, which the flow adds and sign-off's hold check judges, so the
+  early clock replaces most of their hold padding but not all of it.
 * The vector banks in the partitions have no early clock.
 * The clock slew at every SRAM clock pin is at most 0.20 ns.
 * Each ``A_DOUT`` bit carries at most 10 fF, its one register input and
   the wire to it.
-* ``A_BIST_EN`` has no arc in the Liberty. The constraints bound its path
-  from the BIST controller's enable register to the SRAM pin as strictly
-  as the slowest enable pin under the early clock: 4.71 ns at the
-  instruction SRAMs, 4.19 ns at the fail log SRAMs and 5.44 ns at the
-  vector banks, counted from the ideal clock edge. The controller's idle cycle on each side of a change
+* ``A_BIST_EN`` has no arc in the Liberty, so no timing check of the
+  constraints reaches it. Its path from the BIST controller's enable
+  register to the SRAM pin is bounded as strictly as the slowest enable
+  pin under the early clock: 4.71 ns at the instruction SRAMs, 4.19 ns at
+  the fail log SRAMs and 5.44 ns at the vector banks, counted from the
+  ideal clock edge. ``make bist-enable`` extracts both routed levels at
+  each corner, reports the latest arrival at every SRAM's ``A_BIST_EN``
+  and fails on any over its bound. The controller's idle cycle on each side of a change
   is margin on top of this bound.
