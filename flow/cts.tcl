@@ -110,7 +110,41 @@ foreach {pattern early} $cts_early_macros {
     lappend early_report [list $inst $before $pins]
   }
 }
+
+# A tree buffer whose every sink moved to an early clock is left driving
+# nothing: take it out, and the buffers above it that then drive nothing
+proc remove_unloaded_clock_buffers {} {
+  set removed 0
+  while {1} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0 ||
+          !([$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]])} {
+        continue
+      }
+      if {[llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? 1 : [continue]}}]] == 0} {
+        lappend found [list $inst $net]
+      }
+    }
+    if {[llength $found] == 0} {
+      return $removed
+    }
+    foreach pair $found {
+      lassign $pair inst net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
 if {$early_index > 0} {
+  puts "early clocks: [remove_unloaded_clock_buffers] tree buffers left without sinks removed"
   detailed_placement
   estimate_parasitics -placement
 }
