@@ -127,7 +127,11 @@ no.  failing case                                severity  fix                  
      BIST reductions by 0.557 ns, and the                  tree clocks the instruction SRAMs early by  ``pgen_top_300`` in func and
      decode from ``pair_odd`` into                         the hold of their address and read enable   mbist
      ``fetch_even`` by 0.470 ns.                           pins, 0.73 ns at the slow corner, so the
-                                                           decode paths need no hold padding.
+                                                           decode paths need no hold padding. As
+                                                           built the lead is 0.67 to 0.70 ns slow and
+                                                           0.29 to 0.31 ns fast, which leaves up to
+                                                           0.10 ns of hold repair on the direct
+                                                           address paths (specification, 11.6).
 19   The partition does not close at 6.666 ns.   serious   ``pl_rdata`` is registered after its        sign-off setup of               closed
      The ``pl_rdata`` multiplexer misses by                multiplexer and the bridge's wait states    ``pgen_part_300``, and of
      1.034 ns and the write decode into                    take the extra cycle. The loader's choice   ``pgen_top_300`` for the
@@ -162,10 +166,10 @@ no.  failing case                                severity  fix                  
      setup, which left 0.24 ns of the fail log             setup, 0.30 ns at the slow corner.          setup of ``pgen_top_300`` and
      read and 0.2 ns of the scan flop's setup                                                          ``pgen_part_300`` at the slow
      unseen.                                                                                           corner
-25   ``A_BIST_EN`` has no arc in the Liberty,    minor     Its path from the BIST controller is        ``make early-clocks``, which    open
-     so a late enable under an early clock                 bounded as the slowest enable pin under     reports the enable's latest
-     goes unchecked.                                       the early clock: 4.71 ns, 4.19 ns and       arrival after each early
-                                                           5.44 ns at the instruction, fail log and    SRAM's clock, ``+test=mbist``
+25   ``A_BIST_EN`` has no arc in the Liberty,    minor     Its path from the BIST controller is        ``make bist-enable``, which     closed
+     so a late enable under an early clock                 bounded as the slowest enable pin under     holds the latest arrival at
+     goes unchecked.                                       the early clock: 4.71 ns, 4.19 ns and       all 22 SRAMs to the bounds at
+                                                           5.44 ns at the instruction, fail log and    each corner, ``+test=mbist``
                                                            vector SRAMs.
 26   ``scan_out`` misses its 5.0 ns budget by    minor     ``scan_out``, ``mbist_done`` and            sign-off output slack of        closed
      0.603 ns, since the budget leaves 1.42 ns             ``mbist_fail`` leave from registers at      ``pgen_top_300`` in func and
@@ -174,14 +178,14 @@ no.  failing case                                severity  fix                  
      the same budget.
 ===  ==========================================  ========  ==========================================  ==============================  ======
 
-The states come from run 22. The partition passed sign-off at both grades,
-so findings 19 and 20 are closed there, and the top's slack at 6.666 ns on
-its final layout misses only on the ``scan_in`` ports, so the loop, the
-reset recovery, the fail log's reads and ``scan_out`` (findings 18, 20,
-22 and 26) meet their setup. The top's own sign-off at both grades is
-still to be run on that layout. Finding 21 rests on the sdc and slack
-checks of ``pgen_top_300`` in CI. Finding 23 needs no multicycle path,
-since the read is met in one cycle. Finding 25 stays open: ``make
-early-clocks`` reports the enable's latest arrival, 2.86 ns after the
-fail log's clock at the slow corner, within its 4.19 ns bound, but no
-check holds it to the bound.
+The states come from run 24, one ``make signoff`` from a clean clone
+that gave SIGNOFF PASS at ``pgen_part``, ``pgen_top``, ``pgen_part_300``
+and ``pgen_top_300`` on one layout, and ``make release`` on the four.
+Findings 18, 20, 22 and 26 rest on the slack checks of ``pgen_top_300``
+in func and mbist, finding 19 on those of ``pgen_part_300`` and
+``pgen_top_300``, and finding 21 on the sdc and slack checks of
+``pgen_top_300`` in every mode. Finding 23 needs no multicycle path,
+since the read is met in one cycle. Finding 25 is closed by ``make
+bist-enable``, which extracts both routed levels at each corner and fails
+when an SRAM's ``A_BIST_EN`` arrives after its bound; it runs in CI and in
+``make signoff``, and fails on its bad input.

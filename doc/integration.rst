@@ -64,7 +64,7 @@ The following changes reach chip integration.
   tree, through a buffer of their own beside each macro. The fail log's
   macros lead their read data registers by about 1.05 ns and the
   instruction macros lead the fetch and decode registers by about 0.7 ns
-  at the slow corner (run 23). The chip's clock must reach the block's ``vclk`` pin
+  at the slow corner (run 24). The chip's clock must reach the block's ``vclk`` pin
   only, as before.
 * Register reads of a partition answer one cycle later, and every vclk
   access of the AHB bridge one vclk cycle later, within the interface's

@@ -1002,14 +1002,14 @@ A_BIST_EN bound, vector banks                             5.44
   would take slack from the decode half with no gain. At 0.73 ns the read
   into the pair register has 1.37 ns before its multiplexer and wires, and
   1.03 ns of hold at the fast corner.
-* As built in run 23 the instruction SRAMs lead by 0.69 to 0.71 ns at the
-  slow corner and 0.30 to 0.32 ns at the fast corner, and the fail log
-  SRAMs by 1.04 to 1.05 ns and 0.44 ns (``make early-clocks``). A lead
+* As built in run 24 the instruction SRAMs lead by 0.67 to 0.70 ns at the
+  slow corner and 0.29 to 0.31 ns at the fast corner, and the fail log
+  SRAMs by 1.05 ns and 0.44 ns (``make early-clocks``). A lead
   taken from the tree's own branches shrinks with the buffers' delay, to
   about 0.44 of its slow value at the fast corner, so 0.75 ns at the slow
   corner gives no more than about 0.33 ns at the fast one: the 0.39 ns
   above cannot be met together with the 0.75 ns cap. The direct address
-  and read enable paths keep up to 0.09 ns of hold repair at the fast
+  and read enable paths keep up to 0.10 ns of hold repair at the fast
   corner, which the flow adds and sign-off's hold check judges, so the
   early clock replaces most of their hold padding but not all of it.
 * The vector banks in the partitions have no early clock.

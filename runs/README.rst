@@ -65,6 +65,14 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 22   pgen_part  300, PASS        +0.036  0       +0.091  6         0     460,849  r22_release_2_0.rst
 22   pgen_top   slack, 8 ns      +1.213  0       +0.015  13        0     389,873  r22_release_2_0.rst
 22   pgen_top   slack, 300       -0.121  n/a     +0.015  13        0     389,873  r22_release_2_0.rst
+23   pgen_part  sign-off PASS    +1.024  0       +0.082  0         0     461,785  r23_scan_in_and_first_signoff.rst
+23   pgen_part  300, PASS        +0.546  0       +0.082  0         0     461,785  r23_scan_in_and_first_signoff.rst
+23   pgen_top   sign-off PASS    +1.528  0       +0.045  6         0     379,135  r23_scan_in_and_first_signoff.rst
+23   pgen_top   300, PASS        +0.194  0       +0.045  6         0     379,135  r23_scan_in_and_first_signoff.rst
+24   pgen_part  sign-off PASS    +1.024  0       +0.082  0         0     461,785  r24_release_2_0_signoff.rst
+24   pgen_part  300, PASS        +0.546  0       +0.082  0         0     461,785  r24_release_2_0_signoff.rst
+24   pgen_top   sign-off PASS    +1.503  0       +0.064  1         0     380,786  r24_release_2_0_signoff.rst
+24   pgen_top   300, PASS        +0.169  0       +0.064  1         0     380,786  r24_release_2_0_signoff.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -100,3 +108,9 @@ build and logs were lost with the machine (``r17_release_1_1.rst``).
   its timing measured against sign-off's at both grades
 * ``r22_release_2_0.rst``: release 2.0's clean sign-off run, the
   partition at both grades and the top's checks after its scan fix
+* ``r23_scan_in_and_first_signoff.rst``: the top's scan_in paths at
+  6.666 ns, the overflow at both levels, and a first whole sign-off of
+  all four configurations, whose flat timing found clock buffers without
+  sinks
+* ``r24_release_2_0_signoff.rst``: release 2.0, one ``make signoff`` from
+  a clean clone and ``make release`` on all four configurations

@@ -4,35 +4,35 @@ pgen_part,bench_fail_return_cycles,6
 pgen_part,bench_mvectors_per_s,250
 pgen_part,bench_workload_from_ns,34832
 pgen_part,bench_workload_to_ns,48648
-pgen_part,cell_area_um2,460849
+pgen_part,cell_area_um2,461785
 pgen_part,core_area_um2,1.2106e+06
 pgen_part,die_area_um2,1.22522e+06
 pgen_part,excepted_endpoints,0
 pgen_part,exceptions,5
-pgen_part,hold_slack_ns,0.090616
+pgen_part,hold_slack_ns,0.082288
 pgen_part,period_ns,8
-pgen_part,power_mw,12.5646
-pgen_part,setup_slack_ns,0.852348
+pgen_part,power_mw,12.2478
+pgen_part,setup_slack_ns,1.02367
 pgen_part,synth_cells,19034
 pgen_part,timed_endpoints,38064
-pgen_part,wire_length_um,1.72208e+06
+pgen_part,wire_length_um,1.76375e+06
 pgen_part_300,bench_cycles,1728
 pgen_part_300,bench_fail_return_cycles,6
 pgen_part_300,bench_mvectors_per_s,300
 pgen_part_300,bench_workload_from_ns,34303
 pgen_part_300,bench_workload_to_ns,45815
-pgen_part_300,cell_area_um2,460849
+pgen_part_300,cell_area_um2,461785
 pgen_part_300,core_area_um2,1.2106e+06
 pgen_part_300,die_area_um2,1.22522e+06
 pgen_part_300,excepted_endpoints,0
 pgen_part_300,exceptions,5
-pgen_part_300,hold_slack_ns,0.090616
+pgen_part_300,hold_slack_ns,0.082288
 pgen_part_300,period_ns,6.666
-pgen_part_300,power_mw,14.5067
-pgen_part_300,setup_slack_ns,0.036038
+pgen_part_300,power_mw,14.1268
+pgen_part_300,setup_slack_ns,0.545575
 pgen_part_300,synth_cells,19034
 pgen_part_300,timed_endpoints,38064
-pgen_part_300,wire_length_um,1.72208e+06
+pgen_part_300,wire_length_um,1.76375e+06
 pgen_part_eco,bench_cycles,1728
 pgen_part_eco,bench_fail_return_cycles,6
 pgen_part_eco,bench_mvectors_per_s,250
@@ -53,21 +53,39 @@ pgen_part_eco,wire_length_um,1.69119e+06
 pgen_top,bench_cycles,1728
 pgen_top,bench_fail_return_cycles,6
 pgen_top,bench_mvectors_per_s,250
-pgen_top,bench_workload_from_ns,34328
-pgen_top,bench_workload_to_ns,48144
-pgen_top,cell_area_um2,350827
+pgen_top,bench_workload_from_ns,34832
+pgen_top,bench_workload_to_ns,48648
+pgen_top,cell_area_um2,380786
 pgen_top,core_area_um2,6.40585e+06
-pgen_top,die_area_um2,6.47287e+06
-pgen_top,excepted_endpoints,5392
+pgen_top,die_area_um2,6.4728e+06
+pgen_top,excepted_endpoints,5966
 pgen_top,exceptions,11
-pgen_top,hold_slack_ns,0.050159
+pgen_top,hold_slack_ns,0.064129
 pgen_top,max_delays_ns,8
 pgen_top,period_ns,8
-pgen_top,power_mw,61.124
-pgen_top,setup_slack_ns,0.234739
-pgen_top,synth_cells,11795
-pgen_top,timed_endpoints,33876
-pgen_top,wire_length_um,1.801e+06
+pgen_top,power_mw,65.9546
+pgen_top,setup_slack_ns,1.50315
+pgen_top,synth_cells,11956
+pgen_top,timed_endpoints,36639
+pgen_top,wire_length_um,2.02329e+06
+pgen_top_300,bench_cycles,1728
+pgen_top_300,bench_fail_return_cycles,6
+pgen_top_300,bench_mvectors_per_s,300
+pgen_top_300,bench_workload_from_ns,34303
+pgen_top_300,bench_workload_to_ns,45815
+pgen_top_300,cell_area_um2,380786
+pgen_top_300,core_area_um2,6.40585e+06
+pgen_top_300,die_area_um2,6.4728e+06
+pgen_top_300,excepted_endpoints,5966
+pgen_top_300,exceptions,11
+pgen_top_300,hold_slack_ns,0.064129
+pgen_top_300,max_delays_ns,6.666
+pgen_top_300,period_ns,6.666
+pgen_top_300,power_mw,76.2682
+pgen_top_300,setup_slack_ns,0.169151
+pgen_top_300,synth_cells,11956
+pgen_top_300,timed_endpoints,36639
+pgen_top_300,wire_length_um,2.02329e+06
 pgen_top_eco,bench_cycles,1728
 pgen_top_eco,bench_fail_return_cycles,6
 pgen_top_eco,bench_mvectors_per_s,250
