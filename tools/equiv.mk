@@ -12,7 +12,7 @@ pgen_top_CLOCKS  := vclk hclk
 
 # Environment of the flow's synthesis of level $(1), as the Makefile sets it
 eqcheck_synth_env = TOP=$(1) REPORT_DIR=$(2) THREADS=$(THREADS) FILE_LIST=$($(1)_FILE_LIST) \
-    SDC_FILE=$(call mode_sdc,$(1),flow) SDC_READ_DIR=/opt/signoff SYNTH_EFFORT=medium \
+    SDC_FILE=$(call mode_sdc,$(1),flow) SDC_READ_DIR=/opt/signoff \
     BLACK_BOXES="$($(1)_BLACK_BOXES)" \
     STDCELL_LIB=$(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
     MACRO_LIBS="$(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \

@@ -58,7 +58,10 @@ read_rtl {*}$read_options {*}$sources
 # Constraints
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Area recovery: high effort builds at medium effort too and keeps the
+# better of the two by the layout estimate, so area is taken only where the
+# clock of the constraints (6.666 ns) still holds
+synthesize -effort high
 
 # Results
 report_results > $report_dir/synth_results.txt
