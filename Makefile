@@ -179,7 +179,7 @@ endef
 $(BUILD)/%/1_synth.v: $(BUILD)/%/sig/synth.sig
 	@mkdir -p $(@D)/logs $(@D)/reports
 	env TOP=$* NETLIST=$@ REPORT_DIR=$(@D)/reports THREADS=$(THREADS) FILE_LIST=$($*_FILE_LIST) \
-	    SDC_FILE=$(call mode_sdc,$*,flow) SDC_READ_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	    SDC_FILE=$(call mode_sdc,$*,flow) SDC_READ_DIR=/opt/signoff \
 	    BLACK_BOXES="$($*_BLACK_BOXES)" \
 	    STDCELL_LIB=$(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    MACRO_LIBS="$(foreach macro,$($*_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
