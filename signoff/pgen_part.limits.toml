@@ -26,7 +26,8 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# Outline at RTL freeze: 880 x 1,392 um at the 62% starting utilization
+# Outline at the 62% starting utilization of the release 2.0 RTL: 880 um wide,
+# at most about 1,407 um tall
 [[goal]]
 figure = "die_area_um2"
-max = 1.23e6
+max = 1.24e6

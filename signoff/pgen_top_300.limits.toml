@@ -89,7 +89,8 @@ figure = "bench_fail_return_cycles"
 max = 6
 
 # The grade keeps the outline of the 250 Mvector/s grade: the four partitions, the south port buffer strip and
-# the top's region at the 62% starting utilization, about 3,600 x 1,790 um
+# the top's region at the 62% starting utilization of the release 2.0 RTL,
+# 3,600 um wide and at most about 1,830 um tall
 [[goal]]
 figure = "die_area_um2"
-max = 6.5e6
+max = 6.6e6
