@@ -16,7 +16,7 @@ include tools/tools.mk
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan place route gds abstract views picture flow final early-clocks bist-enable check-floorplan check-floorplan-bad clean FORCE
+.PHONY: synth floorplan place route gds abstract views picture flow final early-clocks bist-enable area-table check-floorplan check-floorplan-bad clean FORCE
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -130,11 +130,11 @@ $(BUILD)/%/sig/cts.sig: FORCE
 
 $(BUILD)/%/sig/cts_repair.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design|repair,$*) > $(@D)/cts_repair.settings
-	$(call signature,$*,flow/common.tcl flow/cts_repair.tcl $(@D)/cts_repair.settings $(call sdc_files,$*))
+	$(call signature,$*,flow/common.tcl flow/cts_repair.tcl tools/repair_options.tcl $(@D)/cts_repair.settings $(call sdc_files,$*))
 
 $(BUILD)/%/sig/global_route.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design|cts|repair|route,$*) > $(@D)/global_route.settings
-	$(call signature,$*,flow/common.tcl flow/global_route.tcl $(@D)/global_route.settings $(call sdc_files,$*))
+	$(call signature,$*,flow/common.tcl flow/global_route.tcl tools/repair_options.tcl $(@D)/global_route.settings $(call sdc_files,$*))
 
 $(BUILD)/%/sig/detail_route.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design,$*) > $(@D)/detail_route.settings
@@ -353,6 +353,17 @@ bist-enable: $(BUILD)/pgen_part/final.odb $(BUILD)/pgen_top/final.odb
 	$(PYTHON) flow/check_bist_enable.py $(addprefix --bound ,$(BIST_ENABLE_BOUNDS)) --report $(BUILD)/checks/bist-enable.txt \
 	    $(foreach level,pgen_part pgen_top,$(foreach corner,$(CORNERS),$(BUILD)/$(level)/reports/bist_enable_$(corner).txt))
 
+# Synthesized area by unit and cell class, and the start over the region
+# that the floorplan stage gives
+SCAN_TWINS := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+
+area-table: $(BUILD)/pgen_part/2_1_floorplan.odb $(BUILD)/pgen_top/2_1_floorplan.odb
+	$(foreach level,pgen_part pgen_top,$(PYTHON) flow/area_table.py $(BUILD)/$(level)/1_synth.v $(level) \
+	    --lef $(STDCELL_LEF) $(foreach macro,$($(level)_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+	    --scan-twin $(SCAN_TWINS) --floorplan $(BUILD)/$(level)/reports/floorplan.txt \
+	    > $(BUILD)/$(level)/reports/area_table.txt &&) true
+	cat $(BUILD)/pgen_part/reports/area_table.txt $(BUILD)/pgen_top/reports/area_table.txt
+
 check-floorplan: $(BUILD)/pgen_part/3_3_place.odb $(BUILD)/pgen_top/3_3_place.odb
 	$(foreach level,pgen_part pgen_top,env $(call pnr_env,$(level)) INPUT=$(BUILD)/$(level)/3_3_place.odb \
 	    $(PNR_RUN) -log $(BUILD)/$(level)/logs/check_floorplan.log flow/check_floorplan.tcl &&) true
@@ -363,8 +374,10 @@ check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	$(foreach level,pgen_part pgen_top,! env $(call pnr_env,$(level)) BLOCKS= \
 	    INPUT=tests/cases/bad_floorplan_$(level).def $(PNR_RUN) -log $(BUILD)/check_floorplan_bad_$(level).log \
-	    flow/check_floorplan.tcl && grep -q "check_floorplan $(level): FAIL" $(BUILD)/check_floorplan_bad_$(level).log &&) true
-	@echo "check-floorplan-bad: both bad floorplans were rejected"
+	    flow/check_floorplan.tcl && grep -q "check_floorplan $(level): FAIL" $(BUILD)/check_floorplan_bad_$(level).log && \
+	    grep -q "^FAIL  start .*, outside" $(BUILD)/check_floorplan_bad_$(level).log && \
+	    grep -q "^FAIL  .* spare cells, not" $(BUILD)/check_floorplan_bad_$(level).log &&) true
+	@echo "check-floorplan-bad: both bad floorplans were rejected, on their start and spare count among others"
 
 clean:
 	rm -rf $(BUILD)/pgen_part $(BUILD)/pgen_top $(BUILD)/check_floorplan_bad_*.log

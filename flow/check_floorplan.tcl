@@ -60,22 +60,25 @@ set die_width  [microns [expr {[$die xMax] - [$die xMin]}]]
 set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
 
 # -----------------------------------------------------------------------------
-# Utilization
+# Starting utilization and spare cells
 # -----------------------------------------------------------------------------
-# A partition: cells and macros over the core. The top: its region is the
-# strip north of the partitions less the keep-out, and the side margins, the
-# gaps between partitions and the south strip are channels. Its outline is
-# checked against the area that the floorplan was sized from, which the
-# floorplan stage records, and must be the least whole number of rows that
-# brings it to the starting utilization.
+# The start counts the synthesized cells at their scan twins' size and the
+# SRAMs, which the floorplan stage records, over the region: the core of a
+# partition, or the top's strip north of the partitions less the keep-out.
+# Spare and repair cells are counted apart. A DEF carries no record, so there
+# the placed cells stand in for it.
 
 set cell_area  0.0
 set macro_area 0.0
+set spare_cells 0
 set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
     continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
   }
   if {[info exists floorplan_blocks] && [string match $floorplan_blocks [$inst getName]]} {
     lappend partitions $inst
@@ -88,7 +91,7 @@ foreach inst $partitions {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || $inst in $partitions ||
-      [[$inst getBBox] yMin] < $part_top} {
+      [[$inst getBBox] yMin] < $part_top || [string match spare_* [$inst getName]]} {
     continue
   }
   set area [box_area [$inst getBBox]]
@@ -98,46 +101,48 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set target $floorplan_utilization
-if {abs($target - 0.62) > 0.02} {
-  fault [format "utilization target %.2f is not about 0.62" $target]
-} elseif {[llength $partitions] == 0} {
-  set utilization [expr {($cell_area + $macro_area) / [box_area [$block getCoreArea]]}]
-  if {$utilization < $target - 0.06 || $utilization > $target + 0.12} {
-    fault [format "placed utilization %.3f is far from the starting target %.2f" $utilization $target] utilization
-  } else {
-    pass [format "utilization %.3f (target %.2f at start)" $utilization $target]
-  }
+
+if {[llength $partitions] == 0} {
+  set region_area [box_area [$block getCoreArea]]
 } else {
   lassign $floorplan_keepout_x keepout_x0 keepout_x1
   set region_area [expr {$die_width * [microns [expr {[$die yMax] - $part_top}]] - ($keepout_x1 - $keepout_x0) * $floorplan_keepout_depth}]
-  set start_property [odb::dbDoubleProperty_find $block floorplan_start_area]
-  if {$start_property ne "NULL"} {
-    set start_area [$start_property getValue]
-    set basis "start area"
+}
+set start_property [odb::dbDoubleProperty_find $block floorplan_start_area]
+if {$start_property ne "NULL"} {
+  set start_area [$start_property getValue]
+  set basis "recorded at floorplan"
+} elseif {[file extension $design_file] eq ".def"} {
+  set start_area [expr {$cell_area + $macro_area}]
+  set basis "of the placed cells, as a DEF records none"
+} else {
+  set start_area 0.0
+  fault "no start area was recorded at floorplan" start
+}
+lassign $floorplan_start_bounds start_min start_max
+if {$start_area > 0} {
+  set start [expr {$start_area / $region_area}]
+  set text [format "start %.4f: %.0f um2 %s over a region of %.0f um2" $start $start_area $basis $region_area]
+  if {$start < $start_min || $start > $start_max} {
+    fault "$text, outside $start_min to $start_max" utilization
   } else {
-    set start_area [expr {$cell_area + $macro_area}]
-    set basis "placed area, no start area recorded"
+    pass "$text, within $start_min to $start_max"
   }
-  set needed [expr {$start_area / $target}]
+}
+set row_area [expr {[microns [expr {[[$block getCoreArea] xMax] - [[$block getCoreArea] xMin]}]] * $floorplan_height_step}]
+if {[llength $partitions] > 0} {
   set row_area [expr {$die_width * $floorplan_height_step}]
-  set text [format "region %.0f um2 at %.3f of the %s, %.0f um2 needed at %.2f" $region_area \
-    [expr {$start_area / $region_area}] $basis $needed $target]
-  if {$floorplan_die_height ne ""} {
-    # The outline is frozen, so the region is what it is: the start must
-    # not fall below the target, and stays within two points above it
-    set start [expr {$start_area / $region_area}]
-    if {$start < $target || $start > $target + 0.02} {
-      fault "$text, outline frozen, start outside $target to [expr {$target + 0.02}]" utilization
-    } else {
-      pass "$text, outline frozen"
-    }
-  } elseif {$region_area < $needed || $region_area - $needed >= $row_area} {
-    fault "$text, not within a row" utilization
-  } else {
-    pass $text
-  }
-  pass [format "placed region utilization %.3f" [expr {($cell_area + $macro_area) / $region_area}]]
+}
+if {$start_area > 0 && $start_area / ($region_area - $row_area) <= $floorplan_utilization} {
+  fault [format "a region one row lower, %.0f um2, still holds the start at %.2f" [expr {$region_area - $row_area}] \
+    $floorplan_utilization] utilization
+}
+pass [format "placed utilization of the region %.3f, spare cells apart" [expr {($cell_area + $macro_area) / $region_area}]]
+
+if {$spare_cells != $floorplan_spare_cells} {
+  fault "$spare_cells spare cells, not $floorplan_spare_cells" spares
+} else {
+  pass "$spare_cells spare cells"
 }
 
 # -----------------------------------------------------------------------------

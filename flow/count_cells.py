@@ -12,7 +12,7 @@ text = open(netlist).read()
 # Instances of the top module only
 module = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule\b" % re.escape(level), text, re.S)
 body = module.group(1) if module else text
-masters = Counter(re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", body, re.M))
+masters = Counter(re.findall(r"^\s*(\w+)\s+(?:\\\S+|[\w$]+)\s*\(", body, re.M))
 masters.pop("module", None)
 
 stdcells = {name: count for name, count in masters.items() if name.startswith("sg13g2_")}

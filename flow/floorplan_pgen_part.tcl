@@ -35,21 +35,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The core's rows start on the row grid and its width on the site grid, so
+# the height is the fewest whole rows of that core at the starting target
 lassign $floorplan_core_inset inset_x inset_y
-set core_width  [expr {$floorplan_die_width - 2 * $inset_x}]
-set core_height [expr {($cell_area + $macro_area) / $floorplan_utilization / $core_width}]
-set core_height [expr {ceil($core_height / $floorplan_height_step) * $floorplan_height_step}]
-set die_height  [expr {$core_height + 2 * $inset_y}]
-
-# The outline frozen with the RTL holds for every later change of it
-if {$floorplan_die_height ne ""} {
-  set die_height  $floorplan_die_height
-  set core_height [expr {$die_height - 2 * $inset_y}]
-}
+set row_y0      [expr {ceil($inset_y / $floorplan_height_step) * $floorplan_height_step}]
+set core_width  [expr {floor(($floorplan_die_width - 2 * $inset_x) / 0.48) * 0.48}]
+set core_rows   [expr {int(ceil(($cell_area + $macro_area) / $floorplan_utilization / $core_width / $floorplan_height_step))}]
+set core_height [expr {$core_rows * $floorplan_height_step}]
+set die_height  [expr {$row_y0 + $core_height + $inset_y}]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $floorplan_die_width $die_height] \
-  -core_area [list $inset_x $inset_y [expr {$inset_x + $core_width}] [expr {$inset_y + $core_height}]]
+  -core_area [list $inset_x $row_y0 [expr {$inset_x + $core_width}] [expr {$row_y0 + $core_height}]]
+set core_box     [$block getCoreArea]
+set start_region [expr {[microns [expr {[$core_box xMax] - [$core_box xMin]}]] * [microns [expr {[$core_box yMax] - [$core_box yMin]}]]}]
 
 # Tracks on the cells' pin grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -117,7 +116,8 @@ puts $report [format "%-22s %10.1f x %.1f um" die $floorplan_die_width $die_heig
 puts $report [format "%-22s %10.1f x %.1f um" core $core_width $core_height]
 puts $report [format "%-22s %10.0f um2" cell_area_scan $cell_area]
 puts $report [format "%-22s %10.0f um2" macro_area $macro_area]
-puts $report [format "%-22s %10.3f" utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-22s %10.0f um2" start_region $start_region]
+puts $report [format "%-22s %10.4f" start [expr {($cell_area + $macro_area) / $start_region}]]
 puts $report [format "%-22s %10.2f um" pin_channel $channel]
 foreach {inst orientation} $columns {
   set box [$inst getBBox]
@@ -125,5 +125,8 @@ foreach {inst orientation} $columns {
     [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 close $report
+
+# Area that the outline was sized from, for the floorplan check
+odb::dbDoubleProperty_create $block floorplan_start_area [expr {$cell_area + $macro_area}]
 
 save_design

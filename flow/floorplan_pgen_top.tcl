@@ -80,10 +80,6 @@ set part_top     [expr {$part_y + $part_height}]
 set die_height [expr {$part_top + $strip_height}]
 set die_height [expr {ceil(($die_height - 2 * $inset_y) / $floorplan_height_step) * $floorplan_height_step + 2 * $inset_y}]
 
-# The outline frozen with the RTL holds for every later change of it
-if {$floorplan_die_height ne ""} {
-  set die_height $floorplan_die_height
-}
 set die_width  $floorplan_die_width
 set strip_height [expr {$die_height - $part_top}]
 
@@ -229,7 +225,8 @@ puts $report [format "%-22s %10d rows, %d buffers" south_strip $strip_rows $sout
 puts $report [format "%-22s %10.1f um" partition_gap $part_gap]
 puts $report [format "%-22s %10.0f um2" cell_area_scan $cell_area]
 puts $report [format "%-22s %10.0f um2" macro_area $macro_area]
-puts $report [format "%-22s %10.3f" region_utilization \
+puts $report [format "%-22s %10.0f um2" start_region [expr {$die_width * $strip_height - $keepout_area}]]
+puts $report [format "%-22s %10.4f" start \
   [expr {($cell_area + $macro_area) / ($die_width * $strip_height - $keepout_area)}]]
 foreach inst [concat $partitions $placed_macros] {
   set box [$inst getBBox]

@@ -7,9 +7,12 @@ set design_signal_layers       {Metal2 Metal5}
 set design_pin_layers          {Metal2 Metal4}
 
 # Floorplan
+# Start: synthesized cells at their scan twins' size and the SRAMs, over the
+# region; the height is the fewest whole rows that reach the target
 set floorplan_utilization      0.62
+set floorplan_start_bounds     {0.610 0.620}
+set floorplan_spare_cells      420
 set floorplan_die_width        880.0
-set floorplan_die_height       1392.3
 set floorplan_core_inset       {2.40 2.52}
 set floorplan_height_step      3.78
 set floorplan_macro_halo       4.0
@@ -64,6 +67,7 @@ set place_spare_tie_fanout     8
 set place_spare_window         50.0
 set place_spare_min_cells      40
 set place_spare_pitch          {180.0 180.0}
+set place_spare_regular        17
 set place_spare_units          {u_cmp u_plslave}
 set place_spare_dense          2
 

@@ -83,10 +83,16 @@ proc spare_points {block} {
       set key "[expr {$x / $window}],[expr {$y / $window}]"
       if {[dict exists $bins $key] && [dict get $bins $key] >= $::place_spare_min_cells
           && [spare_in_row $x $y]} {
-        lappend points [list $x $y regular]
+        lappend points [list $x $y regular [dict get $bins $key]]
       }
     }
   }
+  # The count is held: the grid points whose windows hold the most cells
+  if {[llength $points] < $::place_spare_regular} {
+    error "spares: [llength $points] grid points qualify, $::place_spare_regular needed"
+  }
+  set points [lrange [lsort -integer -decreasing -stride 4 -index 3 [concat {*}$points]] 0 [expr {4 * $::place_spare_regular - 1}]]
+  set points [lmap {x y kind cells} $points {list $x $y $kind}]
   # Beside each unit: at its own cells nearest its centre, half a window apart
   set spacing [expr {$window / 2}]
   foreach unit $::place_spare_units {
