@@ -278,6 +278,93 @@ proc align_block_clocks {clock pin_name parasitics} {
   return $report
 }
 
+# -----------------------------------------------------------------------------
+# Early macro clocks on the routes
+# -----------------------------------------------------------------------------
+# An aimed early clock is trimmed again on the global routes: a trim buffer
+# goes in before the macro's early buffer while its lead is long by more
+# than half a trim step, and one comes out while it is short by as much. A
+# step is kept only where it brings the lead nearer its amount.
+
+proc early_lead {before inst} {
+  return [expr {$before - [slow_arrival vclk [get_pins [$inst getName]/[lindex $::cts_early_clock_pins 0]]]}]
+}
+
+proc early_buffer_of {inst} {
+  set net [[$inst findITerm [lindex $::cts_early_clock_pins 0]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "early clock: no buffer drives [$inst getName]"
+}
+
+proc add_trim_buffer {buffer} {
+  set box [[$buffer findITerm A] getBBox]
+  set name [$buffer getName]_route_trim_[incr ::early_trim_count]
+  insert_buffer -buffer_cell $::cts_early_trim_buffer -load_pins [get_pins [$buffer getName]/A] \
+    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name $name -net_name $name
+}
+
+proc remove_trim_buffer {buffer} {
+  set feed [[$buffer findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match *_trim_* [$driver getName]]} {
+      remove_buffers [get_cells [$driver getName]]
+      return 1
+    }
+  }
+  return 0
+}
+
+proc align_early_clocks {parasitics} {
+  set report {}
+  set ::early_trim_count 0
+  foreach {pattern early rule} $::cts_early_macros {
+    if {$rule ne "aim"} {
+      continue
+    }
+    set registers [get_pins -of_objects [get_cells [dict get $::early_clock_captures $pattern]] -filter "name == CLK"]
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [slow_arrival vclk $pin]}]
+    }
+    set before [expr {$total / [llength $registers]}]
+    foreach inst [macros_matching $pattern] {
+      set buffer [early_buffer_of $inst]
+      for {set step 0} {$step < $::cts_early_trim_stages} {incr step} {
+        set miss [expr {[early_lead $before $inst] - $early}]
+        if {abs($miss) <= $::cts_early_trim_step / 2} {
+          break
+        }
+        if {$miss > 0} {
+          add_trim_buffer $buffer
+          estimate_parasitics -$parasitics
+          if {abs([early_lead $before $inst] - $early) >= abs($miss)} {
+            remove_trim_buffer $buffer
+            estimate_parasitics -$parasitics
+            break
+          }
+        } else {
+          if {![remove_trim_buffer $buffer]} {
+            break
+          }
+          estimate_parasitics -$parasitics
+          if {abs([early_lead $before $inst] - $early) >= abs($miss)} {
+            add_trim_buffer $buffer
+            estimate_parasitics -$parasitics
+            break
+          }
+        }
+      }
+      lappend report [format "%-24s lead %.3f ns, registers %.3f ns" [$inst getName] [early_lead $before $inst] $before]
+    }
+  }
+  return $report
+}
+
 # Clock source of a pin: back through buffers, inverters and clock gates to a port
 proc clock_root {iterm} {
   set polarity ""

@@ -76,16 +76,36 @@ proc branch_above {iterm} {
 
 set early_report {}
 set early_index 0
-foreach {pattern early} $cts_early_macros {
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [slow_arrival vclk $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Leads count from the mean arrival at the registers that capture the
+# macros' data, and every net is chosen on the tree as built, before any
+# early buffer goes in. Each macro takes the lowest net on its branch that
+# leads by its amount by the estimate. For a group aimed at its amount the
+# lead is then measured: the buffer's input moves up the branch while the
+# lead is short by more than half a trim buffer's delay, and trim buffers
+# go in series before it while the lead is long by as much.
+set choices {}
+foreach {pattern early rule} $cts_early_macros {
+  set capture [dict get $early_clock_captures $pattern]
+  set registers [get_pins -of_objects [get_cells $capture] -filter "name == CLK"]
+  if {[llength $registers] == 0} {
+    error "early clock: no register matches $capture"
+  }
+  set before [mean_arrival $registers]
+  set least [expr {$rule eq "least" ? $early - $cts_early_tolerance : $early}]
   foreach inst [macros_matching $pattern] {
     set pins [lmap name $cts_early_clock_pins {$inst findITerm $name}]
-    set first [lindex $pins 0]
-    set before [slow_arrival vclk [get_pins [$inst getName]/[[$first getMTerm] getName]]]
-    set target [expr {$before - $early}]
     set chosen ""
-    foreach step [branch_above $first] {
+    foreach step [branch_above [lindex $pins 0]] {
       lassign $step net arrival
-      if {$arrival + $cts_early_buffer_delay <= $target + $cts_early_tolerance} {
+      if {$before - $arrival - $cts_early_buffer_delay >= $least} {
         set chosen $net
         break
       }
@@ -93,22 +113,67 @@ foreach {pattern early} $cts_early_macros {
     if {$chosen eq ""} {
       error "early clock: no net on the branch of [$inst getName] leads by $early ns"
     }
-    set name "early_clock_$early_index"
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cts_early_buffer] ${name}_buffer]
-    set box [$first getBBox]
-    $buffer setLocation [expr {[$box xCenter]}] [expr {[$box yMin] - [dbu 10]}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $net
-    }
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $chosen
-    incr early_index
-    lappend early_report [list $inst $before $pins]
+    lappend choices [list $inst $pins $chosen $before $early $rule]
   }
+}
+
+proc placed_buffer {master name x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+foreach choice $choices {
+  lassign $choice inst pins chosen before early rule
+  set first [lindex $pins 0]
+  set name "early_clock_$early_index"
+  set box [$first getBBox]
+  set x [$box xCenter]
+  set y [expr {[$box yMin] - [dbu 10]}]
+  set buffer [placed_buffer $cts_early_buffer ${name}_buffer $x $y]
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $chosen
+  # An aimed lead is measured: the buffer moves up its branch while short,
+  # then trims while long
+  set pin_name [get_pins [$inst getName]/[[$first getMTerm] getName]]
+  if {$rule eq "aim"} {
+    set above [lmap step [branch_above [$buffer findITerm A]] {lindex $step 0}]
+    foreach feed [lrange $above 1 end] {
+      estimate_parasitics -placement
+      if {$before - [slow_arrival vclk $pin_name] >= $early - $cts_early_trim_step / 2} {
+        break
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+    }
+  }
+  set stages 0
+  while {$rule eq "aim" && $stages < $cts_early_trim_stages} {
+    estimate_parasitics -placement
+    set lead [expr {$before - [slow_arrival vclk $pin_name]}]
+    if {$lead <= $early + $cts_early_trim_step / 2} {
+      break
+    }
+    incr stages
+    set trim [placed_buffer $cts_early_trim_buffer ${name}_trim_$stages [expr {$x + [dbu [expr {5 * $stages}]]}] $y]
+    set trim_net [odb::dbNet_create [ord::get_db_block] ${name}_trim_$stages]
+    $trim_net setSigType CLOCK
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    $input connect $trim_net
+    [$trim findITerm X] connect $trim_net
+    [$trim findITerm A] connect $feed
+  }
+  incr early_index
+  lappend early_report [list $inst $before $pins]
 }
 
 # A tree buffer whose every sink moved to an early clock is left driving
@@ -200,7 +265,7 @@ foreach line $block_report {
 foreach entry $early_report {
   lassign $entry inst before pins
   set after [slow_arrival vclk [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]]
-  puts $report [format "%-40s clock %.3f ns, balanced %.3f ns, early by %.3f ns" [$inst getName] $after $before \
+  puts $report [format "%-40s clock %.3f ns, registers %.3f ns, early by %.3f ns" [$inst getName] $after $before \
     [expr {$before - $after}]]
 }
 foreach clock [all_clocks] {

@@ -5,6 +5,7 @@
 source flow/common.tcl
 load_design {slow fast}
 prepare_optimization
+source tools/repair_options.tcl
 estimate_parasitics -placement
 
 # Electrical repair, then setup at the slow corner and hold at both. Slew

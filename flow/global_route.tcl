@@ -5,6 +5,7 @@
 source flow/common.tcl
 load_design {slow fast}
 prepare_optimization
+source tools/repair_options.tcl
 
 # Metal2 and Metal3 carry the pin access, so they give up the most capacity
 foreach {layer adjustment} $route_adjustments {
@@ -19,6 +20,9 @@ global_route -start_incremental
 set block_report {}
 if {$::env(BLOCKS) ne ""} {
   set block_report [align_block_clocks vclk $cts_block_clock_pin global_routing]
+}
+if {[info exists cts_early_macros]} {
+  lappend block_report {*}[align_early_clocks global_routing]
 }
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin

@@ -148,6 +148,68 @@ foreach obstruction $strip_blocks {
   odb::dbObstruction_destroy $obstruction
 }
 
+# -----------------------------------------------------------------------------
+# Thinned stacks in the instruction SRAMs' channels
+# -----------------------------------------------------------------------------
+# Each Metal1 to TopMetal1 via stack takes a Metal3 and a Metal5 track over
+# the strap's width at every rail, which left the east-west nets of the
+# channels short of tracks beside the named straps. There each net keeps a
+# stack on every second rail of its own only; the rails between are fed by
+# the next straps.
+
+set iram_boxes {}
+foreach {pattern orientation column row} $floorplan_iram {
+  foreach inst [macros_matching $pattern] {
+    lappend iram_boxes [$inst getBBox]
+  }
+}
+set halo      [dbu $floorplan_macro_halo]
+set part_top  [lindex [lsort -integer -decreasing [lmap inst [macros_matching $floorplan_blocks] {expr {[[$inst getBBox] yMax]}}]] 0]
+set iram_y0   [lindex [lsort -integer [lmap box $iram_boxes {$box yMin}]] 0]
+set lower_top [lindex [lsort -integer [lmap box $iram_boxes {$box yMax}]] 0]
+set upper_y0  [lindex [lsort -integer -decreasing [lmap box $iram_boxes {$box yMin}]] 0]
+set channels  [list [list [expr {$part_top + $halo}] [expr {$iram_y0 - $halo}]] \
+                    [list [expr {$lower_top + $halo}] [expr {$upper_y0 - $halo}]]]
+set removed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "TopMetal1"} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal1" || [$box getDX] > [dbu 3.0] || [$box getDY] > [dbu 1.0]} {
+        # Rails and straps stay; only a stack's own patches go with it
+        continue
+      }
+      set x [microns [$box xCenter]]
+      set y [$box yCenter]
+      set near 0
+      foreach column $grid_thin_columns {
+        if {abs($x - $column) < $grid_thin_reach} {
+          set near 1
+        }
+      }
+      set inside 0
+      foreach channel $channels {
+        if {$y > [lindex $channel 0] && $y < [lindex $channel 1]} {
+          set inside 1
+        }
+      }
+      set rail [expr {round(([microns $y] - [microns [$core yMin]]) / $floorplan_height_step)}]
+      if {$near && $inside && ($rail / 2) % $grid_thin_keep != 0} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "grid: $removed vias of thinned stacks removed"
+
 # The pair is a supply pin of the die like the core grid's TopMetal2 straps
 foreach name $strip_nets {
   set pin [odb::dbBPin_create [$block findBTerm $name]]

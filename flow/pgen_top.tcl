@@ -7,9 +7,12 @@ set design_signal_layers       {Metal2 TopMetal1}
 set design_pin_layers          {Metal2 Metal4}
 
 # Floorplan
+# Start: synthesized cells at their scan twins' size and the SRAMs, over the
+# region; the height is the fewest whole rows that reach the target
 set floorplan_utilization      0.62
+set floorplan_start_bounds     {0.610 0.620}
+set floorplan_spare_cells      300
 set floorplan_die_width        3600.0
-set floorplan_die_height       1798.0
 set floorplan_core_inset       {4.80 5.04}
 set floorplan_height_step      3.78
 set floorplan_max_area         7.0e6
@@ -81,6 +84,10 @@ set grid_strip_pair_width      4.00
 set grid_strip_pair_inset      1.00
 set grid_strip_tie_end         1.00
 set grid_strip_tie_room        1.64
+# TopMetal1 straps whose stacks are thinned in the instruction SRAMs' channels
+set grid_thin_columns          {694.0 1223.2}
+set grid_thin_reach            10.0
+set grid_thin_keep             2
 
 # Placement
 set place_density              0.64
@@ -94,6 +101,7 @@ set place_beside_pins          {
   {u_rst.part_stage2[3]} u_part3 vrst_n
 }
 set place_output_buffer        sg13g2_buf_2
+set place_block_input_buffer   sg13g2_buf_8
 set place_route_adjustments    {Metal2 0.60 Metal3 0.45 Metal4 0.20 Metal5 0.15 TopMetal1 0.15}
 # Spare cells (specification, section 10.6): one cluster's mix, a regular
 # grid over the logic area, and extra clusters beside the units most likely
@@ -103,6 +111,7 @@ set place_spare_tie_fanout     8
 set place_spare_window         50.0
 set place_spare_min_cells      40
 set place_spare_pitch          {400.0 100.0}
+set place_spare_regular        9
 set place_spare_units          {u_ahb u_bridge u_loader}
 set place_spare_dense          2
 # No cluster in the passage under the keep-out, the strip's narrowest cut
@@ -124,14 +133,18 @@ set cts_block_tolerance        0.07
 set cts_block_lead             0.08
 set cts_block_chain_limit      8
 # Fail log macros at least 0.75 ns ahead of their capture registers, the
-# instruction macros by about their address hold (specification, section 11)
-set cts_early_macros           {*u_flog_*.u_macro 1.00 *u_iram_*.u_macro 0.70}
+# instruction macros aimed at the middle of their window at the slow corner
+# (specification, section 11)
+set cts_early_macros           {*u_flog_*.u_macro 1.00 least *u_iram_*.u_macro 0.74 aim}
 set cts_early_clock_pins       {A_CLK A_BIST_CLK}
-# Registers that each early macro group is reported against
+# Registers that each early macro group leads
 set early_clock_captures       {*u_flog_*.u_macro u_flog.read_data* *u_iram_*.u_macro u_seq.pair_*}
 set cts_early_buffer           sg13g2_buf_8
 set cts_early_buffer_delay     0.15
 set cts_early_tolerance        0.05
+set cts_early_trim_buffer      sg13g2_buf_2
+set cts_early_trim_step        0.08
+set cts_early_trim_stages      4
 
 # Repair after the tree and on global routes
 set repair_setup_margin        0.45

@@ -10,19 +10,32 @@ global_placement -timing_driven -routability_driven -skip_initial_place -density
 
 # Registers that stand beside a partition pin, such as the last stage of
 # each partition's reset chain, whose budget inside the partition counts
-# from a register just north of it
+# from a register just north of it. A cell between the register and the
+# pin, such as the test-mode choice of the reset, stands beside it too, or
+# placement pulls it towards its other inputs and the path crosses the die.
 foreach {prefix block pin} $place_beside_pins {
-  set pin_box [[[[ord::get_db_block] findInst $block] findITerm $pin] getBBox]
+  set block_pin [[[ord::get_db_block] findInst $block] findITerm $pin]
+  set pin_box [$block_pin getBBox]
+  set x [$pin_box xCenter]
+  set y [expr {[$pin_box yMax] + [dbu $place_beside_distance]}]
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
-      $inst setLocation [$pin_box xCenter] [expr {[$pin_box yMax] + [dbu $place_beside_distance]}]
+      $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       incr moved
     }
   }
   if {$moved != 1} {
     error "place: $moved cells match $prefix, one expected beside $block/$pin"
+  }
+  foreach iterm [[$block_pin getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$driver getMaster] isBlock] &&
+        [string first $prefix [string map {\\ ""} [$driver getName]]] != 0} {
+      $driver setLocation [expr {$x + [dbu $place_beside_distance]}] $y
+      $driver setPlacementStatus PLACED
+    }
   }
 }
 
@@ -60,6 +73,37 @@ if {[llength $facing_nets] > 0} {
 # stronger one, since the top's wires from them run up to the width of the die
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $place_output_buffer
+
+# An input port that drives a partition pin, such as a chain's scan_in,
+# crosses the strip between the die's edge and the partition in one wire,
+# and repairs leave port buffers as they are: it gets a strong one
+if {[info exists place_block_input_buffer]} {
+  set block_masters [split_words $::env(BLOCKS)]
+  set strong 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+        continue
+      }
+      set feeds_block 0
+      foreach load [[[$buffer findITerm X] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] in $block_masters} {
+          set feeds_block 1
+        }
+      }
+      if {$feeds_block} {
+        replace_cell [get_cells [$buffer getName]] $place_block_input_buffer
+        incr strong
+      }
+    }
+  }
+  puts "place: $strong input buffers before partition pins are $place_block_input_buffer"
+}
 
 # A partition's input nets get a diode beside their port buffer. The top's
 # wires to these pins add to the partition's own metal, and the top can put

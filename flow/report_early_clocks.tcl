@@ -46,4 +46,58 @@ foreach {pattern capture} $early_clock_captures {
       [expr {$register_arrival - $clock}] $enable]
   }
 }
+
+# Hold repair left on the direct paths into each early macro's address and
+# read enable pins: the repair cells in line before the pin, and the
+# largest delay they add at this corner
+proc early_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set earliest ""
+  foreach {match value} [regexp -all -inline {[rf] ([-\d.]+):[-\d.]+} $text] {
+    if {$earliest eq "" || $value < $earliest} {
+      set earliest $value
+    }
+  }
+  if {$earliest eq ""} {
+    error "early clocks: no arrival at $pin"
+  }
+  return $earliest
+}
+
+puts $report ""
+puts $report [format "%-8s %-32s %9s %12s" corner macro "hold cells" "most added"]
+foreach {pattern capture} $early_clock_captures {
+  foreach inst [macros_matching $pattern] {
+    set cells 0
+    set most 0.0
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match A_ADDR* $name] && $name ne "A_REN" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set first ""
+      while {1} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "" || ![string match hold* [$driver getName]]} {
+          break
+        }
+        incr cells
+        set input [lindex [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+        set first [get_pins [$driver getName]/[[$input getMTerm] getName]]
+        set net [$input getNet]
+      }
+      if {$first ne ""} {
+        set added [expr {[early_arrival [get_pins [$inst getName]/$name]] - [early_arrival $first]}]
+        set most [expr {max($most, $added)}]
+      }
+    }
+    puts $report [format "%-8s %-32s %9d %12.3f" $corner [$inst getName] $cells $most]
+  }
+}
 close $report
