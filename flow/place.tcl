@@ -75,8 +75,9 @@ buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $place_output_buffer
 
 # An input port that drives a partition pin, such as a chain's scan_in,
-# crosses the strip between the die's edge and the partition in one wire,
-# and repairs leave port buffers as they are: it gets a strong one
+# crosses the strip between the die's edge and the partition in one wire:
+# it gets a strong buffer, kept from later repairs, which otherwise sized
+# it back down and padded its hold in the buffer itself
 if {[info exists place_block_input_buffer]} {
   set block_masters [split_words $::env(BLOCKS)]
   set strong 0
@@ -98,6 +99,7 @@ if {[info exists place_block_input_buffer]} {
       }
       if {$feeds_block} {
         replace_cell [get_cells [$buffer getName]] $place_block_input_buffer
+        set_dont_touch [get_cells [$buffer getName]]
         incr strong
       }
     }
