@@ -189,3 +189,71 @@ since the read is met in one cycle. Finding 25 is closed by ``make
 bist-enable``, which extracts both routed levels at each corner and fails
 when an SRAM's ``A_BIST_EN`` arrives after its bound; it runs in CI and in
 ``make signoff``, and fails on its bad input.
+
+6. Review of the 62% start
+==========================
+
+The first plan for release 2.1, area recovery at the kept outline, was
+reviewed once from the requirements, the plan, the released design of
+release 2.0 and the kit's standard cell Liberty, before anything was
+built. The plan was then rewritten as the specification's section 10.7.
+Each row has a state from the run that covers it.
+
+===  ==========================================  ========  ==========================================  ==============================  ======
+no.  failing case                                severity  fix                                         covered by                      state
+===  ==========================================  ========  ==========================================  ==============================  ======
+27   Dropping resets saves no area. The kit's    serious   No register loses its reset, and release    the area table by cell class    closed
+     library has no flop without a reset, so               2.1 changes no RTL.                         in run 25 (``make
+     the FIFO's 1,296 and the expect delay's                                                           area-table``)
+     1,056 storage flops would stay
+     ``sg13g2_sdfrbpq_1`` with ``RESET_B``
+     tied high, with about 294 more tie cells,
+     and equivalence, scan shift and the
+     four-state check cannot see a wrong
+     removal.
+28   The top cannot reach 62% by cutting         serious   Synthesis area recovery on paths with       ``make check-floorplan``, the   closed
+     cells. On the specification's count it                slack, then the outline derived again:      die-area goals and sign-off of
+     must lose about 15,400 um2 of standard                the partition's height and the top's strip  all four configurations in run
+     cells (4.9%), and synthesis keeps every               grow by the fewest whole rows that bring    26
+     register.                                             each start into 61.0% to 62.0%, and the
+                                                           die-area goals become 1.24 and 6.6 mm2.
+29   The planned utilization check fails at      serious   Both levels record the start at floorplan,  ``make check-floorplan`` and    closed
+     every outcome. The partition's check had              and the check holds it to 61.0% to 62.0%,   ``make check-floorplan-bad``,
+     no start figure and accepted 56% to 74%               fails where one row fewer would still       both in CI; run 25 ran the
+     of placed area, and the top's branch for              reach 62%, and holds the spare cells at     check on release 2.0's placed
+     a frozen outline failed below its target,             420 and 300.                                design too, which it failed
+     so that only exactly 62.0% could pass.                                                            on both starts and spare
+                                                                                                       counts
+30   The partition's mutant score sits at its    serious   Release 2.1 takes area from synthesis       sign-off mutants of             closed
+     bar (26 of 30). An RTL edit for area                  settings and the outline only.              ``pgen_part`` and
+     draws new mutants from its text, and one                                                          ``pgen_part_300`` in run 26
+     new survivor fails sign-off.
+31   The top's global-route overflow lies on     minor     One attempt at that cause on the final      the global route of run 26      open
+     two edges beside the TopMetal1 strap                  outline and netlist: in the instruction
+     columns at x = 694 um and x = 1,223 um,               SRAMs' two channels, the straps at those
+     and its place moved between placements.               columns keep a via stack to every second
+                                                           rail of their own net only.
+32   The instruction SRAMs' early clock falls    minor     The tree aims at 0.74 ns at the slow        ``make early-clocks`` in run    open
+     short at the slow corner, since the flow              corner, measured as each early buffer goes  26
+     aimed at 0.70 ns with 0.05 ns of                      in and again on the global routes, and the
+     tolerance, and the fast-corner rule of                fast-corner rule is restated from the
+     the specification cannot hold with it.                paths (specification, section 11.6).
+33   Release 2.0 placed 540 and 380 spare        minor     The count is held: the grid points whose    ``make check-floorplan``        closed
+     cells, not the 420 and 300 of the                     windows hold the most cells take the 17
+     specification, because its spread                     and 9 regular clusters (specification,
+     placement let more grid points count.                 section 10.6).
+===  ==========================================  ========  ==========================================  ==============================  ======
+
+The states come from run 26, one ``make signoff`` from a clean clone that
+gave SIGNOFF PASS at all four configurations on one layout with both
+starts within 61.0% to 62.0%, and ``make release`` on the four. Finding 30
+rests on the partition's mutant score of 26 of 30 and 17 of 20, unchanged
+since no RTL changed. Finding 31 stays open: run 26's global route leaves
+2 tracks of overflow on 2 gcell edges at x = 1,260 um, listed in
+``signoff/pending``, where one build of run 25 had none. Finding 32 stays
+open for the slow window: the routed leads are 0.77 to 0.81 ns, up to
+0.06 ns over it, while the restated fast-corner rule holds with no repair
+cell before the instruction SRAMs' address and read enable pins. Finding
+33 was found while this review's check was written, by running it on
+release 2.0's placed design. Spare cells stay apart from the start, as the
+specification defines it, and no flop leaves the scan chains.

@@ -6,10 +6,10 @@ Hoyoso-PGEN integration notes
 =================
 
 The block is delivered as the top ``pgen_top`` with its four partitions
-placed and routed inside it. Release 2.0 ships one layout in two speed
-grades, 250 Mvector/s with vclk at 8 ns and 300 Mvector/s with vclk at
-6.666 ns (specification, section 11). The two grades differ only in their
-constraints. ``make handoff`` collects the views in
+placed and routed inside it. Release 2.1, like release 2.0, ships one
+layout in two speed grades, 250 Mvector/s with vclk at 8 ns and
+300 Mvector/s with vclk at 6.666 ns (specification, section 11). The two
+grades differ only in their constraints. ``make handoff`` collects the views in
 ``build/handoff/frozen/`` with a manifest that names the commit and the
 checksum of every file. ``make signoff`` ends with it.
 
@@ -49,7 +49,29 @@ estimates use per-layer values fitted to the same extraction. In release
 1.1 the router's vias counted about 2 ohm and a single nominal SPEF went
 out; from release 2.0 on both corners' files are handed off.
 
-1.2 Changes in release 2.0
+1.2 Changes in release 2.1
+--------------------------
+
+Release 2.1 changes no RTL, port, pin order or mode. The following changes
+reach chip integration.
+
+* The block is 3,600 x 1,816.9 um (6.541 mm2), 18.9 um taller than in
+  release 2.0. The partition is 880 x 1,404.9 um, 12.6 um taller.
+* The partitions keep their places along the south edge (x = 10.08 um
+  for ``u_part0``, then every 900 um, y = 32.35 um). Their north edges,
+  and so their north pins, stand 12.6 um higher, at y = 1,437.25 um.
+* The block's north edge, and every pin on it, stands 18.9 um higher, at
+  y = 1,816.9 um. The x places of the north pins, the keep-out at
+  x = 1,400 to 1,700 um in the top 200 um, the south pins and the south
+  buffer strip stay.
+* The SRAMs keep their places relative to the north edge, so they move up
+  by 18.9 um with it.
+* The instruction SRAMs lead the fetch and decode registers by 0.77 to
+  0.81 ns at the slow corner (run 26), against 0.67 to 0.70 ns in release
+  2.0, and the fail log SRAMs their read data registers by 0.98 to
+  1.01 ns. The chip's clock still reaches the block's ``vclk`` pin only.
+
+1.3 Changes in release 2.0
 --------------------------
 
 The following changes reach chip integration.
@@ -82,7 +104,7 @@ The following changes reach chip integration.
   (section 3).
 * Spare cell clusters stay in the base layers of both levels.
 
-1.3 Changes in release 1.1
+1.4 Changes in release 1.1
 --------------------------
 
 Release 1.1 added spare cell clusters to both levels, the release 1.0
@@ -158,7 +180,7 @@ to every flop, so the tester must hold them high during shift.
 5. Floorplan
 ============
 
-The block is a rectangle of 3,600 x 1,798 um with the formatter and
+The block is a rectangle of 3,600 x 1,816.9 um with the formatter and
 comparator pins on the south edge and every other pin on the north edge.
 The chip's process and temperature monitor sits in the keep-out at
 x = 1,400 to 1,700 um and the top 200 um of the block. The block places

@@ -575,14 +575,21 @@ cells (3,740 flops) in the partition and about 11,600 cells (3,433 flops)
 at the top, with every planned unit present. The plan's estimates were
 22,000 and 27,000 cells. The flop counts are near the plan, and the top's
 combinational logic is smaller than the estimate assumed. The planned
-sizes are therefore the measured ones, with nothing padded or cut. Every
-level starts at 62% utilization of its region, counting cells at the size
-of their scan twins and SRAMs.
+sizes are therefore the measured ones, with nothing padded or cut.
+
+Every level starts at no more than 62% utilization of its region. The
+start counts the synthesized cells at the size of their scan twins and
+the SRAMs. The region is the core of the partition, and at the top the
+strip north of the partitions less the keep-out. Spare cells and the
+cells that layout adds for repair are counted apart. Each outline is the
+fewest whole rows of 3.78 um that bring the start to 62% or below, which
+at these sizes puts it between 61.0% and 62.0% (section 10.7).
 
 10.2 Partition
 --------------
 
-The partition is 880 x 1,392.3 um (1.225 mm2). Its four 256x64 SRAMs are
+The partition is 880 x 1,404.9 um (1.236 mm2), with a core of 370 rows.
+Its four 256x64 SRAMs are
 turned to stand as columns in the north part, the even pair facing each
 other across one channel and the odd pair across another, so that the
 read logic sits in the channels and the data flows south to the FIFO,
@@ -595,13 +602,13 @@ stacked vias.
 10.3 Top
 --------
 
-The die is 3,600 x 1,798 um (6.47 mm2, 2.0 : 1). The four partitions
+The die is 3,600 x 1,816.9 um (6.54 mm2, 1.98 : 1). The four partitions
 stand side by side along the south edge, 20 um apart and 10 um from the
 side edges. The top's own region is the strip north of them less the
 keep-out. The side margins, the gaps between partitions and the south
 strip count as channels, each at most 40 um. The strip is the fewest
 whole rows that bring the measured cell and SRAM area to 62% of that
-region (373.4 um, 61.8%).
+region (379.7 um, 61.98%).
 
 The strip holds, from west to east, the following.
 
@@ -706,7 +713,11 @@ pgen_top   17,700  400 x 100 um      9         6         300    1.7%
 The clusters lie on a regular grid over the logic area, where a grid point
 counts when a 50 um window around it holds at least 40 standard cells
 after global placement and a row free of macros, blockages and the top's
-routing passage holds it. Two more clusters stand beside each unit most
+routing passage holds it. Of the points that count, the 17 in the
+partition and the 9 at the top whose windows hold the most cells take a
+cluster, so that the count stays fixed when placement spreads the logic
+(release 2.0 had 27 and 19 clusters, 540 and 380 cells, because its
+spread placement let more points count). Two more clusters stand beside each unit most
 likely to change, at its own cells nearest its centre: the AHB slave,
 bridge and loader at the top, and the compare stage and registers in the
 partition. Detailed placement then legalizes them with the other cells.
@@ -719,6 +730,59 @@ The release 1.1 fix of the bridge (section 7.2) needs two inverters, three
 ``sg13g2_nand2_1``, two ``sg13g2_nor2_1`` and three ``sg13g2_mux2_1``, and
 no flop, because the bridge's own abort flag carries the refusal. The two
 clusters beside the bridge and one beside the AHB slave hold them.
+
+10.7 Starting utilization and outline
+-------------------------------------
+
+The registers of the 300 Mvector/s grade raised the start to 62.5% in
+the partition and 63.2% in the top's region on the outline of release
+1.1. The library has no flop without a reset, synthesis keeps every
+register, and the partition's mutant score sits at its bar, so the area
+is not taken from the RTL. Release 2.1 takes what synthesis can give on
+paths with slack, then derives the outline again from the measured area.
+
+Synthesis runs at high effort. It trades the time left on each path for
+area, and at high effort it also builds the netlist at medium effort and
+keeps the better by its estimate of the layout, so the 6.666 ns clock
+decides what it may take. The following table gives the result on the
+specification's count (runs 25 and 26, ``make area-table``).
+
+==========================  ============  ============
+figure                      pgen_part     pgen_top
+==========================  ============  ============
+cells, release 2.0          19,038        11,966
+cells, release 2.1          19,006        11,669
+cells at scan size, 2.0     386,318 um2   313,815 um2
+cells at scan size, 2.1     384,190 um2   311,823 um2
+SRAMs                       372,722 um2   498,159 um2
+start on the 2.0 outline    62.34%        63.08%
+==========================  ============  ============
+
+The cell counts include the SRAMs and, at the top, the four partitions.
+The partition's height and the top's strip then grow by the fewest whole
+rows that bring each start to 62% or below. The width, the channels, the
+keep-out, the south buffer strip, the layers, the pin order on every
+edge, the SRAMs' places relative to their edges, the grid's pitch and the
+spare cells stay. The following table gives both outlines.
+
+==========================  ==================  ==================
+figure                      release 2.0         release 2.1
+==========================  ==================  ==================
+partition                   880 x 1,392.3 um    880 x 1,404.9 um
+partition core rows         366                 370
+partition start             62.52%              61.85%
+top strip                   373.4 um            379.7 um
+die                         3,600 x 1,798 um    3,600 x 1,816.9 um
+die area                    6.473 mm2           6.541 mm2
+top start                   63.23%              61.98%
+==========================  ==================  ==================
+
+The die-area goals are at most 1.24 mm2 for the partition and 6.6 mm2
+for the die. The floorplan stage of each level records the area that
+its outline was sized from, and ``make check-floorplan`` holds the start
+over the region to 61.0% to 62.0%, fails where one row fewer would still
+reach 62%, and holds the spare cells at 420 in the partition and 300 at
+the top.
 
 11. The 300 Mvector/s grade
 ===========================
@@ -981,7 +1045,7 @@ fail log, early clock at most for A_DOUT hold             2.22
 fail log, A_DOUT hold at the largest early clock          0.97
 fail log, inputs left at the largest early clock          4.19
 instruction, early clock for A_ADDR and A_REN hold, slow  0.73
-instruction, early clock for A_ADDR and A_REN hold, fast  0.39
+instruction, early clock aimed at, slow                   0.74
 instruction, read slack with the slow early clock         1.37
 instruction, A_DOUT hold with the slow early clock        1.03
 A_BIST_EN bound, instruction macros                       4.71
@@ -996,22 +1060,33 @@ A_BIST_EN bound, vector banks                             5.44
   read data keeps 0.97 ns of hold at the fast corner, and each input path
   into the SRAMs keeps at least 4.19 ns.
 * The instruction SRAMs are clocked early against the fetch and decode
-  registers by the hold that their address and read enable pins need on a
-  direct path, 0.73 ns at the slow corner and at least 0.39 ns at the fast
-  corner, and by no more than 0.75 ns at the slow corner. A larger skew
-  would take slack from the decode half with no gain. At 0.73 ns the read
-  into the pair register has 1.37 ns before its multiplexer and wires, and
-  1.03 ns of hold at the fast corner.
-* As built in run 24 the instruction SRAMs lead by 0.67 to 0.70 ns at the
-  slow corner and 0.29 to 0.31 ns at the fast corner, and the fail log
-  SRAMs by 1.05 ns and 0.44 ns (``make early-clocks``). A lead
-  taken from the tree's own branches shrinks with the buffers' delay, to
-  about 0.44 of its slow value at the fast corner, so 0.75 ns at the slow
-  corner gives no more than about 0.33 ns at the fast one: the 0.39 ns
-  above cannot be met together with the 0.75 ns cap. The direct address
-  and read enable paths keep up to 0.10 ns of hold repair at the fast
-  corner, which the flow adds and sign-off's hold check judges, so the
-  early clock replaces most of their hold padding but not all of it.
+  registers. At the slow corner the lead aims at 0.74 ns, inside 0.73 ns
+  to 0.75 ns: 0.73 ns is the hold that their address and read enable pins
+  need on a direct path, and a larger lead would take slack from the
+  decode half with no gain. At 0.73 ns the read into the pair register has
+  1.37 ns before its multiplexer and wires, and 1.03 ns of hold at the
+  fast corner.
+* The tree builds each early clock from a net of the macro's own branch
+  and one buffer beside the macro. It chooses the net on the registers'
+  mean arrival, measures the lead as the buffer goes in, moves the buffer
+  up the branch while the lead is short and puts trim buffers before it
+  while the lead is long, and trims again on the global routes. As built
+  in run 26 the instruction SRAMs lead by 0.77 to 0.81 ns at the slow
+  corner and 0.29 to 0.32 ns at the fast corner, and the fail log SRAMs
+  by 0.98 to 1.01 ns and 0.41 to 0.44 ns (``make early-clocks``). Each
+  lead is measured before the buffers that go in after it on the same
+  branch load its nets, and the routed wires differ from the estimates,
+  so between the builds of run 25 the routed leads of the instruction
+  SRAMs ranged from 0.57 to 0.81 ns with the same settings. The slow
+  window is missed by up to 0.06 ns, and this is listed as open.
+* A lead taken from the tree's own branches shrinks with the buffers'
+  delay to about 0.44 of its slow value at the fast corner, so no fast
+  figure can be set apart from the slow one. The rule at the fast corner
+  is therefore the paths' own: the address and read enable pins of the
+  instruction SRAMs meet hold at the fast corner by sign-off's hold
+  check, and the hold repair in line before them is counted by ``make
+  early-clocks``. As built in run 26 that repair is no cell at any of the
+  four SRAMs, with fast leads of 0.29 to 0.32 ns.
 * The vector banks in the partitions have no early clock.
 * The clock slew at every SRAM clock pin is at most 0.20 ns.
 * Each ``A_DOUT`` bit carries at most 10 fF, its one register input and
