@@ -163,7 +163,7 @@ foreach choice $choices {
     }
     incr stages
     set trim [placed_buffer $cts_early_trim_buffer ${name}_trim_$stages [expr {$x + [dbu [expr {5 * $stages}]]}] $y]
-    set trim_net [odb::dbNet_create [ord::get_db_block] ${name}_trim_$stages]
+    set trim_net [odb::dbNet_create [ord::get_db_block] ${name}_trim_${stages}_net]
     $trim_net setSigType CLOCK
     set input [$buffer findITerm A]
     set feed [$input getNet]
