@@ -73,6 +73,15 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 24   pgen_part  300, PASS        +0.546  0       +0.082  0         0     461,785  r24_release_2_0_signoff.rst
 24   pgen_top   sign-off PASS    +1.503  0       +0.064  1         0     380,786  r24_release_2_0_signoff.rst
 24   pgen_top   300, PASS        +0.169  0       +0.064  1         0     380,786  r24_release_2_0_signoff.rst
+25   pgen_part  detailed route   +0.473  0       +0.111  0         0     463,441  r25_outline_and_closure.rst
+25   pgen_top   detailed route   -0.248  -0.248  -0.055  2         0     n/a      r25_outline_and_closure.rst
+25   pgen_top   detailed route   -0.077  -0.077  +0.061  1         0     n/a      r25_outline_and_closure.rst
+25   pgen_top   sign-off slack   +0.114  0       +0.031  0         0     n/a      r25_outline_and_closure.rst
+25   pgen_top   sign-off slack   +0.151  0       +0.058  2         0     379,259  r25_outline_and_closure.rst
+26   pgen_part  sign-off PASS    +0.573  0       +0.126  0         0     463,441  r26_release_2_1_signoff.rst
+26   pgen_part  300, PASS        +0.539  0       +0.126  0         0     463,441  r26_release_2_1_signoff.rst
+26   pgen_top   sign-off PASS    +1.485  0       +0.058  2         0     379,259  r26_release_2_1_signoff.rst
+26   pgen_top   300, PASS        +0.151  0       +0.058  2         0     379,259  r26_release_2_1_signoff.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -113,4 +122,9 @@ build and logs were lost with the machine (``r17_release_1_1.rst``).
   all four configurations, whose flat timing found clock buffers without
   sinks
 * ``r24_release_2_0_signoff.rst``: release 2.0, one ``make signoff`` from
+  a clean clone and ``make release`` on all four configurations
+* ``r25_outline_and_closure.rst``: area by unit and cell class, synthesis
+  area recovery, both outlines derived again at the 62% start, and the
+  top's closure on them
+* ``r26_release_2_1_signoff.rst``: release 2.1, one ``make signoff`` from
   a clean clone and ``make release`` on all four configurations
