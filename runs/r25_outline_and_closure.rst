@@ -181,7 +181,9 @@ is about 3% slower than sign-off's. The path showed the cause: the
 ``scan_in[3]`` had become a delay cell. Build h keeps these 32 buffers
 from later repairs. Its flow timing is +0.128 ns and +0.019 ns, sign-off's
 +0.151 ns and +0.058 ns, and flat timing at 6.666 ns passes at +0.026 ns
-and +0.002 ns. It is commit ``c927b20``, which run 26 signed off.
+and +0.002 ns. Its settings are those of commit ``c927b20``. Run 26
+signed off ``44369a4``, whose layout differs from it only in the names of
+two nets (run 26, section 1).
 
 6. Overflow
 ===========
