@@ -11,6 +11,10 @@ ir_drop_pct = 1.5                  # half of the 3% per rail; the top takes the 
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+[power]                            # while the vectors stream, as the bench's workload measures them
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 [timing]
 max_delay_ns = 8.0
 
