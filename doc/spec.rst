@@ -1100,3 +1100,117 @@ A_BIST_EN bound, vector banks                             5.44
   each corner, reports the latest arrival at every SRAM's ``A_BIST_EN``
   and fails on any over its bound. The controller's idle cycle on each side of a change
   is margin on top of this bound.
+
+12. Power at the operating point
+================================
+
+12.1 Measurement window
+-----------------------
+
+Chip integration sizes the supply, the package and the static IR drop for
+the power while patterns run. Sign-off therefore measures power, and the
+static IR drop at that power, over the bench's workload window, from its
+``workload_from_ns`` to its ``workload_to_ns``. At 8 ns that is 34,832 ns
+to 48,648 ns, 1,728 cycles of the 57.9 us run. At 6.666 ns it is
+34,303 ns to 45,815 ns of 54.1 us. The rest of the run loads patterns and
+idles. Power is taken at the typical corner from the routed netlist with
+its parasitics, and each partition counts at the top with its own run.
+
+The following table gives release 2.1's layout measured both ways. The
+whole-run figures come from run 26 and the window figures from run 27, on
+the same layout.
+
+==============  ==============  ==============  ==========  ==========
+configuration   whole run       window          IR, run     IR, window
+==============  ==============  ==============  ==========  ==========
+pgen_part       12.47 mW        25.90 mW        0.041%      0.043%
+pgen_part_300   14.40 mW        31.08 mW        0.049%      0.052%
+pgen_top        66.84 mW        129.92 mW       0.062%      0.101%
+pgen_top_300    77.36 mW        155.71 mW       0.074%      0.121%
+==============  ==============  ==============  ==========  ==========
+
+While vectors stream, each partition draws about twice its whole-run
+average, and the top's own cells draw 26.31 mW against 16.94 mW. The top's
+figure includes the four partitions at 25.90 mW each.
+
+12.2 Registers that hold
+------------------------
+
+In the window an ungated ``sg13g2_sdfrbpq_1`` whose output never changes
+draws 5.37 uW, nearly all of it on its clock pin, and an
+``sg13g2_slgcp_1`` that stays off draws 1.87 uW (run 27, ``make
+power-table``). A held flop behind a closed gate draws only leakage. The
+saving of a group put behind gates is predicted from its window power P,
+its flop count n, its gate count g and the share d of window cycles in
+which the gates are expected to open:
+
+    saving = P (1 - d) - g (1.87 uW + 12 uW d) - 1.5 uW n d
+
+The second term is the gates' own draw, 12 uW being what an open gate adds
+at 8 ns. The third is the clock buffers that the tree puts after a gate to
+hold the 150 ps slew at the register pins, counted at 1.5 uW per flop
+while open, which is the top's clock tree power over its flops. The
+buffers that the gated flops no longer load in the main tree are not
+counted, so the prediction is low by that much. At 6.666 ns the gate and
+buffer terms are scaled by 1.2.
+
+The following table gives the groups that load on few cycles of the
+window, their power in run 27 at 250 Mvector/s, and the predicted
+savings at both grades. The groups' load shares come from ``make
+power-table``. None of them loads in the window but the issue copies,
+whose sequencer issues in 57.8% of window cycles, and the slot-address
+ring, each of whose 20 entries is written in one cycle of 20.
+
+===========================  =====  ========  =====  =====  ========  ========
+group                        flops  window    d      gates  saving    saving
+                                    power                   250       300
+===========================  =====  ========  =====  =====  ========  ========
+fail log slot addresses      400    2,636 uW  0.05   20     2,365 uW  2,838 uW
+fail log read data           128    691 uW    0      1      689 uW    827 uW
+fail log fail cycle          48     258 uW    0      1      256 uW    307 uW
+fail log lost count          32     176 uW    0      1      174 uW    209 uW
+fail mask retiming           136    733 uW    0      1      731 uW    877 uW
+sequencer load               42     227 uW    0      1      225 uW    270 uW
+loader access                110    590 uW    0      3      584 uW    701 uW
+host side on hclk            124    536 uW    0      4      528 uW    527 uW
+issue copies, data fields    168    927 uW    0.578  4      210 uW    253 uW
+top BIST                     59     316 uW    0      2      313 uW    375 uW
+top, sum                     1,247  7,090 uW         38     6,075 uW  7,183 uW
+pattern-load slave (each)    128    687 uW    0      4      679 uW    815 uW
+===========================  =====  ========  =====  =====  ========  ========
+
+The slot-address delay becomes a ring of 20 entries written one per cycle
+and read at the expect delay's tap, as the partition's expect delay is.
+Its write and read pointers add about 60 uW, counted in its saving. The
+fail log's read data loads on a host read and through MBIST. The fail
+cycle loads only where a fail record can be taken in the next cycle, and
+the fail mask retiming register only where a fail arrives or a held one
+must clear. The host side, the loader and the sequencer's load registers
+load on their own accesses, the issue copies' data fields on a valid
+issue, and the top's BIST only while MBIST is requested or active.
+
+Groups that load in most window cycles are not gated. These are the
+sequencer's cycle counter, its loop counters and the partition's
+pipeline registers behind the bank reads. In the partition the
+pattern-load slave alone reaches 0.1 mW, and it is taken only if the
+partition's mutants still meet their bars (Hoyoso-PGEN verification,
+section 3), since the bench is locked and the score sits at its bar.
+
+12.3 Power target
+-----------------
+
+The release's target is release 2.1's window power less the predicted
+savings. The following table gives it at each grade.
+
+================  ============  ============  ============
+configuration     release 2.1   saving        target
+================  ============  ============  ============
+pgen_part         25.90 mW      0.68 mW       25.22 mW
+pgen_part_300     31.08 mW      0.82 mW       30.27 mW
+pgen_top          129.92 mW     8.79 mW       121.13 mW
+pgen_top_300      155.71 mW     10.45 mW      145.26 mW
+================  ============  ============  ============
+
+The top's saving is its own groups' and four times the partition's. A
+group that falls short of its prediction is named in the run record of
+the release with its measured saving and the cause.
