@@ -1,6 +1,6 @@
-==================================================
+=====================================================
 Run 27: release 2.1 measured over the workload window
-==================================================
+=====================================================
 
 Run 27 measured the layout of release 2.1 (commit 44369a4, the build of
 run 26) again with the specification's power window. The limits of all
