@@ -1169,13 +1169,13 @@ fail log slot addresses      400    2,636 uW  0.05   20     2,365 uW  2,838 uW
 fail log read data           128    691 uW    0      1      689 uW    827 uW
 fail log fail cycle          48     258 uW    0      1      256 uW    307 uW
 fail log lost count          32     176 uW    0      1      174 uW    209 uW
-fail mask retiming           136    733 uW    0      1      731 uW    877 uW
+fail mask retiming           128    690 uW    0      4      682 uW    819 uW
 sequencer load               42     227 uW    0      1      225 uW    270 uW
 loader access                110    590 uW    0      3      584 uW    701 uW
 host side on hclk            124    536 uW    0      4      528 uW    527 uW
 issue copies, data fields    168    927 uW    0.578  4      210 uW    253 uW
 top BIST                     59     316 uW    0      2      313 uW    375 uW
-top, sum                     1,247  7,090 uW         38     6,075 uW  7,183 uW
+top, sum                     1,239  7,047 uW         41     6,026 uW  7,125 uW
 pattern-load slave (each)    128    687 uW    0      4      679 uW    815 uW
 ===========================  =====  ========  =====  =====  ========  ========
 
@@ -1184,8 +1184,8 @@ and read at the expect delay's tap, as the partition's expect delay is.
 Its write and read pointers add about 60 uW, counted in its saving. The
 fail log's read data loads on a host read and through MBIST. The fail
 cycle loads only where a fail record can be taken in the next cycle, and
-the fail mask retiming register only where a fail arrives or a held one
-must clear. The host side, the loader and the sequencer's load registers
+the fail mask retiming register, in four gates of 32 flops beside the
+partitions, only where a fail arrives or a held one must clear. The host side, the loader and the sequencer's load registers
 load on their own accesses, the issue copies' data fields on a valid
 issue, and the top's BIST only while MBIST is requested or active.
 
@@ -1207,8 +1207,8 @@ configuration     release 2.1   saving        target
 ================  ============  ============  ============
 pgen_part         25.90 mW      0.68 mW       25.22 mW
 pgen_part_300     31.08 mW      0.82 mW       30.27 mW
-pgen_top          129.92 mW     8.79 mW       121.13 mW
-pgen_top_300      155.71 mW     10.45 mW      145.26 mW
+pgen_top          129.92 mW     8.74 mW       121.18 mW
+pgen_top_300      155.71 mW     10.39 mW      145.32 mW
 ================  ============  ============  ============
 
 The top's saving is its own groups' and four times the partition's. A
