@@ -124,11 +124,22 @@ module pgen_plslave
   logic        write_invert;
   logic        write_mask;
   logic [CHANNELS-1:0] write_count;
+  logic        strobe_gclk;
 
   assign pl_reg_write = pl_valid && pl_write && !pl_addr[VECTOR_SPACE];
   assign pl_word      = pl_addr[7:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A select that is set is always seen as reg_write in the next cycle, so
+  // the gate opens to set the selects and once more to clear them
+  pgen_cg u_strobe_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (pl_reg_write || reg_write),
+    .test_enable (test_enable),
+    .gclk        (strobe_gclk)
+  );
+
+  always_ff @(posedge strobe_gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_map    <= '0;
       write_delay  <= 1'b0;
@@ -199,19 +210,38 @@ module pgen_plslave
   // Expect inversion and mask
   // ==========================================================================
 
-  // Plain enable flops with no clock gate of their own, so that the change
-  // stays inside these registers' fan-in cones in the routed partition
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic invert_gclk;
+  logic mask_gclk;
+
+  pgen_cg u_invert_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (write_invert),
+    .test_enable (test_enable),
+    .gclk        (invert_gclk)
+  );
+
+  always_ff @(posedge invert_gclk or negedge rst_n) begin
     if (!rst_n) begin
       expect_invert <= '0;
-      channel_mask  <= '0;
     end else begin
-      if (write_invert) begin
-        expect_invert <= req_wdata[CHANNELS-1:0];
-      end
-      if (write_mask) begin
-        channel_mask <= req_wdata[CHANNELS-1:0];
-      end
+      expect_invert <= req_wdata[CHANNELS-1:0];
+    end
+  end
+
+  pgen_cg u_mask_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (write_mask),
+    .test_enable (test_enable),
+    .gclk        (mask_gclk)
+  );
+
+  always_ff @(posedge mask_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_mask <= '0;
+    end else begin
+      channel_mask <= req_wdata[CHANNELS-1:0];
     end
   end
 
@@ -267,32 +297,60 @@ module pgen_plslave
   // registered at the SRAM pins (four cycles when the bank is free).
   logic        read_pending;
   logic [31:0] read_word;
+  logic        read_gclk;
+  logic        rdata_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      read_word    <= '0;
     end else begin
       read_pending <= reg_read;
-      if (reg_read) begin
-        read_word <= reg_rdata;
-      end
+    end
+  end
+
+  pgen_cg u_read_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (reg_read),
+    .test_enable (test_enable),
+    .gclk        (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= reg_rdata;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pl_ack   <= 1'b0;
-      pl_rdata <= '0;
+      pl_ack <= 1'b0;
     end else begin
       pl_ack <= reg_write || read_pending || (vec_grant && req_write) || vec_rvalid;
-      if (read_pending) begin
-        pl_rdata <= read_word;
-      end else if (vec_rvalid) begin
-        pl_rdata <= vec_rdata;
-      end else begin
-        pl_rdata <= '0;
-      end
+    end
+  end
+
+  // pl_rdata is 0 in every cycle in which pl_ack is 0, so the gate opens for
+  // each answer and for the cycle after it, in which the data returns to 0
+  pgen_cg u_rdata_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (read_pending || vec_rvalid || pl_ack),
+    .test_enable (test_enable),
+    .gclk        (rdata_gclk)
+  );
+
+  always_ff @(posedge rdata_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pl_rdata <= '0;
+    end else if (read_pending) begin
+      pl_rdata <= read_word;
+    end else if (vec_rvalid) begin
+      pl_rdata <= vec_rdata;
+    end else begin
+      pl_rdata <= '0;
     end
   end
 
