@@ -521,12 +521,38 @@ module pgen_top
 
   always_ff @(posedge vclk or negedge vrst_sync_n) begin
     if (!vrst_sync_n) begin
-      fail_mask_retimed  <= '0;
       fail_match_retimed <= '0;
     end else begin
-      fail_mask_retimed  <= part_fail_mask;
       fail_match_retimed <= part_fail_match;
     end
+  end
+
+  // Each partition's masks load only while a fail arrives or a held one
+  // must clear, so a mask that stays zero is never clocked
+  for (genvar p = 0; p < PARTS; p++) begin : g_fail_retime
+    logic             mask_load;
+    logic             mask_clk;
+    logic [SLOTS-1:0] mask;
+
+    assign mask_load = |part_fail_mask[SLOTS*p +: SLOTS] || |mask;
+
+    pgen_cg u_mask_gate (
+      .clk         (vclk),
+      .rst_n       (vrst_sync_n),
+      .enable      (mask_load),
+      .test_enable (scan_en),
+      .gclk        (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk or negedge vrst_sync_n) begin
+      if (!vrst_sync_n) begin
+        mask <= '0;
+      end else begin
+        mask <= part_fail_mask[SLOTS*p +: SLOTS];
+      end
+    end
+
+    assign fail_mask_retimed[SLOTS*p +: SLOTS] = mask;
   end
 
   // ==========================================================================
