@@ -61,6 +61,12 @@ pgen_top_MACROS       := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2
 pgen_top_BLACK_BOXES  := pgen_part
 pgen_top_BLOCKS       := pgen_part
 
+# Stages after the detailed route, by level: the final database is built
+# from the last of them
+pgen_part_ECO_STAGES  :=
+pgen_top_ECO_STAGES   := 5_3_early_trim
+routed_database = $(BUILD)/$(1)/$(lastword 5_2_detail_route $($(1)_ECO_STAGES)).odb
+
 # Partition views that a level places as blocks
 block_views   = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef \
                   $(foreach corner,$(CORNERS),$(BUILD)/$(block)/abstract/$(block)_$(corner).lib))
@@ -139,6 +145,10 @@ $(BUILD)/%/sig/global_route.sig: FORCE
 $(BUILD)/%/sig/detail_route.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design,$*) > $(@D)/detail_route.settings
 	$(call signature,$*,flow/common.tcl flow/detail_route.tcl $(@D)/detail_route.settings)
+
+$(BUILD)/%/sig/early_trim.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,design|cts|route|early,$*) > $(@D)/early_trim.settings
+	$(call signature,$*,flow/common.tcl flow/early_trim.tcl tools/route_length.tcl $(@D)/early_trim.settings $(call sdc_files,$*))
 
 $(BUILD)/%/sig/final.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design|final,$*) > $(@D)/final.settings
@@ -240,8 +250,15 @@ $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/4_2_cts_repair.odb $(BUILD)/%/sig/gl
 $(BUILD)/%/5_2_detail_route.odb: $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/sig/detail_route.sig
 	$(call layout_stage,detail_route,$<,$@)
 
+# Early clocks trimmed on the routed wires, with the leads measured in the
+# functional mode as make early-clocks measures them
+$(BUILD)/%/5_3_early_trim.odb: $(BUILD)/%/5_2_detail_route.odb $(BUILD)/%/sig/early_trim.sig
+	@mkdir -p $(@D)/logs $(@D)/reports
+	env $(call pnr_env,$*) INPUT=$< OUTPUT=$@ MODE_SDC=$(call mode_sdc,$*,func) \
+	    $(PNR_RUN) -log $(@D)/logs/5_3_early_trim.log flow/early_trim.tcl
+
 # Fill and the final database; the same session writes the DEF and netlist
-$(BUILD)/%/final.odb: $(BUILD)/%/5_2_detail_route.odb $(BUILD)/%/sig/final.sig
+$(BUILD)/%/final.odb: $$(call routed_database,$$*) $(BUILD)/%/sig/final.sig
 	$(call layout_stage,final,$<,$@)
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
@@ -278,6 +295,7 @@ $(eval $(call stage_report,4_1_cts,placement))
 $(eval $(call stage_report,4_2_cts_repair,placement))
 $(eval $(call stage_report,5_1_global_route,global_routing,5_1_global_route))
 $(eval $(call stage_report,5_2_detail_route,extraction,5_1_global_route,route_drc.rpt))
+$(eval $(call stage_report,5_3_early_trim,extraction,5_1_global_route,early_trim_drc.rpt))
 $(eval $(call stage_report,final,extraction,5_1_global_route,route_drc.rpt))
 
 # Layout picture of the routed design
@@ -305,7 +323,7 @@ $(PART)/abstract/pgen_part_%.lib: $(PART)/final.odb $(PART)/sig/abstract.sig
 
 B := $(BUILD)/$(LEVEL)
 placed = $(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/reports/timing_place.txt $(BUILD)/$(1)/reports/congestion.txt
-routed = $(call placed,$(1)) $(foreach stage,4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route,\
+routed = $(call placed,$(1)) $(foreach stage,4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route $($(1)_ECO_STAGES),\
            $(BUILD)/$(1)/$(stage).odb $(BUILD)/$(1)/reports/$(stage).txt)
 finished = $(call routed,$(1)) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/reports/final.txt $(BUILD)/$(1)/final.gds \
            $(BUILD)/$(1)/reports/final.png

@@ -168,6 +168,22 @@ set route_setup_margin         0.20
 set route_diode                sg13g2_antennanp
 set route_antenna_margin       20
 
+# Early clock trim on the routed wires
+# An aimed lead outside the window about its amount is trimmed to within the
+# tolerance of it. The rate is the slow lead lost per micron of detour on an
+# early buffer's output net, 0.14 to 0.28 ps/um on release 2.1's routed top.
+# Where the router cannot lay a detour, sg13g2_buf_4 is the early buffer's
+# slower size: behind a trim buffer it added 0.011 ns, where sg13g2_buf_2
+# and sg13g2_buf_1 unload the trim buffer by as much as they add.
+set early_trim_window          0.01
+set early_trim_tolerance       0.005
+set early_trim_detour_rate     0.00022
+set early_trim_detour_limit    600.0
+set early_trim_length_margin   5.0
+set early_trim_buffer          sg13g2_buf_4
+set early_trim_rounds          6
+set early_trim_clock_slew      0.20
+
 # Final
 set final_fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
