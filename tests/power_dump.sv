@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// power_dump.sv : the locked bench with a VCD of the registers that the
+// power table counts (make power-table, tools/power_sim.mk)
+// ----------------------------------------------------------------------------
+// The dump holds the top's own signals, its units and one partition,
+// u_part0, the partition that the partition's sign-off measures. The file
+// comes from +power_vcd=PATH.
+
+`timescale 1ns/1ps
+
+module pgen_power_dump;
+
+  pgen_tb tb ();
+
+  initial begin
+    string path;
+    if (!$value$plusargs("power_vcd=%s", path)) begin
+      $display("power_dump: +power_vcd=PATH is missing");
+      $finish;
+    end
+    $dumpfile(path);
+    $dumpvars(1, tb.vclk, tb.hclk);
+    $dumpvars(1, tb.dut);
+    $dumpvars(0, tb.dut.u_rst, tb.dut.u_ahb, tb.dut.u_bridge, tb.dut.u_loader, tb.dut.u_seq,
+              tb.dut.u_shadow, tb.dut.u_flog, tb.dut.u_tbist, tb.dut.u_part0);
+  end
+
+endmodule
