@@ -387,3 +387,4 @@ FORCE:
 include checks/checks.mk
 include ci.mk
 include handoff.mk
+include power.mk
