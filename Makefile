@@ -405,3 +405,4 @@ FORCE:
 include checks/checks.mk
 include ci.mk
 include handoff.mk
+include power.mk
