@@ -1,25 +1,6 @@
 # -----------------------------------------------------------------------------
 # power.mk : power table by unit, cell class, register group and clock tree
 # -----------------------------------------------------------------------------
-# make power-table tables sign-off's per-instance power of all four
-# configurations, each over the workload window of its sign-off run and,
-# where POWER_WHOLE names them, beside whole runs of the same layout. The
-# register loads come from the locked bench's workload run on the RTL at
-# each grade's period (tools/power_sim.mk). After make signoff the defaults
-# find everything; release 2.1's window runs beside its run 26, for one:
-#
-#   make power-table POWER_SIGNOFF=/var/cache/pgen/r27 \
-#       POWER_RUN_pgen_part=/var/cache/pgen/r27/full_pgen_part \
-#       POWER_RUN_pgen_part_300=/var/cache/pgen/r27/full_pgen_part_300 \
-#       POWER_RUN_pgen_top=/var/cache/pgen/r27/win_pgen_top \
-#       POWER_RUN_pgen_top_300=/var/cache/pgen/r27/win_pgen_top_300 \
-#       POWER_WHOLE=/var/cache/pgen/clean28_build/signoff \
-#       POWER_NETLIST_pgen_part=/var/cache/pgen/clean28_build/pgen_part/final.v \
-#       POWER_NETLIST_pgen_top=/var/cache/pgen/clean28_build/pgen_top/final.v
-#
-# The top's table counts each partition with the power_mw of the partition's
-# run of the same grade, as the top's report does, and fails where its total
-# misses that report's power_mw by more than 0.1%.
 
 include tools/power_sim.mk
 

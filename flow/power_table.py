@@ -1,22 +1,6 @@
 # -----------------------------------------------------------------------------
-# power_table.py : sign-off power by unit, cell class, register group and
-# clock tree, over the workload window and over the whole run
+# power_table.py : sign-off power by unit, class, group and tree
 # -----------------------------------------------------------------------------
-# Reads sign-off's per-instance power (power/instances.tsv), its activity
-# (activity/activity.tcl), its report (report.json) and the bench's output
-# (activity/run.log) of one configuration, the routed netlist of its level,
-# and the register loads of an RTL run of the same workload
-# (flow/register_loads.py). Every input that is named must be read whole:
-# a missing file, a line that does not parse, an instance that the netlist
-# lacks, a group that the RTL run lacks or totals that miss the report's by
-# more than 0.1% end the script with FAIL and exit 1, and no figure is
-# printed for them.
-#
-#   power_table.py --config pgen_top --level pgen_top --netlist build/pgen_top/final.v \
-#       --lef STDCELL.lef SRAM.lef ... --block pgen_part=build/pgen_part/final.v \
-#       --window build/signoff/pgen_top --block-report pgen_part=build/signoff/pgen_part/report.json \
-#       [--whole DIR --whole-block-report pgen_part=DIR/report.json] \
-#       --loads build/power/loads_8.tsv --output build/pgen_top/reports/power_table_pgen_top.txt
 
 import argparse
 import json

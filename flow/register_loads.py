@@ -1,20 +1,9 @@
 # -----------------------------------------------------------------------------
 # register_loads.py : cycles in which each RTL register takes a new value
 # -----------------------------------------------------------------------------
-# Reads a VCD of the bench's workload run and counts, for each register, the
-# rising edges of each clock at which its value changes, over the bench's
-# workload window (the FIGURE lines that the bench prints) and over the whole
-# run. A register is a variable of the VCD: the elements of an unpacked array
-# count as one register, generate scopes such as g_entry[2] stay in its name.
-# A group strips every index, generate scopes too, as the power table's
-# netlist groups do, and counts the edges at which any of its registers
-# changes. A change counts at an edge when the value at the end of the edge's
-# time step differs from the value before it, so zero-delay updates at the
-# edge count and asynchronous resets between edges do not.
-#
-#   register_loads.py --vcd RUN.vcd --scope pgen_power_dump.tb.dut \
-#       --clock vclk=pgen_power_dump.tb.vclk --clock hclk=pgen_power_dump.tb.hclk \
-#       --bench-log RUN.log --output loads.tsv
+# A change counts at an edge when the value at the end of the edge's time
+# step differs from the value before it, so asynchronous resets between
+# edges do not count.
 
 import argparse
 import re

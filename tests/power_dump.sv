@@ -1,10 +1,6 @@
 // ----------------------------------------------------------------------------
-// power_dump.sv : the locked bench with a VCD of the registers that the
-// power table counts (make power-table, tools/power_sim.mk)
+// power_dump.sv : bench wrapper dumping the registers to a VCD
 // ----------------------------------------------------------------------------
-// The dump holds the top's own signals, its units and one partition,
-// u_part0, the partition that the partition's sign-off measures. The file
-// comes from +power_vcd=PATH.
 
 `timescale 1ns/1ps
 
