@@ -1,10 +1,8 @@
 # -----------------------------------------------------------------------------
 # power_sim.mk : simulator command of the power table's register loads
 # -----------------------------------------------------------------------------
-# The locked bench's workload run on the RTL, wrapped by tests/power_dump.sv,
-# which dumps the top's registers and those of u_part0 to a VCD. The
-# simulator is named here alone. +vcd_arrays puts unpacked arrays, such as
-# the fail log's address stages and the sequencer's stack, into the dump.
+# +vcd_arrays puts unpacked arrays, such as the fail log's address stages,
+# into the dump.
 
 POWER_SIM         := poppy
 POWER_SIM_VERSION := $(shell $(POWER_SIM) --version 2>/dev/null | head -1)
