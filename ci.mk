@@ -69,7 +69,7 @@ ci-checks: ci-flow
 
 SIGNOFF_CONFIGS := pgen_part pgen_top pgen_part_300 pgen_top_300
 SIGNOFF_CHECKS  := scan-sim-pgen_part scan-sim-pgen_top xcheck flat-timing flat-timing-300 area-table check-floorplan \
-                   bist-enable equiv-pgen_part equiv-pgen_top checks-bad
+                   bist-enable equiv-pgen_part equiv-pgen_top checks-bad power-table power-table-bad
 
 .PHONY: signoff signoff-runs signoff-checks $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_CHECKS)
 

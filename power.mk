@@ -51,7 +51,7 @@ power-table: $(POWER_WORK)/loads_8.tsv $(POWER_WORK)/loads_6.666.tsv
 	$(foreach config,$(POWER_CONFIGS),$(call power_table_run,$(config)) &&) true
 
 # The table must refuse a cut-off table of instance power, on that fault
-power-table-bad:
+power-table-bad: $(POWER_WORK)/loads_8.tsv
 	@mkdir -p $(POWER_WORK)/bad && rm -f $(POWER_WORK)/bad/power_table.txt
 	! $(PYTHON) flow/power_table.py --config pgen_part --level pgen_part --netlist $(POWER_NETLIST_pgen_part) \
 	    --lef $(call power_lefs,pgen_part) --window $(POWER_RUN_pgen_part) --instances $(POWER_BAD_CASE) \
