@@ -132,10 +132,12 @@ set cts_block_tolerance        0.07
 # pins' hold at the fast corner rests on it alone
 set cts_block_lead             0.08
 set cts_block_chain_limit      8
-# Fail log macros at least 0.75 ns ahead of their capture registers, the
-# instruction macros aimed at the middle of their window at the slow corner
-# (specification, section 11)
-set cts_early_macros           {*u_flog_*.u_macro 1.00 least *u_iram_*.u_macro 0.74 aim}
+# Fail log macros at least 1.05 ns ahead of their capture registers, inside
+# their 0.75 to 1.25 ns window, since at 1.00 ns the read into read_data
+# missed by 0.11 ns once the partition's gates moved the tree. The
+# instruction macros are aimed at the middle of their window at the slow
+# corner (specification, section 11).
+set cts_early_macros           {*u_flog_*.u_macro 1.10 least *u_iram_*.u_macro 0.74 aim}
 set cts_early_clock_pins       {A_CLK A_BIST_CLK}
 # Registers that each early macro group leads
 set early_clock_captures       {*u_flog_*.u_macro u_flog.read_data* *u_iram_*.u_macro u_seq.pair_*}
