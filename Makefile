@@ -64,7 +64,7 @@ pgen_top_BLOCKS       := pgen_part
 # Stages after the detailed route, by level: the final database is built
 # from the last of them
 pgen_part_ECO_STAGES  :=
-pgen_top_ECO_STAGES   := 5_3_early_trim
+pgen_top_ECO_STAGES   := 5_3_early_trim 5_4_hold_eco
 routed_database = $(BUILD)/$(1)/$(lastword 5_2_detail_route $($(1)_ECO_STAGES)).odb
 
 # Partition views that a level places as blocks
@@ -149,6 +149,10 @@ $(BUILD)/%/sig/detail_route.sig: FORCE
 $(BUILD)/%/sig/early_trim.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design|cts|route|early,$*) > $(@D)/early_trim.settings
 	$(call signature,$*,flow/common.tcl flow/early_trim.tcl tools/route_length.tcl $(@D)/early_trim.settings $(call sdc_files,$*))
+
+$(BUILD)/%/sig/hold_eco.sig: FORCE
+	@mkdir -p $(@D); $(call settings_of,design|route|hold,$*) > $(@D)/hold_eco.settings
+	$(call signature,$*,flow/common.tcl flow/hold_eco.tcl tools/route_length.tcl $(@D)/hold_eco.settings $(call sdc_files,$*))
 
 $(BUILD)/%/sig/final.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design|final,$*) > $(@D)/final.settings
@@ -257,6 +261,12 @@ $(BUILD)/%/5_3_early_trim.odb: $(BUILD)/%/5_2_detail_route.odb $(BUILD)/%/sig/ea
 	env $(call pnr_env,$*) INPUT=$< OUTPUT=$@ MODE_SDC=$(call mode_sdc,$*,func) \
 	    $(PNR_RUN) -log $(@D)/logs/5_3_early_trim.log flow/early_trim.tcl
 
+# Hold at the partitions' input pins repaired on the routed wires
+$(BUILD)/%/5_4_hold_eco.odb: $(BUILD)/%/5_3_early_trim.odb $(BUILD)/%/sig/hold_eco.sig
+	@mkdir -p $(@D)/logs $(@D)/reports
+	env $(call pnr_env,$*) INPUT=$< OUTPUT=$@ MODE_SDC=$(call mode_sdc,$*,func) \
+	    $(PNR_RUN) -log $(@D)/logs/5_4_hold_eco.log flow/hold_eco.tcl
+
 # Fill and the final database; the same session writes the DEF and netlist
 $(BUILD)/%/final.odb: $$(call routed_database,$$*) $(BUILD)/%/sig/final.sig
 	$(call layout_stage,final,$<,$@)
@@ -296,6 +306,7 @@ $(eval $(call stage_report,4_2_cts_repair,placement))
 $(eval $(call stage_report,5_1_global_route,global_routing,5_1_global_route))
 $(eval $(call stage_report,5_2_detail_route,extraction,5_1_global_route,route_drc.rpt))
 $(eval $(call stage_report,5_3_early_trim,extraction,5_1_global_route,early_trim_drc.rpt))
+$(eval $(call stage_report,5_4_hold_eco,extraction,5_1_global_route,hold_eco_drc.rpt))
 $(eval $(call stage_report,final,extraction,5_1_global_route,route_drc.rpt))
 
 # Layout picture of the routed design

@@ -132,12 +132,10 @@ set cts_block_tolerance        0.07
 # pins' hold at the fast corner rests on it alone
 set cts_block_lead             0.08
 set cts_block_chain_limit      8
-# Fail log macros at least 1.05 ns ahead of their capture registers, inside
-# their 0.75 to 1.25 ns window, since at 1.00 ns the read into read_data
-# missed by 0.11 ns once the partition's gates moved the tree. The
-# instruction macros are aimed at the middle of their window at the slow
-# corner (specification, section 11).
-set cts_early_macros           {*u_flog_*.u_macro 1.10 least *u_iram_*.u_macro 0.74 aim}
+# Fail log macros at least 0.75 ns ahead of their capture registers, the
+# instruction macros aimed at the middle of their window at the slow corner
+# (specification, section 11)
+set cts_early_macros           {*u_flog_*.u_macro 1.00 least *u_iram_*.u_macro 0.74 aim}
 set cts_early_clock_pins       {A_CLK A_BIST_CLK}
 # Registers that each early macro group leads
 set early_clock_captures       {*u_flog_*.u_macro u_flog.read_data* *u_iram_*.u_macro u_seq.pair_*}
@@ -185,6 +183,11 @@ set early_trim_length_margin   5.0
 set early_trim_buffer          sg13g2_buf_4
 set early_trim_rounds          6
 set early_trim_clock_slew      0.20
+
+# Hold at the partitions' input pins on the routed wires
+set hold_eco_margin            0.05
+set hold_eco_buffer            sg13g2_dlygate4sd1_1
+set hold_eco_rounds            2
 
 # Final
 set final_fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
