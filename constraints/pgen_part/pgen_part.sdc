@@ -208,17 +208,17 @@ set_output_delay {*}$vclk_mean -min 0.0 [get_ports {fail_mask fail_match}]
 # head flop changed the partition's pins in the functional mode, so its
 # scan_in ports drive these pins directly and the top's own timing judges
 # that path.
-# The earliest arrival is 0.15 ns. The top times the hold of these pins
-# against the partition's views, where the route from the die's port is
-# known, but its repair left five pins 0.01 to 0.04 ns short at the fast
-# corner with 0.25 ns assumed here, while their setup kept 0.53 ns at the
-# slow corner. A partition that assumed 0.0 ns put a 0.63 ns delay cell
-# behind each scan_in pin at the slow corner, which the top then paid for
-# in setup on every chain, also where its route needed none.
+# The earliest arrival is 0.25 ns. The top times the hold of these pins
+# against the partition's views and repairs it there, where the route from
+# the die's port is known: at the fast corner the placed top delivers them
+# -0.02 to 0.09 ns after this level's mean clock, with 0.10 to 0.30 ns of
+# hold to spare at the pins. A partition that assumed 0.0 ns put a 0.63 ns
+# delay cell behind each scan_in pin at the slow corner, which the top then
+# paid for in setup on every chain, also where its route needed none.
 set scan_in_budget  [dict get {250 3.4 300 2.1} $grade]
 set scan_out_budget [dict get {250 2.8 300 1.5} $grade]
 set_input_delay  {*}$vclk_mean -max $scan_in_budget [get_ports scan_in]
-set_input_delay  {*}$vclk_mean -min 0.15 [get_ports scan_in]
+set_input_delay  {*}$vclk_mean -min 0.25 [get_ports scan_in]
 set_output_delay {*}$vclk_mean -max $scan_out_budget [get_ports scan_out]
 set_output_delay {*}$vclk_mean -min 0.0 [get_ports scan_out]
 
