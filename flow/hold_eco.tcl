@@ -17,7 +17,7 @@ foreach {layer adjustment} $route_adjustments {
 # The global route's repair leaves these pins its margin, but the routed
 # wires and the partitions' clock pins move their hold by as much again.
 # Each pin short of the margin at the fast corner gets a delay cell in
-# front of it. Their setup at the slow corner is left to the stage reports
+# front of it, but for nets that the placement keeps as they are. Their setup at the slow corner is left to the stage reports
 # and sign-off, since one session extracts one corner.
 
 set block_masters [split_words $::env(BLOCKS)]
@@ -30,7 +30,7 @@ proc short_pins {} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} {
         continue
       }
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
