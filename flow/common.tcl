@@ -128,6 +128,33 @@ proc extract_routed {spef} {
   read_spef $spef
 }
 
+# Nets whose only loads are partition input pins, and that no stage keeps
+proc block_input_nets {} {
+  set masters [split_words $::env(BLOCKS)]
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set block_loads 0
+    set other_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] in $masters} {
+        incr block_loads
+      } else {
+        incr other_loads
+      }
+    }
+    if {$block_loads > 0 && $other_loads == 0} {
+      lappend names $net
+    }
+  }
+  return $names
+}
+
 proc save_design {} {
   write_db $::env(OUTPUT)
 }

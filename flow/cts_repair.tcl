@@ -14,7 +14,17 @@ estimate_parasitics -placement
 # hold repair pads them with delay cells; the margin covers the later wires.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
+# Hold at the partitions' input pins waits for the routed wires
+# (hold_eco.tcl): padded here for the margin, a scan_in pin took a 0.77 ns
+# delay cell and then missed setup at the slow corner
+set block_inputs [block_input_nets]
+foreach net $block_inputs {
+  $net setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_percent
+foreach net $block_inputs {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement
 

@@ -187,7 +187,7 @@ set early_trim_clock_slew      0.20
 # Hold at the partitions' input pins on the routed wires
 set hold_eco_margin            0.05
 set hold_eco_buffer            sg13g2_dlygate4sd1_1
-set hold_eco_rounds            2
+set hold_eco_rounds            3
 
 # Final
 set final_fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
