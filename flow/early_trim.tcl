@@ -62,6 +62,16 @@ proc lead_of {leads inst} {
   return [lindex [dict get $leads [$inst getName]] 2]
 }
 
+# The trim buffer that drives an early buffer, if any
+proc trim_buffer_before {buffer} {
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *_trim_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc routed_length {net} {
   set wire [$net getWire]
   return [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]
@@ -87,16 +97,19 @@ set antenna_before [check_antennas]
 # no other sink shares. The first length comes from the measured rate, later
 # ones from the macro's own last two measurements. Where the router cannot
 # lay the length asked, a buffer with a private input net takes the slower
-# size. Leads inside the window, and short ones, are left as they are.
+# size. A short lead loses the trim buffer in front of its early buffer
+# and is trimmed again. Leads inside the window are left as they are.
 
 set history {}
 set asked {}
 set limited {}
+set advanced {}
 set drc_report $report_dir/early_trim_drc.rpt
 file delete $drc_report
 for {set round 1} {$round <= $early_trim_rounds} {incr round} {
   set detours {}
   set resized {}
+  set shortened {}
   foreach entry $early_macros {
     lassign $entry inst registers early rule
     set name [$inst getName]
@@ -112,7 +125,14 @@ for {set round 1} {$round <= $early_trim_rounds} {incr round} {
     set buffer [early_buffer_of $inst]
     set net [[$buffer findITerm X] getNet]
     set length [routed_length $net]
+    # A short lead loses the trim buffer in front of its early buffer, if
+    # it has one, and is trimmed again from there
     if {![dict exists $asked $name] && $miss < 0} {
+      if {$name ni $advanced && [trim_buffer_before $buffer] ne ""} {
+        lappend advanced $name
+        lappend shortened [list $name $buffer]
+        continue
+      }
       puts [format "early trim: %s leads by %.3f ns, short of %.3f ns, left as it is" $name $lead $early]
       lappend limited $name
       continue
@@ -148,7 +168,7 @@ for {set round 1} {$round <= $early_trim_rounds} {incr round} {
     }
     lappend detours [list $name $net $target]
   }
-  if {[llength $detours] == 0 && [llength $resized] == 0} {
+  if {[llength $detours] == 0 && [llength $resized] == 0 && [llength $shortened] == 0} {
     break
   }
 
@@ -161,6 +181,13 @@ for {set round 1} {$round <= $early_trim_rounds} {incr round} {
     lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
     lappend detours [list $name [[$buffer findITerm X] getNet] [dict get $asked $name]]
     puts "early trim: round $round, [$buffer getName] to $early_trim_buffer"
+  }
+  foreach entry $shortened {
+    lassign $entry name buffer
+    set trim [[trim_buffer_before $buffer] getName]
+    remove_buffers [get_cells $trim]
+    lappend touched [[$buffer findITerm A] getNet]
+    puts "early trim: round $round, $trim taken out before [$buffer getName]"
   }
   global_route -end_incremental
   foreach detour $detours {

@@ -178,7 +178,7 @@ set route_antenna_margin       20
 set early_trim_window          0.01
 set early_trim_tolerance       0.005
 set early_trim_detour_rate     0.00022
-set early_trim_detour_limit    600.0
+set early_trim_detour_limit    500.0
 set early_trim_length_margin   5.0
 set early_trim_buffer          sg13g2_buf_4
 set early_trim_rounds          6
