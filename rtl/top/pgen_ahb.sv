@@ -5,6 +5,7 @@
 module pgen_ahb (
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        test_enable,
 
   // AHB-Lite slave
   input  logic        ahb_hsel,
@@ -60,15 +61,24 @@ module pgen_ahb (
   logic        readyout;
   logic        resp;
   logic [31:0] rdata;
+  logic        address_clk;
 
   assign take = ahb_hsel && ahb_htrans[1] && ahb_hready;
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
+  pgen_cg u_address_gate (
+    .clk         (hclk),
+    .rst_n       (hrst_n),
+    .enable      (phase == PHASE_IDLE && take),
+    .test_enable (test_enable),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge hrst_n) begin
     if (!hrst_n) begin
       word_addr <= '0;
       write     <= 1'b0;
       size_ok   <= 1'b0;
-    end else if (phase == PHASE_IDLE && take) begin
+    end else begin
       word_addr <= ahb_haddr[15:2];
       write     <= ahb_hwrite;
       size_ok   <= ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
@@ -151,17 +161,31 @@ module pgen_ahb (
   assign status_rise = status_sync & ~status_last;
   assign hreg_write  = phase == PHASE_DECODE && !refuse && hreg_target && write;
 
+  logic scratch_clk;
+
+  pgen_cg u_scratch_gate (
+    .clk         (hclk),
+    .rst_n       (hrst_n),
+    .enable      (hreg_write && hreg_index == 3'd1),
+    .test_enable (test_enable),
+    .gclk        (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      scratch <= '0;
+    end else begin
+      scratch <= ahb_hwdata;
+    end
+  end
+
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
-      scratch     <= '0;
       irq_enable  <= '0;
       irq_status  <= '0;
       status_last <= '0;
     end else begin
       status_last <= status_sync;
-      if (hreg_write && hreg_index == 3'd1) begin
-        scratch <= ahb_hwdata;
-      end
       if (hreg_write && hreg_index == 3'd2) begin
         irq_enable <= ahb_hwdata[2:0];
       end
@@ -202,7 +226,6 @@ module pgen_ahb (
       phase    <= PHASE_IDLE;
       readyout <= 1'b0;
       resp     <= 1'b0;
-      rdata    <= '0;
     end else begin
       case (phase)
         PHASE_IDLE: begin
@@ -218,7 +241,6 @@ module pgen_ahb (
             phase <= PHASE_ERROR;
           end else if (hreg_target) begin
             readyout <= 1'b1;
-            rdata    <= hreg_rdata;
             phase    <= PHASE_IDLE;
           end else if (host_ready) begin
             phase <= PHASE_BRIDGE;
@@ -230,7 +252,6 @@ module pgen_ahb (
             phase <= PHASE_ERROR;
           end else if (host_done) begin
             readyout <= 1'b1;
-            rdata    <= host_rdata;
             phase    <= PHASE_IDLE;
           end
         end
@@ -239,6 +260,31 @@ module pgen_ahb (
           phase    <= PHASE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Read data, loaded with an OKAY response that ends a read or a write
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign rdata_load = (phase == PHASE_DECODE && !refuse && hreg_target)
+                      || (phase == PHASE_BRIDGE && host_done && !host_error);
+
+  pgen_cg u_rdata_gate (
+    .clk         (hclk),
+    .rst_n       (hrst_n),
+    .enable      (rdata_load),
+    .test_enable (test_enable),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      rdata <= '0;
+    end else if (phase == PHASE_BRIDGE) begin
+      rdata <= host_rdata;
+    end else begin
+      rdata <= hreg_rdata;
     end
   end
 

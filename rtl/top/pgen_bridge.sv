@@ -6,6 +6,7 @@ module pgen_bridge (
   // hclk half
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        test_enable,
   input  logic        host_start,
   input  logic [13:0] host_addr,
   input  logic        host_write,
@@ -96,13 +97,23 @@ module pgen_bridge (
     end
   end
 
-  // Payload, loaded only from an idle handshake and never reset
-  always_ff @(posedge hclk) begin
-    if (start) begin
-      payload_addr  <= host_addr;
-      payload_write <= host_write;
-      payload_wdata <= host_wdata;
-    end
+  // Payload, loaded only from an idle handshake and never reset. Its gate is
+  // kept shut during reset, so that the vclk half may still take the held
+  // payload while hclk is in reset.
+  logic payload_clk;
+
+  pgen_cg u_payload_gate (
+    .clk         (hclk),
+    .rst_n       (1'b1),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gclk        (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    payload_addr  <= host_addr;
+    payload_write <= host_write;
+    payload_wdata <= host_wdata;
   end
 
   // ==========================================================================

@@ -12,7 +12,9 @@ module pgen_flog
   // Fail return and slot addresses
   input  logic                      clear,
   input  logic [DELAY_W-1:0]        expect_delay,
+  input  logic [DELAY_W-1:0]        expect_delay_next,
   input  logic [PARTS*SLOTS-1:0]    fail_mask,
+  input  logic                      fail_next,
   input  logic [VADDR_W-1:0]        slot_addr0,
   input  logic [VADDR_W-1:0]        slot_addr1,
   input  logic [CYCLE_W-1:0]        cycle,
@@ -48,26 +50,66 @@ module pgen_flog
   // Slot address delay
   // ==========================================================================
 
-  // Stage k holds the shadow's slot pair of k + 1 cycles ago. A slot leaves
-  // the shadow one cycle before its fmt_ edge and its fail mask reaches the
-  // retiming register E + 3 cycles after that edge, so the tap is E + 4.
-  logic [2*VADDR_W-1:0] addr_stage [ADDR_STAGES];
+  // The ring holds the shadow's slot pairs of the last ADDR_STAGES cycles,
+  // one entry written a cycle. A slot leaves the shadow one cycle before its
+  // fmt_ edge and its fail mask reaches the retiming register E + 3 cycles
+  // after that edge, so the tap is the pair of E + 4 cycles before the
+  // latest. Entries reset to 0, so that an entry not yet written reads 0.
+  logic [4:0]           addr_write_ptr;
+  logic [4:0]           addr_read_ptr;
+  logic [5:0]           addr_read_sum;
+  logic [2*VADDR_W-1:0] addr_entry [ADDR_STAGES];
   logic [2*VADDR_W-1:0] addr_tap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < ADDR_STAGES; k++) begin
-        addr_stage[k] <= '0;
-      end
+      addr_write_ptr <= '0;
+    end else if (addr_write_ptr == 5'(ADDR_STAGES - 1)) begin
+      addr_write_ptr <= '0;
     end else begin
-      addr_stage[0] <= {slot_addr1, slot_addr0};
-      for (int k = 1; k < ADDR_STAGES; k++) begin
-        addr_stage[k] <= addr_stage[k-1];
-      end
+      addr_write_ptr <= addr_write_ptr + 5'd1;
     end
   end
 
-  assign addr_tap = addr_stage[5'(expect_delay) + 5'd4];
+  for (genvar k = 0; k < ADDR_STAGES; k++) begin : g_slot
+    logic                 slot_clk;
+    logic [2*VADDR_W-1:0] slot_pair;
+
+    pgen_cg u_slot_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (addr_write_ptr == 5'(k)),
+      .test_enable (test_enable),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_pair <= '0;
+      end else begin
+        slot_pair <= {slot_addr1, slot_addr0};
+      end
+    end
+
+    assign addr_entry[k] = slot_pair;
+  end
+
+  // The tap of the next cycle is the entry E + 5 behind the next write
+  // pointer. It is registered from the next expect delay, so that the tap
+  // follows a delay write at the same edge as the delay itself.
+  assign addr_read_sum = 6'(addr_write_ptr) + 6'(DELAY_MAX) - 6'(expect_delay_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_read_ptr <= 5'(ADDR_STAGES - 5);
+    end else if (addr_read_sum >= 6'(ADDR_STAGES)) begin
+      addr_read_ptr <= 5'(addr_read_sum - 6'(ADDR_STAGES));
+    end else begin
+      addr_read_ptr <= 5'(addr_read_sum);
+    end
+  end
+
+  assign addr_tap = addr_entry[addr_read_ptr];
 
   // ==========================================================================
   // Records of this cycle
@@ -93,8 +135,19 @@ module pgen_flog
 
   // The cycle counter runs whenever a fail can arrive, so the slot's cycle is
   // taken from the count one cycle earlier, which keeps the subtraction off
-  // the queue's input path
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the queue's input path. It is read only with a fail, so it loads only
+  // when the retiming register takes a failing mask.
+  logic cycle_clk;
+
+  pgen_cg u_cycle_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (fail_next),
+    .test_enable (test_enable),
+    .gclk        (cycle_clk)
+  );
+
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_cycle <= '0;
     end else begin
@@ -150,7 +203,6 @@ module pgen_flog
       accepted    <= '0;
       count       <= '0;
       overflow    <= 1'b0;
-      lost        <= '0;
     end else if (clear) begin
       queue_count <= '0;
       write_ptr   <= '0;
@@ -158,7 +210,6 @@ module pgen_flog
       accepted    <= '0;
       count       <= '0;
       overflow    <= 1'b0;
-      lost        <= '0;
     end else begin
       queue_count <= queue_count + 4'(taken) - 4'(pop);
       write_ptr   <= write_ptr + 3'(taken);
@@ -168,6 +219,26 @@ module pgen_flog
       if (refused != 2'd0) begin
         overflow <= 1'b1;
       end
+    end
+  end
+
+  // Lost count, changed only by a clear or a refused record
+  logic lost_clk;
+
+  pgen_cg u_lost_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (clear || refused != 2'd0),
+    .test_enable (test_enable),
+    .gclk        (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost <= '0;
+    end else if (clear) begin
+      lost <= '0;
+    end else begin
       lost <= lost_sum[32] ? '1 : lost_sum[31:0];
     end
   end
@@ -313,15 +384,33 @@ module pgen_flog
   // is registered at the next edge, when read_ack rises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data    <= '0;
       read_issued  <= 1'b0;
       read_latched <= 1'b0;
       read_ack     <= 1'b0;
     end else begin
-      read_data    <= {info_dout, mask_dout};
       read_issued  <= read_valid;
       read_latched <= read_issued;
       read_ack     <= read_latched;
+    end
+  end
+
+  // The loader takes the read data only with read_ack, and the BIST's
+  // compare only while MBIST is active
+  logic read_clk;
+
+  pgen_cg u_read_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (read_latched || mbist_active),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= {info_dout, mask_dout};
     end
   end
 

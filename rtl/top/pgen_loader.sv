@@ -7,6 +7,7 @@ module pgen_loader
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   // Bridge, vclk half
   input  logic                      access_valid,
@@ -22,6 +23,7 @@ module pgen_loader
   output logic                      seq_stop,
   output logic [VADDR_W-1:0]        start_addr,
   output logic [DELAY_W-1:0]        expect_delay,
+  output logic [DELAY_W-1:0]        expect_delay_next,
   output logic                      stopped,
   input  logic                      seq_running,
   input  logic                      seq_halted,
@@ -96,14 +98,23 @@ module pgen_loader
   logic [13:0] word_addr;
   logic        write;
   logic [31:0] wdata;
+  logic        access_clk;
 
   // The payload is held by the bridge only until the acknowledge
-  always_ff @(posedge clk or negedge rst_n) begin
+  pgen_cg u_access_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (access_valid),
+    .test_enable (test_enable),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_addr <= '0;
       write     <= 1'b0;
       wdata     <= '0;
-    end else if (access_valid) begin
+    end else begin
       word_addr <= access_addr;
       write     <= access_write;
       wdata     <= access_wdata;
@@ -184,6 +195,9 @@ module pgen_loader
       end
     end
   end
+
+  // The value after this edge, for the fail log's registered tap
+  assign expect_delay_next = delay_write ? wdata[DELAY_W-1:0] : expect_delay;
 
   assign status_word = {22'd0,
                         seq_aborted,
@@ -338,20 +352,37 @@ module pgen_loader
     end
   end
 
-  // Chosen word, taken in every cycle and read only at resp_done; it is 0
-  // while no select is set
-  always_ff @(posedge clk) begin
+  // Chosen word, taken as the access finishes and read only at resp_done
+  logic choice_clk;
+  logic response_clk;
+
+  pgen_cg u_choice_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (finish),
+    .test_enable (test_enable),
+    .gclk        (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
     resp_rdata <= finish_rdata;
   end
 
   assign access_done = resp_done;
 
-  // Response, never reset: the hclk side may still be reading it
-  always_ff @(posedge clk) begin
-    if (resp_done) begin
-      access_rdata <= resp_rdata;
-      access_error <= resp_error;
-    end
+  // Response, never reset: the hclk side may still be reading it. Its gate
+  // is therefore kept shut during reset.
+  pgen_cg u_response_gate (
+    .clk         (clk),
+    .rst_n       (1'b1),
+    .enable      (resp_done),
+    .test_enable (test_enable),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    access_rdata <= resp_rdata;
+    access_error <= resp_error;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -209,6 +209,7 @@ module pgen_seq
   logic [31:0]          load_data;
   logic                 load_done;
   logic                 load_go;
+  logic                 load_clk;
 
   // Issue register
   logic                 issue_clk;
@@ -838,20 +839,32 @@ module pgen_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_pending <= 1'b0;
-      load_write   <= 1'b0;
-      load_addr    <= '0;
-      load_data    <= '0;
       load_done    <= 1'b0;
       imem_ack     <= 1'b0;
     end else begin
       load_pending <= imem_valid;
       load_done    <= load_pending;
       imem_ack     <= load_done;
-      if (imem_valid) begin
-        load_write <= imem_write;
-        load_addr  <= imem_addr;
-        load_data  <= imem_wdata;
-      end
+    end
+  end
+
+  pgen_cg u_load_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (imem_valid),
+    .test_enable (test_enable),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_write <= 1'b0;
+      load_addr  <= '0;
+      load_data  <= '0;
+    end else begin
+      load_write <= imem_write;
+      load_addr  <= imem_addr;
+      load_data  <= imem_wdata;
     end
   end
 

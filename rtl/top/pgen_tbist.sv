@@ -5,6 +5,7 @@
 module pgen_tbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         mbist_en,
   output logic         mbist_active,
   output logic         done,
@@ -39,6 +40,8 @@ module pgen_tbist (
   logic run_sync;
   logic run;
   logic bist_seen;
+  logic active_last;
+  logic march_clk;
 
   pgen_sync u_en_sync (
     .clk   (clk),
@@ -47,21 +50,36 @@ module pgen_tbist (
     .q     (run_sync)
   );
 
+  // Everything after the synchronizer is clocked from the request until the
+  // engines are idle. An engine stopped in mid-test drains its read pipe
+  // one cycle after mbist_active falls, hence active_last. After an
+  // mbist_en pulse of one cycle, mbist_active falls for two cycles while
+  // the engines still enter, hence the BIST enables.
+  pgen_cg u_march_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (run_sync || mbist_active || active_last || ibist_en || fbist_en),
+    .test_enable (test_enable),
+    .gclk        (march_clk)
+  );
+
   // The functional ports are told to stop one cycle after the synchronized
   // enable rises, by a register of its own, since the flag crosses the strip
   // to the loader, the sequencer and the fail log. The engines raise
   // A_BIST_EN two cycles later, so the SRAMs see at least one idle edge
   // before it, and the ports stay stopped two cycles after the last BIST
   // enable.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       run          <= 1'b0;
       bist_seen    <= 1'b0;
       mbist_active <= 1'b0;
+      active_last  <= 1'b0;
     end else begin
       run          <= run_sync;
       bist_seen    <= ibist_en || fbist_en;
       mbist_active <= run_sync || run || bist_seen;
+      active_last  <= mbist_active;
     end
   end
 
@@ -84,7 +102,7 @@ module pgen_tbist (
     .ADDR_W       (8),
     .READ_LATENCY (3)
   ) u_imarch (
-    .clk         (clk),
+    .clk         (march_clk),
     .rst_n       (rst_n),
     .run         (run),
     .bist_en     (ibist_en),
@@ -102,7 +120,7 @@ module pgen_tbist (
     .ADDR_W       (9),
     .READ_LATENCY (2)
   ) u_fmarch (
-    .clk         (clk),
+    .clk         (march_clk),
     .rst_n       (rst_n),
     .run         (run),
     .bist_en     (fbist_en),
@@ -132,7 +150,7 @@ module pgen_tbist (
   logic       ifail;
   logic       ffail;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       imem_ones <= '0;
       imem_any  <= '0;
@@ -147,7 +165,7 @@ module pgen_tbist (
   assign ifail = icheck && (iexpect ? !(&imem_ones) : |imem_any);
   assign ffail = fcheck && (fexpect ? !(&fbist_data) : |fbist_data);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (!run) begin

@@ -89,6 +89,7 @@ module pgen_top
   pgen_ahb u_ahb (
     .hclk              (hclk),
     .hrst_n            (hrst_sync_n),
+    .test_enable       (scan_en),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -118,6 +119,7 @@ module pgen_top
   pgen_bridge u_bridge (
     .hclk         (hclk),
     .hrst_n       (hrst_sync_n),
+    .test_enable  (scan_en),
     .host_start   (host_start),
     .host_addr    (host_addr),
     .host_write   (host_write),
@@ -148,6 +150,7 @@ module pgen_top
   logic                     seq_stop_pulse;
   logic [VADDR_W-1:0]       start_addr;
   logic [DELAY_W-1:0]       expect_delay;
+  logic [DELAY_W-1:0]       expect_delay_next;
   logic                     seq_running;
   logic                     seq_halted;
   logic                     seq_error;
@@ -184,6 +187,7 @@ module pgen_top
   pgen_loader u_loader (
     .clk               (vclk),
     .rst_n             (vrst_sync_n),
+    .test_enable       (scan_en),
     .access_valid      (access_valid),
     .access_addr       (access_addr),
     .access_write      (access_write),
@@ -195,6 +199,7 @@ module pgen_top
     .seq_stop          (seq_stop_pulse),
     .start_addr        (start_addr),
     .expect_delay      (expect_delay),
+    .expect_delay_next (expect_delay_next),
     .stopped           (status_stopped),
     .seq_running       (seq_running),
     .seq_halted        (seq_halted),
@@ -347,23 +352,46 @@ module pgen_top
       issue_hold  <= '0;
       issue_start <= '0;
       issue_stop  <= '0;
-      for (int p = 0; p < PARTS; p++) begin
-        issue_addr[p]    <= '0;
-        issue_repeat0[p] <= '0;
-        issue_repeat1[p] <= '0;
-      end
     end else begin
       issue_valid <= {PARTS{seq_valid}};
       issue_two   <= {PARTS{seq_two}};
       issue_hold  <= {PARTS{seq_hold}};
       issue_start <= {PARTS{seq_start}};
       issue_stop  <= {PARTS{seq_stop}};
-      for (int p = 0; p < PARTS; p++) begin
-        issue_addr[p]    <= seq_addr;
-        issue_repeat0[p] <= seq_repeat0;
-        issue_repeat1[p] <= seq_repeat1;
+    end
+  end
+
+  // The partitions read the data fields only with seq_valid. Each copy has
+  // its own gate, placed with it north of its partition.
+  for (genvar p = 0; p < PARTS; p++) begin : g_issue
+    logic                issue_clk;
+    logic [VADDR_W-1:0]  addr;
+    logic [REPEAT_W-1:0] repeat0;
+    logic [REPEAT_W-1:0] repeat1;
+
+    pgen_cg u_issue_gate (
+      .clk         (vclk),
+      .rst_n       (vrst_sync_n),
+      .enable      (seq_valid),
+      .test_enable (scan_en),
+      .gclk        (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge vrst_sync_n) begin
+      if (!vrst_sync_n) begin
+        addr    <= '0;
+        repeat0 <= '0;
+        repeat1 <= '0;
+      end else begin
+        addr    <= seq_addr;
+        repeat0 <= seq_repeat0;
+        repeat1 <= seq_repeat1;
       end
     end
+
+    assign issue_addr[p]    = addr;
+    assign issue_repeat0[p] = repeat0;
+    assign issue_repeat1[p] = repeat1;
   end
 
   // ==========================================================================
@@ -518,6 +546,7 @@ module pgen_top
   // ==========================================================================
 
   logic [PARTS*SLOTS-1:0] fail_mask_retimed;
+  logic                   fail_next;
 
   always_ff @(posedge vclk or negedge vrst_sync_n) begin
     if (!vrst_sync_n) begin
@@ -555,6 +584,10 @@ module pgen_top
     assign fail_mask_retimed[SLOTS*p +: SLOTS] = mask;
   end
 
+  // Some slot fails in the next cycle; this only enables the fail log's
+  // cycle register and stays off the fail return
+  assign fail_next = |part_fail_mask;
+
   // ==========================================================================
   // Fail log
   // ==========================================================================
@@ -568,31 +601,33 @@ module pgen_top
   logic [63:0]  fbist_bm;
 
   pgen_flog u_flog (
-    .clk          (vclk),
-    .rst_n        (vrst_sync_n),
-    .test_enable  (scan_en),
-    .clear        (flog_clear),
-    .expect_delay (expect_delay),
-    .fail_mask    (fail_mask_retimed),
-    .slot_addr0   (slot_addr0),
-    .slot_addr1   (slot_addr1),
-    .cycle        (cycle),
-    .mbist_active (mbist_active),
-    .empty        (flog_empty),
-    .overflow     (flog_overflow),
-    .count        (flog_count),
-    .lost         (flog_lost),
-    .read_valid   (flog_read),
-    .read_addr    (flog_read_addr),
-    .read_ack     (flog_read_ack),
-    .read_data    (flog_data),
-    .bist_en      (fbist_en),
-    .bist_men     (fbist_men),
-    .bist_wen     (fbist_wen),
-    .bist_ren     (fbist_ren),
-    .bist_addr    (fbist_addr),
-    .bist_din     (fbist_din),
-    .bist_bm      (fbist_bm)
+    .clk               (vclk),
+    .rst_n             (vrst_sync_n),
+    .test_enable       (scan_en),
+    .clear             (flog_clear),
+    .expect_delay      (expect_delay),
+    .expect_delay_next (expect_delay_next),
+    .fail_mask         (fail_mask_retimed),
+    .fail_next         (fail_next),
+    .slot_addr0        (slot_addr0),
+    .slot_addr1        (slot_addr1),
+    .cycle             (cycle),
+    .mbist_active      (mbist_active),
+    .empty             (flog_empty),
+    .overflow          (flog_overflow),
+    .count             (flog_count),
+    .lost              (flog_lost),
+    .read_valid        (flog_read),
+    .read_addr         (flog_read_addr),
+    .read_ack          (flog_read_ack),
+    .read_data         (flog_data),
+    .bist_en           (fbist_en),
+    .bist_men          (fbist_men),
+    .bist_wen          (fbist_wen),
+    .bist_ren          (fbist_ren),
+    .bist_addr         (fbist_addr),
+    .bist_din          (fbist_din),
+    .bist_bm           (fbist_bm)
   );
 
   // ==========================================================================
@@ -605,6 +640,7 @@ module pgen_top
   pgen_tbist u_tbist (
     .clk          (vclk),
     .rst_n        (vrst_sync_n),
+    .test_enable  (scan_en),
     .mbist_en     (mbist_en),
     .mbist_active (mbist_active),
     .done         (tbist_done),
