@@ -1214,3 +1214,45 @@ pgen_top_300      155.71 mW     10.39 mW      145.32 mW
 The top's saving is its own groups' and four times the partition's. A
 group that falls short of its prediction is named in the run record of
 the release with its measured saving and the cause.
+
+12.4 Clock gates
+----------------
+
+The following table gives the gates added for this release. Each is the
+design's own gate wrapper, whose test enable is ``scan_en``, so scan shift
+clocks every flop, and which opens during reset. No port, budget, fail
+return latency, loop timing or fail log record changes.
+
+============================  ============================  ==========================================
+gate                          flops behind it               opens when
+============================  ============================  ==========================================
+``u_flog.g_slot[k]``          slot pair k of 20 (40)        the ring's write pointer is k
+``u_flog.u_read_gate``        read data (128)               a read's data returns, or MBIST is active
+``u_flog.u_cycle_gate``       fail cycle (48)               a fail mask arrives for the next cycle
+``u_flog.u_lost_gate``        lost count (32)               the log is cleared or a record is refused
+``g_fail_retime[p]``          fail masks of partition p     a fail arrives or a held one must clear
+                              (32)
+``u_seq.u_load_gate``         instruction write (42)        the loader writes an instruction word
+``u_loader.u_access_gate``    access address and data       an access arrives from the bridge
+``u_loader.u_choice_gate``    read choice                   an access finishes
+``u_loader.u_response_gate``  response data                 a response is complete
+``u_ahb.u_address_gate``      address phase (hclk)          a transfer is taken while idle
+``u_ahb.u_scratch_gate``      scratch register (hclk)       the scratch register is written
+``u_ahb.u_rdata_gate``        read data (hclk)              read data is returned
+``u_bridge.u_payload_gate``   payload (hclk)                a request starts
+``g_issue[p]``                issue data of partition p     the sequencer issues
+                              (42)
+``u_tbist.u_march_gate``      both march engines            MBIST is requested, active or draining
+``u_plslave.u_rdata_gate``    ``pl_rdata`` (32)             a read is pending or answered
+``u_plslave.u_read_gate``     read word (32)                a register is read
+``u_plslave.u_invert_gate``   ``INVERT`` (16)               ``INVERT`` is written
+``u_plslave.u_mask_gate``     ``MASK`` (16)                 ``MASK`` is written
+``u_plslave.u_strobe_gate``   write selects (35)            a register write arrives or a select is set
+============================  ============================  ==========================================
+
+The slot-address ring keeps the shift register's value at every tap. Its
+entries reset to 0, as the stages did, and its read pointer is registered
+from the next write pointer and the next expect delay, so that the tap
+follows a delay write at the same edge as the delay itself. The fail
+cycle's enable is the OR of the 128 fail mask bits at the partitions'
+pins, which feeds a gate only and stays off the fail return.
