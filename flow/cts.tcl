@@ -140,19 +140,19 @@ foreach choice $choices {
   }
   [$buffer findITerm X] connect $net
   [$buffer findITerm A] connect $chosen
-  # An aimed lead is measured: the buffer moves up its branch while short,
-  # then trims while long
+  # Every lead is measured: the buffer moves up its branch while short, and
+  # an aimed one then trims while long. A lead at least its amount, taken by
+  # the estimate alone, was 0.44 ns against 0.95 ns once the buffer was in.
   set pin_name [get_pins [$inst getName]/[[$first getMTerm] getName]]
-  if {$rule eq "aim"} {
-    set above [lmap step [branch_above [$buffer findITerm A]] {lindex $step 0}]
-    foreach feed [lrange $above 1 end] {
-      estimate_parasitics -placement
-      if {$before - [slow_arrival vclk $pin_name] >= $early - $cts_early_trim_step / 2} {
-        break
-      }
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $feed
+  set short_of [expr {$rule eq "aim" ? $early - $cts_early_trim_step / 2 : $early - $cts_early_tolerance}]
+  set above [lmap step [branch_above [$buffer findITerm A]] {lindex $step 0}]
+  foreach feed [lrange $above 1 end] {
+    estimate_parasitics -placement
+    if {$before - [slow_arrival vclk $pin_name] >= $short_of} {
+      break
     }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
   }
   set stages 0
   while {$rule eq "aim" && $stages < $cts_early_trim_stages} {

@@ -163,10 +163,11 @@ to       = ["u_loader.write", "u_loader.word_addr", "u_loader.wdata"]
 gated_by = ["u_bridge.u_request_sync.sync_stage2"]
 reason   = "held request data, captured when the synchronized request is seen"
 
-# Response, held by the vclk half until the request falls
+# Response, held by the vclk half until the request falls; it also opens
+# the read data's clock gate
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_loader.access_rdata", "u_loader.access_error", "u_bridge.aborted"]
-to       = ["u_ahb.rdata", "u_ahb.phase", "u_ahb.readyout", "u_ahb.resp"]
+to       = ["u_ahb.rdata", "u_ahb.phase", "u_ahb.readyout", "u_ahb.resp", "u_ahb.u_rdata_gate.u_cell.GATE"]
 gated_by = ["u_bridge.u_ack_sync.sync_stage2"]
 reason   = "held response data, taken when the synchronized acknowledge is seen"
