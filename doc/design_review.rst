@@ -257,3 +257,44 @@ cell before the instruction SRAMs' address and read enable pins. Finding
 33 was found while this review's check was written, by running it on
 release 2.0's placed design. Spare cells stay apart from the start, as the
 specification defines it, and no flop leaves the scan chains.
+
+7. Review of the power plan
+===========================
+
+The plan for release 2.2 was reviewed from the requirements, the plan,
+release 2.1's design and bench and the kit's typical Liberty before any
+work. Findings 34 and 35 are its two serious findings, and 36 to 40 its
+minor points.
+
+===  ==========================================  ========  ==========================================  ==============================  ======
+no.  failing case                                severity  fix                                         covered by                      state
+===  ==========================================  ========  ==========================================  ==============================  ======
+34   A numeric power goal set before any         serious   No power goal is locked. The target is set  ``make power-table`` on run 27  closed
+     measurement was not backed by the groups              from the table of register groups, before   and run 28, sign-off power at
+     named, and the die would have missed it.              any RTL change (specification, section      all four configurations
+                                                           12.3).
+35   Sign-off averaged power over the whole      serious   The limits measure power and IR drop over   sign-off power and ir in runs   closed
+     workload run, of which the vectors stream             the bench's workload window, and release    27 and 28, integration notes
+     for about a quarter, so the operating                 2.1 was measured again that way.
+     power was understated.
+36   The per-flop figures came from flop         minor     Held flop and closed gate measured in the   ``make power-table``, run 27    closed
+     counts, not from measurement.                         window: 5.37 uW and 1.87 uW.
+37   The ring may push the top's start over      minor     The area change is tabled and the outline   ``make area-table``, ``make     closed
+     62%, so the strip may grow.                           derived again by the rule of section 10.7.  check-floorplan``, run 28
+38   One ``sg13g2_buf_2`` trims 0.08 ns, four    minor     A routed detour on the early buffer's own   ``make early-clocks``, run 28   closed
+     times the instruction SRAMs' window.                  output net, with trim buffers taken out
+                                                           for a short lead (stage 5_3_early_trim).
+39   A gate enable mutant in the partition that  minor     The partition's mutants were run before     sign-off mutants of             closed
+     the locked bench cannot catch would drop              its gates were taken: 26 of 30 and 17 of    ``pgen_part`` in run 28
+     its score below the bar.                              20, as before.
+40   ``sg13g2_slgcp_1`` drives about 0.167 ns    minor     The tree buffers after each gate, which     sign-off clocks (slew at most   closed
+     of slew on 39 fF, over the 150 ps limit               the power table counts against the          150 ps at the typical corner)
+     at register clock pins.                               saving.
+===  ==========================================  ========  ==========================================  ==============================  ======
+
+The states come from run 28. Finding 34 is closed because the target was
+set from run 27's table and met at all four configurations, 119.88 mW at
+the top against 121.18 mW and 143.80 mW against 145.32 mW, although the
+slot-address ring saved 372 uW less than its prediction. Finding 38 is
+closed on run 28's layout, whose instruction SRAMs lead by 0.740 to
+0.742 ns at the slow corner.

@@ -49,7 +49,24 @@ estimates use per-layer values fitted to the same extraction. In release
 1.1 the router's vias counted about 2 ohm and a single nominal SPEF went
 out; from release 2.0 on both corners' files are handed off.
 
-1.2 Changes in release 2.1
+1.2 Changes in release 2.2
+--------------------------
+
+Release 2.2 puts registers that hold behind clock gates (specification,
+section 12.4). No port, pin, pin order, mode, budget or function changes.
+The following changes reach chip integration.
+
+* Power is given over the workload window, while vectors stream, and is
+  about twice the whole-run figure of earlier releases (section 2.1).
+* The partition is 880 x 1,401.1 um, one row shorter than in release 2.1,
+  since its gates took area out. Its north edge and pins stand at
+  y = 1,433.45 um. The die is 3,600 x 1,813.1 um (6.527 mm2), and its north
+  edge and pins stand at y = 1,813.1 um. The partitions' places, the x
+  places of every pin and the SRAMs' places relative to their edges stay.
+* The top's clock tree has gates on hclk for the host side, and the
+  instruction SRAMs lead their registers by 0.740 to 0.742 ns at the slow corner.
+
+1.3 Changes in release 2.1
 --------------------------
 
 Release 2.1 changes no RTL, port, pin order or mode. The following changes
@@ -71,7 +88,7 @@ reach chip integration.
   2.0, and the fail log SRAMs their read data registers by 0.98 to
   1.01 ns. The chip's clock still reaches the block's ``vclk`` pin only.
 
-1.3 Changes in release 2.0
+1.4 Changes in release 2.0
 --------------------------
 
 The following changes reach chip integration.
@@ -104,7 +121,7 @@ The following changes reach chip integration.
   (section 3).
 * Spare cell clusters stay in the base layers of both levels.
 
-1.4 Changes in release 1.1
+1.5 Changes in release 1.1
 --------------------------
 
 Release 1.1 added spare cell clusters to both levels, the release 1.0
@@ -126,6 +143,29 @@ pair of TopMetal1 straps in each gap between partitions ties the straps
 over the partitions to the rest of the top's grid. The partition has no
 TopMetal2 shapes, and its LEF has no TopMetal1 obstruction, so the top's
 vias can land on the straps.
+
+2.1 Power while patterns run
+----------------------------
+
+Sign-off gives power at the typical corner from the bench's workload, over
+its window of vectors streaming (34.8 to 48.6 us at 8 ns, 34.3 to 45.8 us
+at 6.666 ns), with the routed parasitics. The top's figure includes its
+four partitions, each at its own run's power. The static IR drop is at
+that power with ideal feeds on the block's pins. The following table gives
+release 2.2 (run 28) beside release 2.1 over the same window (run 27) and
+over the whole run (run 26).
+
+==============  ============  ============  ============  ==========
+configuration   2.2, window   2.1, window   2.1, run      IR, 2.2
+==============  ============  ============  ============  ==========
+pgen_part       25.16 mW      25.90 mW      12.47 mW      0.051%
+pgen_part_300   30.20 mW      31.08 mW      14.40 mW      0.062%
+pgen_top        119.88 mW       129.92 mW     66.84 mW      0.112%
+pgen_top_300    143.80 mW       155.71 mW     77.36 mW      0.134%
+==============  ============  ============  ============  ==========
+
+The top's IR drop does not carry the partitions' current, which each
+partition's own figure covers.
 
 3. Budgets
 ==========
@@ -219,7 +259,7 @@ These figures are estimates and are marked so wherever they appear:
 * static IR drop, which sign-off computes with ideal supplies on the top's
   TopMetal2 pins, not the chip's bumps,
 * power, which sign-off gives at the typical corner from the workload's
-  activity,
+  activity over its window,
 * the top's timing at sign-off, which uses the partitions' Liberty views
   and leaves out paths inside them; flat timing reads both netlists with
   their SPEF and is the reference for paths across the boundary.

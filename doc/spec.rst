@@ -1070,15 +1070,18 @@ A_BIST_EN bound, vector banks                             5.44
   and one buffer beside the macro. It chooses the net on the registers'
   mean arrival, measures the lead as the buffer goes in, moves the buffer
   up the branch while the lead is short and puts trim buffers before it
-  while the lead is long, and trims again on the global routes. As built
-  in run 26 the instruction SRAMs lead by 0.77 to 0.81 ns at the slow
-  corner and 0.29 to 0.32 ns at the fast corner, and the fail log SRAMs
-  by 0.98 to 1.01 ns and 0.41 to 0.44 ns (``make early-clocks``). Each
+  while the lead is long, and trims again on the global routes. On the
+  routed top the trim stage gives an aimed lead outside its window a
+  detour on the early buffer's own output net, and takes out a trim
+  buffer in front of it while the lead is short. As built in run 28 the
+  instruction SRAMs lead by 0.740 to 0.742 ns at the slow corner, and
+  the fail log SRAMs by 0.917 and 0.994 ns (``make early-clocks``). In
+  run 26, before the trim stage, the instruction SRAMs led by 0.77 to
+  0.81 ns. Each
   lead is measured before the buffers that go in after it on the same
   branch load its nets, and the routed wires differ from the estimates,
   so between the builds of run 25 the routed leads of the instruction
-  SRAMs ranged from 0.57 to 0.81 ns with the same settings. The slow
-  window is missed by up to 0.06 ns, and this is listed as open.
+  SRAMs ranged from 0.57 to 0.81 ns with the same settings.
 * A lead taken from the tree's own branches shrinks with the buffers'
   delay to about 0.44 of its slow value at the fast corner, so no fast
   figure can be set apart from the slow one. The rule at the fast corner

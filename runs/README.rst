@@ -82,6 +82,13 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 26   pgen_part  300, PASS        +0.539  0       +0.126  0         0     463,441  r26_release_2_1_signoff.rst
 26   pgen_top   sign-off PASS    +1.485  0       +0.058  2         0     379,259  r26_release_2_1_signoff.rst
 26   pgen_top   300, PASS        +0.151  0       +0.058  2         0     379,259  r26_release_2_1_signoff.rst
+27   pgen_part  power window     n/a     n/a     n/a     n/a       n/a   n/a      r27_window_power.rst
+27   pgen_top   power window     n/a     n/a     n/a     n/a       n/a   n/a      r27_window_power.rst
+28   pgen_top   sign-off, 300    -0.485  n/a     n/a     n/a       0     n/a      r28_release_2_2_power.rst
+28   pgen_part  sign-off PASS    +1.235  0       +0.114  6         0     456,173  r28_release_2_2_power.rst
+28   pgen_part  300, PASS        +0.548  0       +0.114  6         0     456,173  r28_release_2_2_power.rst
+28   pgen_top   sign-off PASS    +1.412  0       +0.045  2         0     387,373  r28_release_2_2_power.rst
+28   pgen_top   300, PASS        +0.078  0       +0.045  2         0     387,373  r28_release_2_2_power.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
