@@ -100,7 +100,13 @@ in the partition, and detailed routing closes both with no violation.
 ``make signoff`` stopped after the first pass's failed sign-off, so the
 project's own checks ran on the rebuilt top one by one: the area table,
 the floorplan check, the A_BIST_EN bounds, the early clocks, equivalence
-at both levels and the power table of three configurations. Scan shift,
-the four-state check, flat timing at both periods, the bad inputs and
-the hand-off views were not run on this layout. ``make release`` was not
-run, and CI was not run on this commit before the stop.
+at both levels, the power table of all four configurations, the top's
+scan shift (40 chains, pass), the early sign-off runs of both levels and
+flat timing at both periods. Flat timing passes at 8 ns and fails at
+6.666 ns by 0.060 ns of setup, from ``scan_in[5]`` into partition 0's
+``u_vbank.issue_repeat1[7]``, the path that sign-off passes at +0.078 ns
+with the partition's views; the flat run reads the flow's extraction and
+the kit's newer Liberty, about 3% slower. Its hold is +0.034 ns. This is
+listed as a miss. The partition's scan shift, the four-state check, the
+bad inputs and the hand-off views were not run on this layout, nor
+``make release`` or CI.

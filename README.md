@@ -87,9 +87,12 @@ Open:
 
 - `pgen_top_300`'s setup is +0.078 ns against release 2.1's +0.151 ns, on
   `scan_in[5]` into partition 0 within the 5.0 ns port budget's window.
-- `make release` was not run on any configuration, and the project's scan
-  shift simulation, four-state check, flat timing at both periods, bad
-  inputs and hand-off views were not run on release 2.2's layout, since
+- Flat timing fails at 6.666 ns by 0.060 ns of setup, from `scan_in[5]`
+  into partition 0, which sign-off passes at +0.078 ns with the
+  partition's views; it passes at 8 ns (run 28, section 4).
+- `make release` was not run on any configuration, and the partition's
+  scan shift, the four-state check, the bad inputs and the hand-off views
+  were not run on release 2.2's layout, since
   the first pass of `make signoff` stopped on the top's failures and the
   top was rebuilt and signed off alone (run 28, section 4).
 - Setup and hold below release 2.1's, each named in run 28's record: the
