@@ -63,9 +63,11 @@ pgen_top_BLOCKS       := pgen_part
 
 # Stages after the detailed route, by level: the final database is built
 # from the last of them
-pgen_part_ECO_STAGES  :=
+pgen_part_ECO_STAGES  := 5_4_hold_eco
 pgen_top_ECO_STAGES   := 5_3_early_trim 5_4_hold_eco
 routed_database = $(BUILD)/$(1)/$(lastword 5_2_detail_route $($(1)_ECO_STAGES)).odb
+# The hold ECO follows the early trim where a level has one
+hold_eco_input  = $(BUILD)/$(1)/$(if $(filter 5_3_early_trim,$($(1)_ECO_STAGES)),5_3_early_trim,5_2_detail_route).odb
 
 # Partition views that a level places as blocks
 block_views   = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef \
@@ -152,7 +154,7 @@ $(BUILD)/%/sig/early_trim.sig: FORCE
 
 $(BUILD)/%/sig/hold_eco.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design|route|hold,$*) > $(@D)/hold_eco.settings
-	$(call signature,$*,flow/common.tcl flow/hold_eco.tcl tools/route_length.tcl $(@D)/hold_eco.settings $(call sdc_files,$*))
+	$(call signature,$*,flow/common.tcl flow/hold_eco.tcl flow/hold_eco_setup.tcl tools/route_length.tcl $(@D)/hold_eco.settings $(call sdc_files,$*))
 
 $(BUILD)/%/sig/final.sig: FORCE
 	@mkdir -p $(@D); $(call settings_of,design|final,$*) > $(@D)/final.settings
@@ -261,10 +263,13 @@ $(BUILD)/%/5_3_early_trim.odb: $(BUILD)/%/5_2_detail_route.odb $(BUILD)/%/sig/ea
 	env $(call pnr_env,$*) INPUT=$< OUTPUT=$@ MODE_SDC=$(call mode_sdc,$*,func) \
 	    $(PNR_RUN) -log $(@D)/logs/5_3_early_trim.log flow/early_trim.tcl
 
-# Hold at the partitions' input pins repaired on the routed wires
-$(BUILD)/%/5_4_hold_eco.odb: $(BUILD)/%/5_3_early_trim.odb $(BUILD)/%/sig/hold_eco.sig
+# Hold at the partitions' and SRAMs' input pins repaired on the routed wires
+$(BUILD)/%/5_4_hold_eco.odb: $$(call hold_eco_input,$$*) $(BUILD)/%/sig/hold_eco.sig
 	@mkdir -p $(@D)/logs $(@D)/reports
+	env $(call pnr_env,$*) INPUT=$< OUTPUT=$(@D)/reports/hold_eco_setup.txt MODE_SDC=$(call mode_sdc,$*,func) \
+	    $(PNR_RUN) -log $(@D)/logs/5_4_hold_eco_setup.log flow/hold_eco_setup.tcl
 	env $(call pnr_env,$*) INPUT=$< OUTPUT=$@ MODE_SDC=$(call mode_sdc,$*,func) \
+	    SETUP_SLACKS=$(@D)/reports/hold_eco_setup.txt \
 	    $(PNR_RUN) -log $(@D)/logs/5_4_hold_eco.log flow/hold_eco.tcl
 
 # Fill and the final database; the same session writes the DEF and netlist

@@ -198,6 +198,24 @@ proc prepare_optimization {} {
   set_routing_layers -signal [join $::design_signal_layers -]
 }
 
+# The reset's bound in test_mode, for the repair stages of a level that sets
+# one. In test_mode a reset port reaches every register through the bypass,
+# bounded by one functional vclk period from the top's port without clock
+# latency. A partition's constraints give its reset pin a functional budget
+# only, against which its reset tree took 3.63 ns in one layout and missed
+# that bound in flat timing by 0.31 ns. The repair stages time the pin as
+# the top does, with the top's own part taken off the period. Synthesis,
+# the reports and the timing views keep the constraints as written.
+proc bound_reset_tree {} {
+  if {![info exists ::repair_reset_port]} {
+    return
+  }
+  set port [get_ports $::repair_reset_port]
+  set_input_delay 0.0 -clock vclk $port
+  set_max_delay $::repair_reset_bound -ignore_clock_latency -from $port
+  puts [format "reset bound: %s to every register within %.3f ns" $::repair_reset_port $::repair_reset_bound]
+}
+
 # -----------------------------------------------------------------------------
 # Partition clock pins
 # -----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 source flow/common.tcl
 load_design {slow fast}
 prepare_optimization
+bound_reset_tree
 source tools/repair_options.tcl
 estimate_parasitics -placement
 

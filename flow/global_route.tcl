@@ -5,6 +5,7 @@
 source flow/common.tcl
 load_design {slow fast}
 prepare_optimization
+bound_reset_tree
 source tools/repair_options.tcl
 
 # Metal2 and Metal3 carry the pin access, so they give up the most capacity

@@ -29,7 +29,10 @@ add_pdn_stripe -grid core -layer Metal1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $grid_metal5_width -pitch $grid_metal5_pitch -offset $grid_metal5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $grid_top_width -pitch $grid_top_pitch -offset $grid_top_offset \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rails' stacks are at most two cuts wide: five-cut stacks closed the
+# vertical tracks under every TopMetal1 strap on Metal2 to Metal5, and the
+# global route overflowed there beside the vector banks' read stages
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $grid_rail_via_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Macro grid: the turned macros' Metal4 supply pins run east-west under the

@@ -48,6 +48,7 @@ set grid_top_offset            10.0
 set grid_metal5_width          1.60
 set grid_metal5_pitch          75.60
 set grid_metal5_offset         9.45
+set grid_rail_via_columns      2
 
 # Placement
 # At 0.57 the grade's registers and repair crowded the vector banks' read
@@ -86,12 +87,33 @@ set repair_hold_margin         0.15
 set repair_hold_buffer_percent 40
 set repair_slew_margin         20
 set repair_cap_margin          10
+# The reset pin's bound in test_mode (common.tcl, bound_reset_tree): the
+# functional period less the top's part from its port to this pin, which
+# flat timing reads at up to 3.05 ns at the slow corner at 6.666 ns
+set repair_reset_port          vrst_n
+set repair_reset_bound         3.566
 
 # Routing
 set route_adjustments          {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10}
 set route_setup_margin         0.10
 set route_diode                sg13g2_antennanp
 set route_antenna_margin       20
+
+# Hold at the SRAMs' input pins on the routed wires. The global route's
+# repair leaves them 0.15 ns, but the routed wires took a vector bank data
+# pin to 0.088 ns in the flow's extraction and +0.114 ns in sign-off,
+# below release 2.1's +0.126 ns; the pins short of 0.13 ns have 2.9 ns of
+# setup or more at the slow corner.
+set hold_eco_margin            0.13
+set hold_eco_small_shortfall   0.03
+set hold_eco_small_buffer      sg13g2_buf_1
+set hold_eco_buffer            sg13g2_dlygate4sd1_1
+# Slow-corner delays counted against a pin's setup, rounded up from the
+# routed cells (0.28 ns and 0.12 ns), and the setup each pin keeps
+set hold_eco_buffer_slow_delay 0.35
+set hold_eco_small_buffer_slow_delay 0.15
+set hold_eco_setup_margin      0.10
+set hold_eco_rounds            3
 
 # Final
 set final_fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

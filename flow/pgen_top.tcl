@@ -184,9 +184,24 @@ set early_trim_buffer          sg13g2_buf_4
 set early_trim_rounds          6
 set early_trim_clock_slew      0.20
 
-# Hold at the partitions' input pins on the routed wires
-set hold_eco_margin            0.05
+# Hold at the partitions' and SRAMs' input pins on the routed wires. The
+# flow's extraction read the fail log SRAM's worst data pin 0.008 ns below
+# sign-off: 0.06 keeps it above release 2.1's +0.058 ns. A pin short by
+# up to 0.03 ns takes sg13g2_buf_1 (about 0.04 ns fast, 0.12 ns slow) in
+# place of the delay cell (0.28 ns slow), whose slow delay cost a scan_in
+# pin 0.060 ns of setup in flat timing.
+set hold_eco_margin            0.06
+set hold_eco_small_shortfall   0.03
+set hold_eco_small_buffer      sg13g2_buf_1
 set hold_eco_buffer            sg13g2_dlygate4sd1_1
+# Slow-corner delays counted against a pin's setup, rounded up from the
+# routed cells (0.28 ns and 0.12 ns), and the setup each pin keeps. The
+# scan_in pins' window is narrow: kept at 0.15 ns, a pin left at +0.048 ns
+# of hold in sign-off, under release 2.1's +0.058 ns; sign-off reads these
+# pins' setup about 0.09 ns better than the flow.
+set hold_eco_buffer_slow_delay 0.35
+set hold_eco_small_buffer_slow_delay 0.15
+set hold_eco_setup_margin      0.10
 set hold_eco_rounds            3
 
 # Final
