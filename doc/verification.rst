@@ -71,34 +71,46 @@ mbist_fault (coupling)  ``mbist_fail`` for a coupling fault in
 3.1 Outcome
 -----------
 
-Release 2.0's RTL draws a new set of mutants. In the sign-off runs of
+Release 2.0's RTL drew a new set of mutants. In the sign-off runs of
 run 22 the partition's bench caught 26 of 30 mutants over all modules
 (86.7%, two more proved equivalent) and 17 of 20 in control logic (85%),
 and the top's caught 29 of 30 and 20 of 20. Both meet the specification's
 bars of 85% and 70%. The partition is below release 1.1's 27 of 30 and
 18 of 20, because two mutants of the new code survive and the draw
 changed. The bench is locked, so no survivor can get a better test in this
-release. The following table gives each survivor.
+release.
 
-=========  ======  ===============================================  ===================
-level      number  change                                           section
-=========  ======  ===============================================  ===================
-partition  0       MBIST ``done`` held at 1 when the engine leaves  3.4, bench weakness
-                   its done state
-partition  1       write count 1 instead of 0 during a FIFO flush   3.3
-partition  19      FIFO overflow flag never set                     3.3
-partition  25      fail counter 11 clocked every cycle              3.3
-partition  103     ``bank_vec_read`` without reset                  3.3
-partition  107     BIST read enable also on write cycles            3.3
-partition  108     ``read_pending`` of the register read stage      3.4
-                   without reset
-top        20      partition 0 reset through the stages in
-                   ``test_mode``                                    3.3
-=========  ======  ===============================================  ===================
+Release 2.2's clock gates (specification, section 12.4) change the
+partition's pattern-load slave, which shifts the numbers of the control
+draw by one from mutant 104 on. The sign-off runs of run 28 give the same
+scores at both levels: 26 of 30 and 17 of 20 in the partition, with
+mutants 6 and 28 proved equivalent, 29 of 30 and 20 of 20 at the top,
+with mutant 97 proved equivalent. The survivors are the same changes as
+in release 2.0. Partition mutant 107, which holds ``issue_valid`` low in
+the vector grant, hangs the hreset run and counts as caught. The following
+table gives each survivor under release 2.2's numbers, with release 2.0's
+where they differ.
+
+=========  ======  ======  ===============================================  ===================
+level      2.2     2.0     change                                           section
+=========  ======  ======  ===============================================  ===================
+partition  0       0       MBIST ``done`` held at 1 when the engine leaves  3.4, bench weakness
+                           its done state
+partition  1       1       write count 1 instead of 0 during a FIFO flush   3.3
+partition  19      19      FIFO overflow flag never set                     3.3
+partition  25      25      fail counter 11 clocked every cycle              3.3
+partition  104     103     ``bank_vec_read`` without reset                  3.3
+partition  108     107     BIST read enable also on write cycles            3.3
+partition  109     108     ``read_pending`` of the register read stage      3.4
+                           without reset
+top        20      20      partition 0 reset through the stages in
+                           ``test_mode``                                    3.3
+=========  ======  ======  ===============================================  ===================
 
 Release 1.1's partition mutants 0, 20, 26, 104 and 109 are the mutants
-1, 19, 25, 103 and 107 of this draw, and section 3.3 gives why each is not
-observable at the ports under the old numbers.
+1, 19, 25, 103 and 107 of release 2.0's draw, and section 3.3 gives why
+each is not observable at the ports under release 1.1's numbers. Section
+3.4 uses release 2.0's numbers.
 
 3.2 Caught
 ----------

@@ -43,7 +43,7 @@ configuration   verdict           setup (2.1)       hold (2.1)        power (2.1
 pgen_part       PASS, 29          +1.235 (+0.573)   +0.114 (+0.126)   25.16 (25.90)     0.051%
 pgen_part_300   PASS, 29          +0.548 (+0.539)   +0.114 (+0.126)   30.20 (31.08)     0.062%
 pgen_top        PASS, 30          +1.412 (+1.485)   +0.045 (+0.058)   119.88 (129.92)   0.112%
-pgen_top_300    PASS, 30           +0.078 (+0.151)           +0.045 (+0.058)           143.80 (155.71)           0.134%
+pgen_top_300    PASS, 30          +0.078 (+0.151)   +0.045 (+0.058)   143.80 (155.71)   0.134%
 ==============  ================  ================  ================  ================  ========
 
 The power targets of the specification, section 12.3, are met at both
@@ -89,8 +89,9 @@ The partition's gates took area out, so it is one row shorter, 880 x
 1,401.1 um at a start of 61.96%. The top keeps its strip, and its region
 starts at 61.90%, so the die is 3,600 x 1,813.1 um (6.527 mm2). The spare
 cells stay at 420 and 300. The top's early clock trim kept all four
-instruction SRAMs inside their window, and its hold ECO put no cell in,
-since the route stages no longer pad the partitions' pins. The global
+instruction SRAMs inside their window, and its hold ECO put a
+``sg13g2_dlygate4sd1_1`` in front of four ``scan_in`` pins of partitions 0
+and 1, each 0.003 to 0.008 ns short of its 0.05 ns margin. The global
 route leaves 2 tracks of overflow on 8 gcell edges at the top and 6 on 5
 in the partition, and detailed routing closes both with no violation.
 
