@@ -62,10 +62,12 @@ report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fano
 set overflow_edges  0
 set overflow_tracks 0
 if {[file exists $report_dir/route_congestion.rpt]} {
-  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} \
+  # The report's capacity is the layer's, before the adjustment; its
+  # congestion is the overflow against the adjusted capacity
+  foreach {match capacity usage congestion} [regexp -all -inline {capacity:(\d+) usage:(\d+) congestion:(\d+)} \
       [read [open $report_dir/route_congestion.rpt]]] {
     incr overflow_edges
-    incr overflow_tracks [expr {max(0, $usage - $capacity)}]
+    incr overflow_tracks $congestion
   }
 }
 puts "global route: overflow $overflow_tracks tracks on $overflow_edges gcell edges"
