@@ -6,8 +6,8 @@ Hoyoso-PGEN integration notes
 =================
 
 The block is delivered as the top ``pgen_top`` with its four partitions
-placed and routed inside it. Release 2.1, like release 2.0, ships one
-layout in two speed grades, 250 Mvector/s with vclk at 8 ns and
+placed and routed inside it. Release 2.2, like releases 2.0 and 2.1, ships
+one layout in two speed grades, 250 Mvector/s with vclk at 8 ns and
 300 Mvector/s with vclk at 6.666 ns (specification, section 11). The two
 grades differ only in their constraints. ``make handoff`` collects the views in
 ``build/handoff/frozen/`` with a manifest that names the commit and the
@@ -63,8 +63,15 @@ The following changes reach chip integration.
   y = 1,433.45 um. The die is 3,600 x 1,813.1 um (6.527 mm2), and its north
   edge and pins stand at y = 1,813.1 um. The partitions' places, the x
   places of every pin and the SRAMs' places relative to their edges stay.
-* The top's clock tree has gates on hclk for the host side, and the
-  instruction SRAMs lead their registers by 0.740 to 0.742 ns at the slow corner.
+* The top's clock tree has gates on hclk for the host side. At the slow
+  corner the instruction SRAMs lead their registers by 0.742 ns, but
+  ``u_seq.u_iram_e0`` by 0.810 ns, and the fail log's SRAMs by 1.263 and
+  1.059 ns (run 29); two of these are outside the specification's windows
+  and listed as open in the README.
+* Both levels carry hold cells in front of SRAM and partition input pins,
+  put in on the routed databases (15 in the partition, 33 at the top). The
+  partition's rails reach its TopMetal1 straps by via stacks at most two
+  cuts wide; its pins and straps are unchanged.
 
 1.3 Changes in release 2.1
 --------------------------
@@ -152,16 +159,16 @@ its window of vectors streaming (34.8 to 48.6 us at 8 ns, 34.3 to 45.8 us
 at 6.666 ns), with the routed parasitics. The top's figure includes its
 four partitions, each at its own run's power. The static IR drop is at
 that power with ideal feeds on the block's pins. The following table gives
-release 2.2 (run 28) beside release 2.1 over the same window (run 27) and
+release 2.2 (run 29) beside release 2.1 over the same window (run 27) and
 over the whole run (run 26).
 
 ==============  ============  ============  ============  ==========
 configuration   2.2, window   2.1, window   2.1, run      IR, 2.2
 ==============  ============  ============  ============  ==========
-pgen_part       25.16 mW      25.90 mW      12.47 mW      0.051%
-pgen_part_300   30.20 mW      31.08 mW      14.40 mW      0.062%
-pgen_top        119.88 mW       129.92 mW     66.84 mW      0.112%
-pgen_top_300    143.80 mW       155.71 mW     77.36 mW      0.134%
+pgen_part       25.01 mW      25.90 mW      12.47 mW      0.081%
+pgen_part_300   30.02 mW      31.08 mW      14.40 mW      0.098%
+pgen_top        119.24 mW     129.92 mW     66.84 mW      0.126%
+pgen_top_300    143.04 mW     155.71 mW     77.36 mW      0.151%
 ==============  ============  ============  ============  ==========
 
 The top's IR drop does not carry the partitions' current, which each

@@ -89,6 +89,10 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 28   pgen_part  300, PASS        +0.548  0       +0.114  6         0     456,173  r28_release_2_2_power.rst
 28   pgen_top   sign-off PASS    +1.412  0       +0.045  2         0     387,373  r28_release_2_2_power.rst
 28   pgen_top   300, PASS        +0.078  0       +0.045  2         0     387,373  r28_release_2_2_power.rst
+29   pgen_part  sign-off PASS    +0.709  0       +0.144  1         0     467,420  r29_release_2_2_signoff.rst
+29   pgen_part  300, PASS        +0.589  0       +0.144  1         0     467,420  r29_release_2_2_signoff.rst
+29   pgen_top   sign-off PASS    +1.516  0       +0.052  8         0     385,230  r29_release_2_2_signoff.rst
+29   pgen_top   300, PASS        +0.182  0       +0.052  8         0     385,230  r29_release_2_2_signoff.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -135,3 +139,10 @@ build and logs were lost with the machine (``r17_release_1_1.rst``).
   top's closure on them
 * ``r26_release_2_1_signoff.rst``: release 2.1, one ``make signoff`` from
   a clean clone and ``make release`` on all four configurations
+* ``r27_window_power.rst``: release 2.1's layout measured over the
+  workload window
+* ``r28_release_2_2_power.rst``: release 2.2's clock gates, power targets
+  and savings by group, and the top signed off again after its fixes
+* ``r29_release_2_2_signoff.rst``: release 2.2, one ``make signoff`` from
+  a clean clone, ``make release``, the hold ECO at both levels, and the
+  partition's overflow attempts
