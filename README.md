@@ -97,13 +97,13 @@ Open:
   to 0.25 ns later than the top's own registers that sign-off averages,
   and the hold ECO's `sg13g2_buf_1` took 0.31 ns at the slow corner on
   `scan_in[9]` against the 0.15 ns its setup guard counted. Sign-off
-  passes both paths.
+  passes both paths. Listed in `signoff/pending` with the three attempts.
 - Two early clocks miss their windows at the slow corner: the fail log's
   info SRAM leads by 1.263 ns (window to 1.25 ns), since the tree moves an
   early buffer only while its lead is short, and `u_seq.u_iram_e0` by
   0.810 ns (window 0.73 to 0.75 ns), since the router laid 29.3 of the
   350 um detour asked and the early buffer's input net is shared. Both
-  were inside in run 28.
+  were inside in run 28. Listed in `signoff/pending`.
 - The top's hold, +0.052 ns, is below release 2.1's +0.058 ns, on
   `cmp_low[3]` into partition 0 through the south buffer strip, whose
   nets the repair and the hold ECO leave as they are.
