@@ -130,7 +130,7 @@ the placed designs, the area table, the floorplan and scan target check
 and its bad inputs, the `A_BIST_EN` bound check, and the equivalence check
 of the last netlist against the RTL. In a clean clone of commit `69c92a1`
 with an empty HOME on this machine, `.ci/run` passed in 26 minutes
-(1,533 s); the commits after it change only documents.
+(1,533 s); the commits after it change only documents and the rows of `signoff/pending`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of `pgen_part`, `pgen_top`, `pgen_part_300` and
