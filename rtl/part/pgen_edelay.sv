@@ -9,6 +9,7 @@ module pgen_edelay
   input  logic               rst_n,
   input  logic               test_enable,
   input  logic [DELAY_W-1:0] expect_delay,
+  input  logic               delay_write,
 
   // Slots registered at the formatter outputs at this edge
   input  logic [2*SLOTS-1:0] expect_code,
@@ -66,6 +67,37 @@ module pgen_edelay
   end
 
   // ==========================================================================
+  // Entries written since the last delay write
+  // ==========================================================================
+
+  // Every write of EXPECT_DELAY discards the slots held. The edge that loads
+  // it restarts the count, and an entry is read only once it was written
+  // after that edge, so no slot is compared twice.
+  logic [DELAY_W:0] written;
+  logic             written_gclk;
+  logic             fresh;
+
+  pgen_cg u_written_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (delay_write || written != (DELAY_W+1)'(DELAY_MAX)),
+    .test_enable (test_enable),
+    .gclk        (written_gclk)
+  );
+
+  always_ff @(posedge written_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else if (delay_write) begin
+      written <= '0;
+    end else begin
+      written <= written + 1'b1;
+    end
+  end
+
+  assign fresh = written > {1'b0, expect_delay};
+
+  // ==========================================================================
   // Output register
   // ==========================================================================
 
@@ -75,6 +107,8 @@ module pgen_edelay
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      {delayed_mark, delayed_code} <= EMPTY;
+    end else if (delay_write || !fresh) begin
       {delayed_mark, delayed_code} <= EMPTY;
     end else begin
       {delayed_mark, delayed_code} <= entry[read_ptr];

@@ -78,6 +78,7 @@ module pgen_part
 
   logic [16*MAP_W-1:0]        state_map;
   logic [DELAY_W-1:0]         expect_delay;
+  logic                       delay_write;
   logic [2*SLOTS-1:0]         expect_code;
   logic [1:0]                 expect_mark;
   logic [2*SLOTS-1:0]         delayed_code;
@@ -98,6 +99,7 @@ module pgen_part
   logic [31:0]                vec_rdata;
 
   logic                       mbist_active;
+  logic                       mbist_idle;
   logic                       bist_en;
   logic                       bist_men;
   logic                       bist_wen;
@@ -146,6 +148,7 @@ module pgen_part
     .vec_rvalid    (vec_rvalid),
     .vec_rdata     (vec_rdata),
     .mbist_active  (mbist_active),
+    .mbist_idle    (mbist_idle),
     .bist_en       (bist_en),
     .bist_men      (bist_men),
     .bist_wen      (bist_wen),
@@ -233,6 +236,7 @@ module pgen_part
     .rst_n        (vrst_n),
     .test_enable  (scan_en),
     .expect_delay (expect_delay),
+    .delay_write  (delay_write),
     .expect_code  (expect_code),
     .expect_mark  (expect_mark),
     .delayed_code (delayed_code),
@@ -276,6 +280,7 @@ module pgen_part
     .pl_rdata      (pl_rdata),
     .state_map     (state_map),
     .expect_delay  (expect_delay),
+    .delay_write   (delay_write),
     .fifo_overflow (fifo_overflow),
     .fail_count    (fail_count),
     .count_clear   (count_clear),
@@ -298,10 +303,12 @@ module pgen_part
   pgen_pbist u_pbist (
     .clk          (vclk),
     .rst_n        (vrst_n),
+    .test_enable  (scan_en),
     .mbist_en     (mbist_en),
     .mbist_done   (mbist_done),
     .mbist_fail   (mbist_fail),
     .mbist_active (mbist_active),
+    .mbist_idle   (mbist_idle),
     .bist_en      (bist_en),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),

@@ -5,10 +5,12 @@
 module pgen_pbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        mbist_en,
   output logic        mbist_done,
   output logic        mbist_fail,
   output logic        mbist_active,
+  output logic        mbist_idle,
 
   // BIST port of the four SRAMs
   output logic        bist_en,
@@ -25,11 +27,17 @@ module pgen_pbist (
   input  logic [63:0] bist_dout_o1
 );
 
-  logic run;
-  logic check;
-  logic expect_data;
-  logic bist_en_last;
-  logic mismatch;
+  logic       run;
+  logic       check;
+  logic       expect_data;
+  logic       bist_en_last;
+  logic       mismatch;
+  logic       march_en;
+  logic       march_men;
+  logic       march_wen;
+  logic       march_ren;
+  logic [7:0] march_addr;
+  logic       march_data;
 
   pgen_sync #(
     .RESET_VALUE (1'b0)
@@ -40,23 +48,70 @@ module pgen_pbist (
     .q     (run)
   );
 
+  // One read latency more for the port register
   pgen_march #(
     .ADDR_W       (8),
-    .READ_LATENCY (2)
+    .READ_LATENCY (3)
   ) u_march (
     .clk         (clk),
     .rst_n       (rst_n),
     .run         (run),
-    .bist_en     (bist_en),
-    .bist_men    (bist_men),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_en     (march_en),
+    .bist_men    (march_men),
+    .bist_wen    (march_wen),
+    .bist_ren    (march_ren),
+    .bist_addr   (march_addr),
+    .bist_data   (march_data),
     .check       (check),
     .expect_data (expect_data),
     .done        (mbist_done)
   );
+
+  // ==========================================================================
+  // BIST port register
+  // ==========================================================================
+
+  // The engine decodes its enables from state flops that a reset clears one
+  // by one, which can raise a write for a moment. Every BIST pin is therefore
+  // a register: the enables reset to 0, and address and data are never reset.
+  logic control_gclk;
+  logic payload_gclk;
+
+  pgen_cg u_control_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (mbist_active),
+    .test_enable (test_enable),
+    .gclk        (control_gclk)
+  );
+
+  always_ff @(posedge control_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en  <= 1'b0;
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+    end else begin
+      bist_en  <= march_en;
+      bist_men <= march_men;
+      bist_wen <= march_wen;
+      bist_ren <= march_ren;
+    end
+  end
+
+  // Kept shut during reset, so the address and data hold
+  pgen_cg u_payload_gate (
+    .clk         (clk),
+    .rst_n       (1'b1),
+    .enable      (mbist_active),
+    .test_enable (test_enable),
+    .gclk        (payload_gclk)
+  );
+
+  always_ff @(posedge payload_gclk) begin
+    bist_addr <= march_addr;
+    bist_data <= march_data;
+  end
 
   // ==========================================================================
   // Compare and sticky fail
@@ -68,9 +123,11 @@ module pgen_pbist (
     if (!rst_n) begin
       mbist_fail   <= 1'b0;
       bist_en_last <= 1'b0;
+      mbist_idle   <= 1'b0;
     end else begin
       mbist_fail   <= run && (mbist_fail || (check && mismatch));
       bist_en_last <= bist_en;
+      mbist_idle   <= !mbist_active;
     end
   end
 
@@ -78,8 +135,10 @@ module pgen_pbist (
   // Functional hold-off
   // ==========================================================================
 
-  // Functional accesses stay off from the rise of the synchronized enable
-  // until one cycle after A_BIST_EN has fallen
-  assign mbist_active = run || bist_en || bist_en_last;
+  // Issue reads stay off from the rise of the synchronized enable until one
+  // cycle after A_BIST_EN has fallen. mbist_idle, which grants the vector
+  // access, is the same window one cycle later, so that a reset can only
+  // lower it.
+  assign mbist_active = run || march_en || bist_en || bist_en_last;
 
 endmodule

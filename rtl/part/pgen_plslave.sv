@@ -22,6 +22,7 @@ module pgen_plslave
   // Registers of the pipeline
   output logic [16*MAP_W-1:0]         state_map,
   output logic [DELAY_W-1:0]          expect_delay,
+  output logic                        delay_write,
   input  logic                        fifo_overflow,
   input  logic [CHANNELS*COUNT_W-1:0] fail_count,
   output logic [CHANNELS-1:0]         count_clear,
@@ -61,6 +62,7 @@ module pgen_plslave
   logic [PL_ADDR_W-1:0] req_addr;
   logic [31:0]          req_wdata;
   logic                 req_gclk;
+  logic                 payload_gclk;
   logic                 vec_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,13 +86,25 @@ module pgen_plslave
   always_ff @(posedge req_gclk or negedge rst_n) begin
     if (!rst_n) begin
       req_write <= 1'b0;
-      req_addr  <= '0;
-      req_wdata <= '0;
     end else begin
       req_write <= pl_write;
-      req_addr  <= pl_addr;
-      req_wdata <= pl_wdata;
     end
+  end
+
+  // Address and data give a vector write its word, half and data, so they
+  // are never reset, and their gate is kept shut during reset: a vrst_n in
+  // the cycle of a write cannot move it to another word.
+  pgen_cg u_payload_gate (
+    .clk         (clk),
+    .rst_n       (1'b1),
+    .enable      (pl_valid),
+    .test_enable (test_enable),
+    .gclk        (payload_gclk)
+  );
+
+  always_ff @(posedge payload_gclk) begin
+    req_addr  <= pl_addr;
+    req_wdata <= pl_wdata;
   end
 
   assign vec_request = vec_pending;
@@ -205,6 +219,8 @@ module pgen_plslave
       expect_delay <= req_wdata[DELAY_W-1:0];
     end
   end
+
+  assign delay_write = write_delay;
 
   // ==========================================================================
   // Expect inversion and mask

@@ -42,6 +42,7 @@ module pgen_vbank
 
   // BIST port of the four SRAMs
   input  logic                mbist_active,
+  input  logic                mbist_idle,
   input  logic                bist_en,
   input  logic                bist_men,
   input  logic                bist_wen,
@@ -68,6 +69,7 @@ module pgen_vbank
   // ==========================================================================
 
   logic                issue_valid;
+  logic                issue_idle;
   logic                issue_start;
   logic                issue_stop;
   logic [VADDR_W-1:0]  issue_addr;
@@ -80,10 +82,12 @@ module pgen_vbank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      issue_idle  <= 1'b0;
       issue_start <= 1'b0;
       issue_stop  <= 1'b0;
     end else begin
       issue_valid <= seq_valid;
+      issue_idle  <= !seq_valid;
       issue_start <= seq_start;
       issue_stop  <= seq_stop;
     end
@@ -139,20 +143,24 @@ module pgen_vbank
   assign issue_read_even = issue_valid && (issue_two || !issue_addr[0]);
   assign issue_read_odd  = issue_valid && (issue_two || issue_addr[0]);
 
-  // The issue bus goes first; a vector access waits for a free cycle
-  assign vec_grant = vec_request && !issue_valid && !mbist_active;
+  // The issue bus goes first; a vector access waits for a free cycle.
+  // The grant and the write enable are ANDs of flops that reset to 0, so
+  // that vrst_n can only lower them. During a vector access issue_valid is
+  // 0, and the word, half and bank select come from request registers that
+  // are never reset.
+  assign vec_grant = vec_request && issue_idle && mbist_idle;
   assign vec_odd   = vec_addr[0];
 
   assign word_even   = issue_valid ? issue_word_even : vec_addr[VADDR_W-1:1];
   assign word_odd    = issue_valid ? issue_word_odd : vec_addr[VADDR_W-1:1];
-  assign access_even = !mbist_active && (issue_read_even || (vec_grant && !vec_odd));
-  assign access_odd  = !mbist_active && (issue_read_odd || (vec_grant && vec_odd));
+  assign access_even = (issue_read_even && !mbist_active) || (vec_grant && !vec_odd);
+  assign access_odd  = (issue_read_odd && !mbist_active) || (vec_grant && vec_odd);
 
   assign sram_men[E0] = access_even && !word_even[BANK_W-1];
   assign sram_men[E1] = access_even && word_even[BANK_W-1];
   assign sram_men[O0] = access_odd && !word_odd[BANK_W-1];
   assign sram_men[O1] = access_odd && word_odd[BANK_W-1];
-  assign sram_wen     = !issue_valid && vec_write;
+  assign sram_wen     = vec_grant && vec_write;
   assign sram_ren     = !sram_wen;
 
   // A vector write changes one 32-bit half through the bit mask
@@ -258,6 +266,7 @@ module pgen_vbank
 
   assign bist_read = bist_en && bist_men && bist_ren;
 
+  // An entry whose read was dropped for the BIST goes no further
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_valid    <= 1'b0;
@@ -266,7 +275,7 @@ module pgen_vbank
       bank_read     <= '0;
       bank_vec_read <= 1'b0;
     end else begin
-      bank_valid    <= issue_valid;
+      bank_valid    <= issue_valid && !mbist_active;
       bank_start    <= issue_start;
       bank_stop     <= issue_stop;
       bank_read     <= (sram_men & {4{sram_ren}}) | {4{bist_read}};
@@ -401,8 +410,12 @@ module pgen_vbank
   assign push_repeat1  = data_repeat1;
   assign push_hold0    = data_hold && !data_two;
   assign push_hold1    = data_hold;
-  assign flush         = data_stop;
   assign pattern_start = data_start;
+
+  // While the BIST controller holds the banks the FIFO and packer are
+  // emptied and take nothing, so only fillers follow until the STOP from
+  // the sequencer arrives
+  assign flush = data_stop || mbist_active;
 
   // Vector read data; the request fields hold until the access is acknowledged
   assign vec_word  = vec_odd ? odd_data : even_data;
