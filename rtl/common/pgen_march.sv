@@ -40,6 +40,7 @@ module pgen_march #(
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   state_t                  state;
+  logic                    testing;
   logic [2:0]              element;
   logic                    phase;
   logic [READ_LATENCY-1:0] check_pipe;
@@ -66,9 +67,11 @@ module pgen_march #(
   assign write_op = (element == 3'd0) || (paired && phase);
   assign read_op  = (element == LAST_ELEMENT) || (paired && !phase);
 
-  assign bist_men = (state == RUN);
-  assign bist_wen = bist_men && write_op;
-  assign bist_ren = bist_men && read_op;
+  // testing resets to 0 and the element, phase and address that decode the
+  // operation are held through a reset, so a reset can only lower the enables
+  assign bist_men = testing;
+  assign bist_wen = testing && write_op;
+  assign bist_ren = testing && read_op;
 
   // Reads of r0,w1 elements expect 0 and write 1, r1,w0 the reverse
   always_comb begin
@@ -91,12 +94,10 @@ module pgen_march #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      bist_en   <= 1'b0;
-      done      <= 1'b0;
-      element   <= 3'd0;
-      phase     <= 1'b0;
-      bist_addr <= '0;
+      state   <= IDLE;
+      testing <= 1'b0;
+      bist_en <= 1'b0;
+      done    <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -111,25 +112,14 @@ module pgen_march #(
         end
 
         SETTLE: begin
-          element   <= 3'd0;
-          phase     <= 1'b0;
-          bist_addr <= '0;
-          state     <= run ? RUN : LEAVE;
+          testing <= run;
+          state   <= run ? RUN : LEAVE;
         end
 
         RUN: begin
           if (!run || final_op) begin
-            state <= LEAVE;
-          end else if (!address_done) begin
-            phase <= 1'b1;
-          end else begin
-            phase <= 1'b0;
-            if (last_address) begin
-              element <= element + 3'd1;
-            end
-            if (!(last_address && turn)) begin
-              bist_addr <= down ? bist_addr - 1'b1 : bist_addr + 1'b1;
-            end
+            testing <= 1'b0;
+            state   <= LEAVE;
           end
         end
 
@@ -153,10 +143,32 @@ module pgen_march #(
         end
 
         default: begin
-          state <= IDLE;
-          done  <= 1'b0;
+          state   <= IDLE;
+          testing <= 1'b0;
+          done    <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // Element, phase and address, held through a reset
+  always_ff @(posedge clk) begin
+    if (state == SETTLE) begin
+      element   <= 3'd0;
+      phase     <= 1'b0;
+      bist_addr <= '0;
+    end else if (testing && run && !final_op) begin
+      if (!address_done) begin
+        phase <= 1'b1;
+      end else begin
+        phase <= 1'b0;
+        if (last_address) begin
+          element <= element + 3'd1;
+        end
+        if (!(last_address && turn)) begin
+          bist_addr <= down ? bist_addr - 1'b1 : bist_addr + 1'b1;
+        end
+      end
     end
   end
 

@@ -17,6 +17,7 @@ package pgen_pkg;
   localparam int LOOPS       = 4;
   localparam int STACK_DEPTH = 8;
   localparam int SCAN_CHAINS = 8;
+  localparam int WAIT_TAG_W  = 5;
 
   // Instruction fields
   localparam int OP_MSB      = 31;

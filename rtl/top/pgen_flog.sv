@@ -17,8 +17,13 @@ module pgen_flog
   input  logic                      fail_next,
   input  logic [VADDR_W-1:0]        slot_addr0,
   input  logic [VADDR_W-1:0]        slot_addr1,
+  input  logic [1:0]                slot_waited,
   input  logic [CYCLE_W-1:0]        cycle,
   input  logic                      mbist_active,
+  input  logic                      stopped,
+
+  // Waited flags of the returning slot pair
+  output logic [1:0]                tap_waited,
 
   // Status
   output logic                      empty,
@@ -55,11 +60,17 @@ module pgen_flog
   // fmt_ edge and its fail mask reaches the retiming register E + 3 cycles
   // after that edge, so the tap is the pair of E + 4 cycles before the
   // latest. Entries reset to 0, so that an entry not yet written reads 0.
+  localparam int RING_W = 2 * VADDR_W + 2;
+
   logic [4:0]           addr_write_ptr;
   logic [4:0]           addr_read_ptr;
   logic [5:0]           addr_read_sum;
-  logic [2*VADDR_W-1:0] addr_entry [ADDR_STAGES];
-  logic [2*VADDR_W-1:0] addr_tap;
+  logic [RING_W-1:0]    addr_entry [ADDR_STAGES];
+  logic [RING_W-1:0]    addr_tap;
+  logic                 delay_change;
+  logic [4:0]           ring_fill;
+  logic [4:0]           ring_fill_next;
+  logic                 tap_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,7 +84,7 @@ module pgen_flog
 
   for (genvar k = 0; k < ADDR_STAGES; k++) begin : g_slot
     logic                 slot_clk;
-    logic [2*VADDR_W-1:0] slot_pair;
+    logic [RING_W-1:0]    slot_pair;
 
     pgen_cg u_slot_gate (
       .clk         (clk),
@@ -87,7 +98,7 @@ module pgen_flog
       if (!rst_n) begin
         slot_pair <= '0;
       end else begin
-        slot_pair <= {slot_addr1, slot_addr0};
+        slot_pair <= {slot_waited, slot_addr1, slot_addr0};
       end
     end
 
@@ -111,6 +122,25 @@ module pgen_flog
 
   assign addr_tap = addr_entry[addr_read_ptr];
 
+  // A new expect delay moves the tap onto entries written for the old one.
+  // The tap counts as valid only once every entry from it to the latest has
+  // been written after the change, so no slot presented before the change
+  // is logged or ends a match-wait after it.
+  assign delay_change   = expect_delay_next != expect_delay;
+  assign ring_fill_next = delay_change ? 5'd0 : ring_fill == 5'(ADDR_STAGES) ? ring_fill : ring_fill + 5'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_fill <= '0;
+      tap_valid <= 1'b0;
+    end else begin
+      ring_fill <= ring_fill_next;
+      tap_valid <= ring_fill_next >= 5'(expect_delay_next) + 5'd5;
+    end
+  end
+
+  assign tap_waited = addr_tap[RING_W-1:2*VADDR_W] & {2{tap_valid}};
+
   // ==========================================================================
   // Records of this cycle
   // ==========================================================================
@@ -130,8 +160,23 @@ module pgen_flog
     end
   end
 
-  assign fail0 = |mask0;
-  assign fail1 = |mask1;
+  // Records of a pattern that MBIST stopped are dropped until it has drained
+  logic bist_hold;
+  logic discard;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_hold <= 1'b0;
+    end else if (mbist_active) begin
+      bist_hold <= 1'b1;
+    end else if (stopped) begin
+      bist_hold <= 1'b0;
+    end
+  end
+
+  assign discard = mbist_active || bist_hold || !tap_valid;
+  assign fail0   = |mask0 && !discard;
+  assign fail1   = |mask1 && !discard;
 
   // The cycle counter runs whenever a fail can arrive, so the slot's cycle is
   // taken from the count one cycle earlier, which keeps the subtraction off
@@ -179,10 +224,13 @@ module pgen_flog
   logic [1:0] taken;
   logic [1:0] refused;
   logic       log_full;
+  logic       flush;
 
   // A record is taken while the queue, after this cycle's SRAM write, has a
   // free entry and the log has not reached its depth. The first record
-  // refused stops logging.
+  // refused stops logging. MBIST empties the queue and the counts, because
+  // the BIST owns the SRAMs and leaves them all zero.
+  assign flush       = clear || mbist_active;
   assign pop         = queue_count != 4'd0 && !mbist_active;
   assign room        = 4'(FLOG_QUEUE) - queue_count + 4'(pop);
   assign log_full    = accepted == 10'(FLOG_DEPTH);
@@ -203,7 +251,7 @@ module pgen_flog
       accepted    <= '0;
       count       <= '0;
       overflow    <= 1'b0;
-    end else if (clear) begin
+    end else if (flush) begin
       queue_count <= '0;
       write_ptr   <= '0;
       read_ptr    <= '0;
@@ -228,7 +276,7 @@ module pgen_flog
   pgen_cg u_lost_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (clear || refused != 2'd0),
+    .enable      (flush || refused != 2'd0),
     .test_enable (test_enable),
     .gclk        (lost_clk)
   );
@@ -236,7 +284,7 @@ module pgen_flog
   always_ff @(posedge lost_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost <= '0;
-    end else if (clear) begin
+    end else if (flush) begin
       lost <= '0;
     end else begin
       lost <= lost_sum[32] ? '1 : lost_sum[31:0];
@@ -309,16 +357,20 @@ module pgen_flog
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_men  <= 1'b0;
-      pin_wen  <= 1'b0;
-      pin_ren  <= 1'b1;
-      pin_addr <= '0;
+      pin_men <= 1'b0;
+      pin_wen <= 1'b0;
+      pin_ren <= 1'b1;
     end else begin
-      pin_men  <= (pop || read_valid) && !mbist_active;
-      pin_wen  <= pop;
-      pin_ren  <= !pop;
-      pin_addr <= pop ? count[8:0] : read_addr;
+      pin_men <= (pop || read_valid) && !mbist_active;
+      pin_wen <= pop;
+      pin_ren <= !pop;
     end
+  end
+
+  // Address and write data are held through a vclk reset, so a write whose
+  // enables have not cleared yet still goes to its own word
+  always_ff @(posedge clk) begin
+    pin_addr <= pop ? count[8:0] : read_addr;
   end
 
   // The last record is written one edge after its pop, from the pin registers
@@ -333,14 +385,9 @@ module pgen_flog
     .gclk        (pin_clk)
   );
 
-  always_ff @(posedge pin_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_mask_din <= '0;
-      pin_info_din <= '0;
-    end else begin
-      pin_mask_din <= entry_mask[read_ptr];
-      pin_info_din <= {{(64-INFO_W){1'b0}}, entry_info[read_ptr]};
-    end
+  always_ff @(posedge pin_clk) begin
+    pin_mask_din <= entry_mask[read_ptr];
+    pin_info_din <= {{(64-INFO_W){1'b0}}, entry_info[read_ptr]};
   end
 
   pgen_sram_512x64 u_flog_mask (

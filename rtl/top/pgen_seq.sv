@@ -5,60 +5,62 @@
 module pgen_seq
   import pgen_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 test_enable,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
 
   // Run control
-  input  logic                 start,
-  input  logic                 stop,
-  input  logic [VADDR_W-1:0]   start_addr,
-  input  logic                 mbist_active,
-  input  logic                 stopped,
-  input  logic [DELAY_W-1:0]   expect_delay,
+  input  logic                  start,
+  input  logic                  stop,
+  input  logic [VADDR_W-1:0]    start_addr,
+  input  logic                  mbist_active,
+  input  logic                  stopped,
+  input  logic [DELAY_W-1:0]    expect_delay,
 
   // Status
-  output logic                 running,
-  output logic                 halted,
-  output logic                 error,
-  output logic                 match_wait,
-  output logic                 timeout,
-  output logic                 aborted,
-  output logic [3:0]           err_code,
-  output logic [VADDR_W-1:0]   err_addr,
-  output logic [CYCLE_W-1:0]   cycle,
+  output logic                  running,
+  output logic                  halted,
+  output logic                  error,
+  output logic                  match_wait,
+  output logic                  timeout,
+  output logic                  aborted,
+  output logic [3:0]            err_code,
+  output logic [VADDR_W-1:0]    err_addr,
+  output logic [CYCLE_W-1:0]    cycle,
 
   // Instruction load port
-  input  logic                 imem_valid,
-  input  logic                 imem_write,
-  input  logic [VADDR_W-1:0]   imem_addr,
-  input  logic [31:0]          imem_wdata,
-  output logic                 imem_ack,
-  output logic [31:0]          imem_rdata,
+  input  logic                  imem_valid,
+  input  logic                  imem_write,
+  input  logic [VADDR_W-1:0]    imem_addr,
+  input  logic [31:0]           imem_wdata,
+  output logic                  imem_ack,
+  output logic [31:0]           imem_rdata,
 
   // BIST port of the instruction SRAMs
-  input  logic                 ibist_en,
-  input  logic                 ibist_men,
-  input  logic                 ibist_wen,
-  input  logic                 ibist_ren,
-  input  logic [7:0]           ibist_addr,
-  input  logic [31:0]          ibist_din,
-  input  logic [31:0]          ibist_bm,
-  output logic [127:0]         ibist_dout,
+  input  logic                  ibist_en,
+  input  logic                  ibist_men,
+  input  logic                  ibist_wen,
+  input  logic                  ibist_ren,
+  input  logic [7:0]            ibist_addr,
+  input  logic [31:0]           ibist_din,
+  input  logic [31:0]           ibist_bm,
+  output logic [127:0]          ibist_dout,
 
   // Issue bus
-  output logic                 seq_valid,
-  output logic [VADDR_W-1:0]   seq_addr,
-  output logic                 seq_two,
-  output logic [REPEAT_W-1:0]  seq_repeat0,
-  output logic [REPEAT_W-1:0]  seq_repeat1,
-  output logic                 seq_hold,
-  output logic                 seq_start,
-  output logic                 seq_stop,
+  output logic                  seq_valid,
+  output logic [VADDR_W-1:0]    seq_addr,
+  output logic                  seq_two,
+  output logic [REPEAT_W-1:0]   seq_repeat0,
+  output logic [REPEAT_W-1:0]   seq_repeat1,
+  output logic                  seq_hold,
+  output logic                  seq_start,
+  output logic                  seq_stop,
+  output logic [WAIT_TAG_W-1:0] wait_tag,
 
   // Credits and match return
-  input  logic [1:0]           credit_return,
-  input  logic [2*PARTS-1:0]   fail_match_retimed
+  input  logic [1:0]            credit_return,
+  input  logic [2*PARTS-1:0]    fail_match_retimed,
+  input  logic [1:0]            slot_waited
 );
 
   localparam int WORD_W = VADDR_W - 1;
@@ -99,9 +101,6 @@ module pgen_seq
   logic                 sram_enable;
   logic                 read;
   logic                 write;
-  logic                 write_even;
-  logic                 write_odd;
-  logic                 write_high;
   logic [WORD_W-1:0]    next_even;
   logic [WORD_W-1:0]    next_odd;
   logic [VADDR_W-1:0]   next_addr;
@@ -207,6 +206,8 @@ module pgen_seq
   logic                 load_write;
   logic [VADDR_W-1:0]   load_addr;
   logic [31:0]          load_data;
+  logic [3:0]           load_bank;
+  logic [3:0]           bank_write;
   logic                 load_done;
   logic                 load_go;
   logic                 load_clk;
@@ -411,11 +412,16 @@ module pgen_seq
     end
   end
 
-  assign write       = load_go && load_write;
-  assign write_even  = write && !load_addr[0];
-  assign write_odd   = write && load_addr[0];
-  assign write_high  = load_addr[VADDR_W-1];
-  assign sram_enable = !mbist_active;
+  assign write = load_go && load_write;
+
+  // Functional port enable, low while the BIST owns the SRAMs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+    end else begin
+      sram_enable <= !mbist_active;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -436,7 +442,7 @@ module pgen_seq
   pgen_sram_256x32 u_iram_e0 (
     .clk       (clk),
     .men       (sram_enable),
-    .wen       (write_even && !write_high),
+    .wen       (bank_write[0]),
     .ren       (read && !next_even[WORD_W-1]),
     .addr      (next_even[7:0]),
     .din       (load_data),
@@ -454,7 +460,7 @@ module pgen_seq
   pgen_sram_256x32 u_iram_e1 (
     .clk       (clk),
     .men       (sram_enable),
-    .wen       (write_even && write_high),
+    .wen       (bank_write[1]),
     .ren       (read && next_even[WORD_W-1]),
     .addr      (next_even[7:0]),
     .din       (load_data),
@@ -472,7 +478,7 @@ module pgen_seq
   pgen_sram_256x32 u_iram_o0 (
     .clk       (clk),
     .men       (sram_enable),
-    .wen       (write_odd && !write_high),
+    .wen       (bank_write[2]),
     .ren       (read && !next_odd[WORD_W-1]),
     .addr      (next_odd[7:0]),
     .din       (load_data),
@@ -490,7 +496,7 @@ module pgen_seq
   pgen_sram_256x32 u_iram_o1 (
     .clk       (clk),
     .men       (sram_enable),
-    .wen       (write_odd && write_high),
+    .wen       (bank_write[3]),
     .ren       (read && next_odd[WORD_W-1]),
     .addr      (next_odd[7:0]),
     .din       (load_data),
@@ -770,13 +776,14 @@ module pgen_seq
   // Match-wait
   // ==========================================================================
 
-  // Summary of the four partitions per slot
+  // Summary of the four partitions per slot, counted only for a slot that
+  // presents the vector of the wait in progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_match <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        slot_match[s] <= 1'b1;
+        slot_match[s] <= slot_waited[s];
         for (int p = 0; p < PARTS; p++) begin
           if (!fail_match_retimed[2*p+s]) begin
             slot_match[s] <= 1'b0;
@@ -786,11 +793,11 @@ module pgen_seq
     end
   end
 
-  // Marked slots of an earlier held vector can still be in the return path when a new wait starts. A match
-  // counts only from the summary of the first slots that the new held vector can reach, expect_delay + 12
-  // cycles after its issue. match_open is registered with the age it compares, so that the expect delay's
-  // compare stays off the path into the SRAM address pins. The delay cannot change while a wait runs,
-  // since its write is refused until STATUS.STOPPED.
+  // The waited flag is taken as a slot is presented, so a slot of the previous wait shown before this wait's
+  // issue still carries it. A match therefore counts only from the summary of the first slots shown after the
+  // issue, expect_delay + 12 cycles after it. match_open is registered with the age it compares, so that the
+  // expect delay's compare stays off the path into the SRAM address pins. The delay cannot change while a
+  // wait runs, since its write is refused until STATUS.STOPPED.
   logic [4:0] wait_age_next;
   logic [4:0] open_age;
 
@@ -856,17 +863,28 @@ module pgen_seq
     .gclk        (load_clk)
   );
 
+  // A vclk reset can clear each flop at any point of the cycle. The word,
+  // its address and the direction are therefore held through a reset, and
+  // each bank's write enable is an AND of flops that reset to 0, so a reset
+  // can only end a write and never steer it to another word or bank.
+  always_ff @(posedge load_clk) begin
+    load_write <= imem_write;
+    load_addr  <= imem_addr;
+    load_data  <= imem_wdata;
+  end
+
   always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_write <= 1'b0;
-      load_addr  <= '0;
-      load_data  <= '0;
+      load_bank <= '0;
     end else begin
-      load_write <= imem_write;
-      load_addr  <= imem_addr;
-      load_data  <= imem_wdata;
+      load_bank[0] <= imem_write && !imem_addr[0] && !imem_addr[VADDR_W-1];
+      load_bank[1] <= imem_write && !imem_addr[0] && imem_addr[VADDR_W-1];
+      load_bank[2] <= imem_write && imem_addr[0] && !imem_addr[VADDR_W-1];
+      load_bank[3] <= imem_write && imem_addr[0] && imem_addr[VADDR_W-1];
     end
   end
+
+  assign bank_write = {4{load_pending}} & load_bank;
 
   // A load read fetches the pair that starts at its vector, which is slot 0
   assign imem_rdata = word[first];
@@ -883,6 +901,7 @@ module pgen_seq
     .gclk        (issue_clk)
   );
 
+  // Each match-wait gets the next tag, which the shadow keeps with its held vector
   always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_addr    <= '0;
@@ -890,12 +909,16 @@ module pgen_seq
       seq_repeat0 <= '0;
       seq_repeat1 <= '0;
       seq_hold    <= 1'b0;
+      wait_tag    <= '0;
     end else begin
       seq_addr    <= pair_addr;
       seq_two     <= !take0;
       seq_repeat0 <= word_repeat[first];
       seq_repeat1 <= word_repeat[second];
       seq_hold    <= match_taken;
+      if (match_taken) begin
+        wait_tag <= wait_tag + WAIT_TAG_W'(1);
+      end
     end
   end
 

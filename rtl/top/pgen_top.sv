@@ -263,6 +263,9 @@ module pgen_top
   logic [127:0]          ibist_dout;
   logic [VADDR_W-1:0]    slot_addr0;
   logic [VADDR_W-1:0]    slot_addr1;
+  logic [WAIT_TAG_W-1:0] wait_tag;
+  logic [1:0]            slot_waited;
+  logic [1:0]            tap_waited;
 
   pgen_seq u_seq (
     .clk                (vclk),
@@ -305,11 +308,13 @@ module pgen_top
     .seq_hold           (seq_hold),
     .seq_start          (seq_start),
     .seq_stop           (seq_stop),
+    .wait_tag           (wait_tag),
     .credit_return      (credit_return),
-    .fail_match_retimed (fail_match_retimed)
+    .fail_match_retimed (fail_match_retimed),
+    .slot_waited        (tap_waited)
   );
 
-  // Slot flags are not needed here: marked slots and fillers never fail
+  // Valid and mark flags are not needed here: marked slots and fillers never fail
   pgen_shadow u_shadow (
     .clk           (vclk),
     .rst_n         (vrst_sync_n),
@@ -322,14 +327,16 @@ module pgen_top
     .seq_hold      (seq_hold),
     .seq_start     (seq_start),
     .seq_stop      (seq_stop),
+    .wait_tag      (wait_tag),
     .credit_return (credit_return),
     .busy          (shadow_busy),
     .slot_addr0    (slot_addr0),
     .slot_addr1    (slot_addr1),
     /* verilator lint_off PINCONNECTEMPTY */
     .slot_valid    (),
-    .slot_mark     ()
+    .slot_mark     (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .slot_waited   (slot_waited)
   );
 
   // ==========================================================================
@@ -611,8 +618,11 @@ module pgen_top
     .fail_next         (fail_next),
     .slot_addr0        (slot_addr0),
     .slot_addr1        (slot_addr1),
+    .slot_waited       (slot_waited),
     .cycle             (cycle),
     .mbist_active      (mbist_active),
+    .stopped           (status_stopped),
+    .tap_waited        (tap_waited),
     .empty             (flog_empty),
     .overflow          (flog_overflow),
     .count             (flog_count),
