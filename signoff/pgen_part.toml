@@ -67,6 +67,33 @@ plusargs = ["+test=fix_pulse_read",
             "+test=fix_vreset",
             "+test=fix_hreset"]
 
+# The match-wait behind a backlog, the bridge's acknowledge after a short
+# vclk reset, MBIST entry against a running pattern and the fail log, and a
+# change of the expect delay
+
+[[extra_bench]]
+top      = "pgen_tb"
+files    = ["rtl/common/pgen_sram_256x32.sv",
+            "rtl/common/pgen_sram_512x64.sv",
+            "rtl/common/pgen_rst_sync.sv",
+            "rtl/top/pgen_ahb.sv",
+            "rtl/top/pgen_bridge.sv",
+            "rtl/top/pgen_loader.sv",
+            "rtl/top/pgen_seq.sv",
+            "rtl/top/pgen_shadow.sv",
+            "rtl/top/pgen_flog.sv",
+            "rtl/top/pgen_tbist.sv",
+            "rtl/top/pgen_rst.sv",
+            "rtl/top/pgen_top.sv",
+            "tb/pgen_tb_pkg.sv",
+            "tb/pgen_tb.sv"]
+plusargs = ["+test=wait_backlog",
+            "+test=bridge_stale_read",
+            "+test=bridge_stale_write",
+            "+test=mbist_flog",
+            "+test=mbist_start",
+            "+test=delay_change"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

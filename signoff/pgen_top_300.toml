@@ -43,6 +43,21 @@ plusargs = ["+test=fix_pulse_read",
             "+test=fix_vreset",
             "+test=fix_hreset"]
 
+# The match-wait behind a backlog, the bridge's acknowledge after a short
+# vclk reset, MBIST entry against a running pattern and the fail log, and a
+# change of the expect delay
+
+[[extra_bench]]
+top      = "pgen_tb"
+files    = ["tb/pgen_tb_pkg.sv",
+            "tb/pgen_tb.sv"]
+plusargs = ["+test=wait_backlog",
+            "+test=bridge_stale_read",
+            "+test=bridge_stale_write",
+            "+test=mbist_flog",
+            "+test=mbist_start",
+            "+test=delay_change"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

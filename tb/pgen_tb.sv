@@ -81,6 +81,7 @@ module pgen_tb;
   // ==========================================================================
 
   real   vperiod = 8.0;
+  real   hperiod = 10.0;
   string period_text;
   int    vedge   = 0;
   int    hedge   = 0;
@@ -93,7 +94,7 @@ module pgen_tb;
 
   initial begin
     #3.3;
-    forever #5.0 hclk = ~hclk;
+    forever #(hperiod / 2.0) hclk = ~hclk;
   end
 
   always @(posedge vclk) vedge <= vedge + 1;
@@ -2554,6 +2555,984 @@ module pgen_tb;
   endtask
 
   // ==========================================================================
+  // Hand-built patterns
+  // ==========================================================================
+
+  localparam int OP_NEXT     = 0;
+  localparam int OP_JUMP     = 1;
+  localparam int OP_MATCH    = 6;
+  localparam int OP_HALT     = 7;
+
+  localparam int WATCH_MAX   = 256;
+  localparam int RUN_MAX     = 2048;
+  localparam int ORDER_MAX   = 256;
+  localparam int SLOT_FILLER = -1;
+  localparam int SLOT_ZERO   = -2;
+  localparam int SLOT_OTHER  = -3;
+
+  // Vector words the monitor knows, with the state maps as last written
+  bit          watch_on    = 1'b0;
+  int          watch_count = 0;
+  int          watch_addr  [WATCH_MAX];
+  logic [63:0] watch_word  [WATCH_MAX];
+  logic [6:0]  watch_map   [TB_PARTS][16];
+
+  // Runs of equal slots per partition, in order of presentation
+  int          run_total   [TB_PARTS];
+  int          run_id      [TB_PARTS][RUN_MAX];
+  int          run_count   [TB_PARTS][RUN_MAX];
+  int          run_edge    [TB_PARTS][RUN_MAX];
+  logic [TB_CHANNELS-1:0] last_level  [TB_PARTS];
+  logic [TB_CHANNELS-1:0] last_enable [TB_PARTS];
+
+  // Expected vectors in order, count 0 for a held vector
+  int          order_total = 0;
+  int          order_addr  [ORDER_MAX];
+  int          order_count [ORDER_MAX];
+
+  // Comparator levels held by force
+  logic [TB_LANES-1:0] fixed_high = '0;
+  logic [TB_LANES-1:0] fixed_low  = '1;
+
+  initial begin
+    for (int part = 0; part < TB_PARTS; part++) begin
+      for (int state = 0; state < 16; state++)
+        watch_map[part][state] = reset_map(state);
+      run_total[part]   = 0;
+      last_level[part]  = '0;
+      last_enable[part] = '0;
+    end
+  end
+
+  function automatic logic [31:0] instruction(int op, int target, int field);
+    return {4'(op), 2'b00, 10'(target), 16'(field)};
+  endfunction
+
+  // Channels 0 to 14 drive the address bits, channel 15 compares low
+  function automatic logic [63:0] plain_word(int vector);
+    logic [63:0] word;
+    for (int channel = 0; channel < TB_CHANNELS - 1; channel++)
+      word[4*channel +: 4] = 4'((vector >> channel) & 1);
+    word[63:60] = 4'h2;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] uniform_word(int state);
+    return {16{4'(state)}};
+  endfunction
+
+  task automatic put_vector(int addr, logic [63:0] word, logic [31:0] instr);
+    int index;
+    write32(A_IMEM + 16'(4 * addr), instr);
+    for (int part = 0; part < parts_n; part++) begin
+      write32(vector_addr(part, addr, 0), word[31:0]);
+      write32(vector_addr(part, addr, 1), word[63:32]);
+    end
+    index = watch_count;
+    for (int k = 0; k < watch_count; k++)
+      if (watch_addr[k] == addr)
+        index = k;
+    if (index == watch_count && watch_count < WATCH_MAX)
+      watch_count++;
+    watch_addr[index] = addr;
+    watch_word[index] = word;
+  endtask
+
+  task automatic put_map(int state, logic [6:0] entry);
+    for (int part = 0; part < parts_n; part++) begin
+      write32(part_reg(part, P_MAP + 16'(4 * state)), {25'b0, entry});
+      watch_map[part][state] = entry;
+    end
+  endtask
+
+  function automatic void order_add(int addr, int count);
+    if (order_total < ORDER_MAX) begin
+      order_addr[order_total]  = addr;
+      order_count[order_total] = count;
+      order_total++;
+    end
+  endfunction
+
+  // Constant codes per slot at every channel, 0 low and 1 high
+  task automatic force_pins(logic [1:0] code0, logic [1:0] code1);
+    for (int lane = 0; lane < lanes_n; lane++) begin
+      fixed_high[lane] = (lane % 2 == 0 ? code0 : code1) == E_HIGH;
+      fixed_low[lane]  = (lane % 2 == 0 ? code0 : code1) == E_LOW;
+    end
+    force cmp_high = fixed_high;
+    force cmp_low  = fixed_low;
+  endtask
+
+  task automatic release_pins();
+    release cmp_high;
+    release cmp_low;
+  endtask
+
+  function automatic bit shows_word(int part, int slot, logic [63:0] word, logic [TB_LANES-1:0] level,
+                                    logic [TB_LANES-1:0] enable, logic [TB_LANES-1:0] strobe,
+                                    logic [2*TB_LANES-1:0] tset);
+    for (int channel = 0; channel < channels_n; channel++) begin
+      logic [6:0] entry;
+      int         lane;
+      entry = watch_map[part][word[4*channel +: 4]];
+      lane  = part * 2 * TB_CHANNELS + 2 * channel + slot;
+      if (level[lane] != entry[0] || enable[lane] != entry[1] || strobe[lane] != entry[2] ||
+          tset[2*lane +: 2] != entry[4:3])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int classify_slot(int part, int slot, logic [TB_LANES-1:0] level, logic [TB_LANES-1:0] enable,
+                                       logic [TB_LANES-1:0] strobe, logic [2*TB_LANES-1:0] tset);
+    bit filler;
+    filler = 1'b1;
+    for (int channel = 0; channel < channels_n; channel++) begin
+      int lane;
+      lane = part * 2 * TB_CHANNELS + 2 * channel + slot;
+      if (strobe[lane] || tset[2*lane +: 2] != 2'b00 ||
+          level[lane] != last_level[part][channel] || enable[lane] != last_enable[part][channel])
+        filler = 1'b0;
+    end
+    if (filler)
+      return SLOT_FILLER;
+    for (int k = 0; k < watch_count; k++)
+      if (shows_word(part, slot, watch_word[k], level, enable, strobe, tset))
+        return watch_addr[k];
+    if (shows_word(part, slot, 64'h0, level, enable, strobe, tset))
+      return SLOT_ZERO;
+    return SLOT_OTHER;
+  endfunction
+
+  always @(negedge vclk) begin : slot_monitor
+    logic [TB_LANES-1:0]   level;
+    logic [TB_LANES-1:0]   enable;
+    logic [TB_LANES-1:0]   strobe;
+    logic [2*TB_LANES-1:0] tset;
+    level  = fmt_drive_level;
+    enable = fmt_drive_enable;
+    strobe = fmt_strobe_enable;
+    tset   = fmt_timing_set;
+    for (int part = 0; part < parts_n; part++)
+      for (int slot = 0; slot < slots_n; slot++) begin
+        if (watch_on) begin
+          int id;
+          int last;
+          id   = classify_slot(part, slot, level, enable, strobe, tset);
+          last = run_total[part] - 1;
+          if (last >= 0 && run_id[part][last] == id)
+            run_count[part][last]++;
+          else if (run_total[part] < RUN_MAX) begin
+            run_id[part][last + 1]    = id;
+            run_count[part][last + 1] = 1;
+            run_edge[part][last + 1]  = vedge;
+            run_total[part]++;
+          end
+        end
+        for (int channel = 0; channel < channels_n; channel++) begin
+          last_level[part][channel]  = level[part * 2 * TB_CHANNELS + 2 * channel + slot];
+          last_enable[part][channel] = enable[part * 2 * TB_CHANNELS + 2 * channel + slot];
+        end
+      end
+  end
+
+  task automatic watch_start();
+    @(negedge vclk);
+    for (int part = 0; part < parts_n; part++)
+      run_total[part] = 0;
+    watch_on = 1'b1;
+  endtask
+
+  task automatic watch_stop();
+    @(negedge vclk);
+    watch_on = 1'b0;
+  endtask
+
+  // Edge at which a partition first showed a vector, -1 if never
+  function automatic int first_shown(int part, int addr);
+    for (int run = 0; run < run_total[part]; run++)
+      if (run_id[part][run] == addr)
+        return run_edge[part][run];
+    return -1;
+  endfunction
+
+  task automatic wait_shown(int addr, int limit_cycles);
+    int started;
+    started = vedge;
+    while (first_shown(0, addr) < 0 && vedge - started < limit_cycles)
+      @(negedge vclk);
+    if (first_shown(0, addr) < 0)
+      fail_check($sformatf("vector %0d not presented within %0d cycles", addr, limit_cycles));
+  endtask
+
+  // Each partition shows the expected vectors in order, from the first, and then only fillers.
+  // With cut_ok the stream may end early, also inside a vector's repeats.
+  function automatic void check_order(string what, bit cut_ok);
+    for (int part = 0; part < parts_n; part++) begin
+      int  next;
+      int  last_vector;
+      bit  ended;
+      next        = 0;
+      ended       = 1'b0;
+      last_vector = -1;
+      for (int run = 0; run < run_total[part]; run++)
+        if (run_id[part][run] != SLOT_FILLER)
+          last_vector = run;
+      for (int run = 0; run < run_total[part]; run++) begin
+        int id;
+        int count;
+        int shown_at;
+        id       = run_id[part][run];
+        count    = run_count[part][run];
+        shown_at = run_edge[part][run];
+        if (id == SLOT_FILLER) begin
+          if (next > 0)
+            ended = 1'b1;
+          continue;
+        end
+        if (id == SLOT_ZERO) begin
+          fail_check($sformatf("%s: partition %0d shows the all-zero vector word (state 0 on every channel) at vclk %0d, after %0d of %0d vectors",
+                               what, part, shown_at, next, order_total));
+          break;
+        end
+        if (id == SLOT_OTHER) begin
+          fail_check($sformatf("%s: partition %0d shows a slot at vclk %0d that is neither a vector of the pattern nor a filler",
+                               what, part, shown_at));
+          break;
+        end
+        if (ended) begin
+          fail_check($sformatf("%s: partition %0d shows vector %0d at vclk %0d after fillers had followed vector %0d",
+                               what, part, id, shown_at, order_addr[next - 1]));
+          break;
+        end
+        if (next >= order_total || id != order_addr[next]) begin
+          string seen;
+          string wanted;
+          seen   = "";
+          wanted = "fillers";
+          for (int k = 0; k < next; k++)
+            if (order_addr[k] == id)
+              seen = " again";
+          if (next < order_total)
+            wanted = $sformatf("vector %0d", order_addr[next]);
+          fail_check($sformatf("%s: partition %0d shows vector %0d at vclk %0d%s, expected %s",
+                               what, part, id, shown_at, seen, wanted));
+          break;
+        end
+        if (order_count[next] != 0 && count > order_count[next]) begin
+          fail_check($sformatf("%s: partition %0d shows vector %0d %0d times from vclk %0d, expected %0d",
+                               what, part, id, count, shown_at, order_count[next]));
+          break;
+        end
+        if (order_count[next] != 0 && count < order_count[next] && !(cut_ok && run == last_vector)) begin
+          fail_check($sformatf("%s: partition %0d shows vector %0d %0d times from vclk %0d, expected %0d",
+                               what, part, id, count, shown_at, order_count[next]));
+          break;
+        end
+        next++;
+      end
+      if (!cut_ok && next < order_total && last_vector >= 0 && run_id[part][last_vector] >= 0)
+        fail_check($sformatf("%s: partition %0d ends after %0d of %0d vectors, at vector %0d",
+                             what, part, next, order_total, run_id[part][last_vector]));
+    end
+  endfunction
+
+  function automatic int vectors_shown(int part);
+    int count;
+    count = 0;
+    for (int run = 0; run < run_total[part]; run++)
+      if (run_id[part][run] >= 0)
+        count += run_count[part][run];
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Match-wait behind a backlog
+  // --------------------------------------------------------------------------
+
+  // Vector 311 compares low on channels 1 to 15 and vector 410 compares high there. Channel 0
+  // drives, low in 311 and high in 410, so that the two differ at the pins.
+  localparam logic [63:0] WAIT_LOW  = {{15{4'h2}}, 4'h0};
+  localparam logic [63:0] WAIT_HIGH = {{15{4'h3}}, 4'h1};
+
+  // A single wait with the pins failing first and matching from a known edge
+  task automatic single_wait_exit();
+    logic [31:0] status;
+    int          sample;
+    int          exit_edge;
+    watch_count = 0;
+    write32(A_EXPECT_DELAY, 32'h1);
+    put_vector(600, plain_word(600), instruction(OP_NEXT, 0, 0));
+    put_vector(601, WAIT_LOW, instruction(OP_MATCH, 700, 200));
+    put_vector(602, plain_word(602), instruction(OP_NEXT, 0, 0));
+    put_vector(603, plain_word(603), instruction(OP_HALT, 0, 0));
+    put_vector(700, plain_word(700), instruction(OP_HALT, 0, 0));
+    write32(A_START_ADDR, 32'd600);
+    force_pins(E_HIGH, E_HIGH);
+    watch_start();
+    write32(A_CTRL, 32'h1);
+    wait_shown(601, 100);
+    repeat (30) @(negedge vclk);
+    force_pins(E_LOW, E_LOW);
+    sample = vedge + 1;
+    wait_stopped(1000, status);
+    watch_stop();
+    release_pins();
+
+    order_total = 0;
+    order_add(600, 1);
+    order_add(601, 0);
+    order_add(602, 1);
+    order_add(603, 1);
+    check_order("single match-wait", 1'b0);
+    exit_edge = first_shown(0, 602);
+    $display("single match-wait: matching levels sampled at vclk %0d, vector 602 at vclk %0d, %0d edges",
+             sample, exit_edge, exit_edge - sample);
+    if (exit_edge < 0)
+      fail_check("single match-wait: vector 602 never presented");
+    else if (exit_edge - sample != 14)
+      fail_check($sformatf("single match-wait: exit latency %0d edges, the specification gives 14", exit_edge - sample));
+    if (status[S_TIMEOUT] || !status[S_HALTED])
+      fail_check($sformatf("single match-wait: STATUS 0x%03h at the end", status));
+  endtask
+
+  // 310 repeats, 311 waits with field 0, 410 waits 300 cycles and never matches. 311's pair is
+  // latched at edge 0 and 410's at edge 3, so the timeout pair at 510 is latched at edge 306 and
+  // presented at edge 315, which is 306 edges after 310's first presentation at edge 9.
+  task automatic backlog_run(int repeats, bit load);
+    logic [31:0] status;
+    string       what;
+    what = $sformatf("match-wait behind 310 with repeat %0d", repeats);
+    write32(A_EXPECT_DELAY, 32'h1);
+    if (load) begin
+      watch_count = 0;
+      put_vector(311, WAIT_LOW, instruction(OP_MATCH, 410, 0));
+      put_vector(410, WAIT_HIGH, instruction(OP_MATCH, 510, 300));
+      put_vector(411, plain_word(411), instruction(OP_NEXT, 0, 0));
+      put_vector(412, plain_word(412), instruction(OP_HALT, 0, 0));
+      put_vector(510, plain_word(510), instruction(OP_NEXT, 0, 0));
+      put_vector(511, plain_word(511), instruction(OP_HALT, 0, 0));
+    end
+    put_vector(310, plain_word(310), instruction(OP_NEXT, 0, repeats));
+    write32(A_START_ADDR, 32'd310);
+    force_pins(E_LOW, E_LOW);
+    watch_start();
+    write32(A_CTRL, 32'h1);
+    wait_stopped(2000, status);
+    repeat (20) @(posedge vclk);
+    watch_stop();
+    release_pins();
+
+    for (int part = 0; part < parts_n; part++)
+      if (first_shown(part, 411) >= 0)
+        fail_check($sformatf("%s: partition %0d presents vector 411 at vclk %0d, so the wait at 410 ended on 311's marked slots",
+                             what, part, first_shown(part, 411)));
+    order_total = 0;
+    order_add(310, repeats + 1);
+    order_add(311, 0);
+    order_add(410, 0);
+    order_add(510, 1);
+    order_add(511, 1);
+    check_order(what, 1'b0);
+    for (int part = 0; part < parts_n; part++) begin
+      int first;
+      int timeout;
+      first   = first_shown(part, 310);
+      timeout = first_shown(part, 510);
+      if (timeout < 0)
+        fail_check($sformatf("%s: partition %0d never presents vector 510, the target of the timeout", what, part));
+      else if (timeout - first != 306)
+        fail_check($sformatf("%s: partition %0d presents 510 %0d edges after 310's first presentation, expected 306 (timeout pair latched 303 edges after 410's)",
+                             what, part, timeout - first));
+    end
+    if (!status[S_TIMEOUT] || !status[S_HALTED] || status[S_ERROR])
+      fail_check($sformatf("%s: STATUS 0x%03h, expected TIMEOUT and HALTED", what, status));
+    $display("%s: 310 at vclk %0d, 510 at vclk %0d, 411 at vclk %0d, STATUS 0x%03h", what,
+             first_shown(0, 310), first_shown(0, 510), first_shown(0, 411), status);
+  endtask
+
+  task automatic test_wait_backlog();
+    single_wait_exit();
+    for (int repeats = 0; repeats <= 5; repeats++)
+      backlog_run(repeats, repeats == 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bridge against a vrst_n pulse, stale outcomes
+  // --------------------------------------------------------------------------
+
+  int count_stale = 0;
+
+  localparam int          STALE_VECTOR = 37;
+  localparam logic [31:0] STALE_START  = 32'h0000_02B5;
+  localparam logic [31:0] STALE_WORD   = 32'h5A3C_96E1;
+
+  // One vclk low phase lengthened by shift ns moves vclk against hclk
+  real vclk_shift = 0.0;
+
+  task automatic shift_vclk(real shift);
+    vclk_shift += shift;
+    @(negedge vclk);
+    #1;
+    vperiod = vperiod + 2.0 * shift;
+    @(posedge vclk);
+    #1;
+    vperiod = vperiod - 2.0 * shift;
+  endtask
+
+  task automatic set_clocks(real vclk_ns, real hclk_ns);
+    repeat (2) @(posedge hclk);
+    vperiod = vclk_ns;
+    hperiod = hclk_ns;
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // A write and then a read, the read's address phase in the write's last data cycle as a
+  // pipelined master drives it. The read can then start in the first hclk cycle in which the
+  // bridge sees the vclk side up again after a pulse.
+  task automatic write_then_read(input logic [15:0] write_addr, input logic [31:0] wdata, input logic [15:0] read_addr,
+                                 output access_t written, output access_t read);
+    int waited;
+    written.write   = 1'b1;
+    written.addr    = write_addr;
+    written.wdata   = wdata;
+    written.rdata   = 32'h0;
+    written.error   = 1'b0;
+    written.aborted = 1'b0;
+    read.write      = 1'b0;
+    read.addr       = read_addr;
+    read.wdata      = 32'h0;
+    read.rdata      = 32'h0;
+    read.error      = 1'b0;
+    read.aborted    = 1'b0;
+
+    // Write address phase
+    @(posedge hclk);
+    #1;
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = write_addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    waited     = 0;
+    forever begin
+      @(negedge hclk);
+      if (!hrst_n || waited > 4000) begin
+        written.aborted = 1'b1;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1)
+        break;
+      waited++;
+      @(posedge hclk);
+      #1;
+    end
+
+    // Write data phase with the read's address phase
+    @(posedge hclk);
+    #1;
+    ahb_hwdata = wdata;
+    ahb_haddr  = read_addr;
+    ahb_hwrite = 1'b0;
+    waited     = 0;
+    while (!written.aborted) begin
+      @(negedge hclk);
+      if (!hrst_n || waited > 4000) begin
+        written.aborted = 1'b1;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        written.error = ahb_hresp === 1'b1;
+        break;
+      end
+      waited++;
+      @(posedge hclk);
+      #1;
+    end
+
+    // Read data phase
+    @(posedge hclk);
+    #1;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h0;
+    waited     = 0;
+    read.aborted = written.aborted;
+    while (!read.aborted) begin
+      @(negedge hclk);
+      if (!hrst_n || waited > 4000) begin
+        read.aborted = 1'b1;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        read.error = ahb_hresp === 1'b1;
+        read.rdata = ahb_hrdata;
+        break;
+      end
+      waited++;
+      @(posedge hclk);
+      #1;
+    end
+  endtask
+
+  // START_ADDR read, then a write to the read-only FLOG_COUNT and an instruction read. The pulse
+  // starts offset ns after the first read ends.
+  task automatic stale_read_probe(real width, real offset, int give_up);
+    access_t     first;
+    access_t     middle;
+    access_t     last;
+    bit          started;
+    bit          done;
+    string       what;
+    logic [31:0] data;
+
+    what = $sformatf("%0.1f ns vrst_n pulse %0.2f ns after the START_ADDR read (test_mode %0b, hclk %0.0f ns, vclk shifted %0.0f ns)",
+                     width, offset, test_mode, hperiod, vclk_shift);
+    write32(A_START_ADDR, STALE_START);
+    started = 1'b0;
+    done    = 1'b0;
+    fork
+      begin
+        timed_access(1'b0, A_START_ADDR, 32'h0, first);
+        started = 1'b1;
+        write_then_read(A_FLOG_COUNT, 32'h155, A_IMEM + 16'(4 * STALE_VECTOR), middle, last);
+        done = 1'b1;
+      end
+      begin
+        wait (started);
+        #(offset);
+        pulse_reset(1'b0, width);
+        guard_stall(done, $realtime, give_up);
+      end
+    join
+
+    if (stall_seen) begin
+      recover_stall(what, give_up);
+      return;
+    end
+    if (first.error || first.aborted || (first.rdata & 32'h3FF) !== STALE_START)
+      fail_check($sformatf("%s: START_ADDR read before the pulse gave %s 0x%08h", what,
+                           first.error ? "ERROR" : "OKAY", first.rdata));
+    if (middle.aborted)
+      fail_check($sformatf("%s: FLOG_COUNT write got no answer", what));
+    if (last.aborted)
+      fail_check($sformatf("%s: instruction read got no answer", what));
+    else if (last.error)
+      count_error++;
+    else if (last.rdata === STALE_WORD)
+      count_okay++;
+    else begin
+      string source;
+      source = "";
+      if ((last.rdata & 32'h3FF) === STALE_START)
+        source = " (the START_ADDR read's data)";
+      count_stale++;
+      fail_check($sformatf("%s: instruction read answered OKAY with 0x%08h, the word is 0x%08h%s", what, last.rdata,
+                           STALE_WORD, source));
+    end
+
+    // Next access
+    wait_vclk_ready();
+    expect_read(A_IMEM + 16'(4 * STALE_VECTOR), STALE_WORD, 32'hFFFF_FFFF, {what, ", instruction read after the pulse"});
+    read32(A_FLOG_COUNT, data);
+    if (data[9:0] !== 10'h0)
+      fail_check($sformatf("%s: FLOG_COUNT reads %0d after a write to it", what, data[9:0]));
+  endtask
+
+  task automatic test_bridge_stale_read();
+    real widths      [7] = '{1.0, 1.5, 2.0, 3.0, 5.0, 8.0, 12.0};
+    real test_widths [4] = '{5.0, 10.0, 20.0, 40.0};
+    real functional;
+
+    write32(A_IMEM + 16'(4 * STALE_VECTOR), STALE_WORD);
+
+    count_stale = 0;
+    reset_counts();
+    foreach (widths[w])
+      for (int step = 0; step <= 120; step++)
+        stale_read_probe(widths[w], 20.0 + 0.5 * step, BRIDGE_GIVE_UP);
+    $display("functional mode: instruction read %0d times ERROR, %0d times OKAY with the word, %0d times OKAY with other data, %0d stalls",
+             count_error, count_okay, count_stale, count_stalled);
+
+    // test_mode with scan_en low and both clocks at 40 ns, at four phases of vclk against hclk
+    functional = vperiod;
+    set_clocks(40.0, 40.0);
+    test_mode   = 1'b1;
+    count_stale = 0;
+    reset_counts();
+    for (int phase = 0; phase < 4; phase++) begin
+      foreach (test_widths[w])
+        for (int step = 0; step <= 16; step++)
+          stale_read_probe(test_widths[w], 100.0 + 10.0 * step, 4 * BRIDGE_GIVE_UP);
+      shift_vclk(10.0);
+    end
+    $display("test_mode, 40 ns clocks: instruction read %0d times ERROR, %0d times OKAY with the word, %0d times OKAY with other data, %0d stalls",
+             count_error, count_okay, count_stale, count_stalled);
+    test_mode = 1'b0;
+    set_clocks(functional, 10.0);
+  endtask
+
+  // Write to partition 0's MASK with the pulse starting offset ns after an hclk edge. The address
+  // phase starts seven hclk periods and 1 ns after that edge.
+  task automatic stale_write_probe(real width, real offset, int give_up);
+    access_t     access;
+    logic [31:0] value;
+    logic [31:0] seen;
+    bit          done;
+    string       what;
+
+    value = (fresh_value() & 32'hFFFF) | 32'h1;
+    what  = $sformatf("MASK write, %0.2f ns vrst_n pulse starting %0.2f ns from the address phase (test_mode %0b, hclk %0.0f ns, vclk shifted %0.0f ns)",
+                      width, offset - 7.0 * hperiod - 1.0, test_mode, hperiod, vclk_shift);
+    @(posedge hclk);
+    done = 1'b0;
+    fork
+      begin
+        repeat (6) @(posedge hclk);
+        timed_access(1'b1, part_reg(0, P_MASK), value, access);
+        done = 1'b1;
+      end
+      begin
+        #(offset);
+        pulse_reset(1'b0, width);
+        guard_stall(done, $realtime, give_up);
+      end
+    join
+
+    if (stall_seen) begin
+      recover_stall(what, give_up);
+      return;
+    end
+    wait_vclk_ready();
+    read32(part_reg(0, P_MASK), seen);
+    if (access.aborted)
+      fail_check($sformatf("%s: no answer", what));
+    else if (access.error) begin
+      count_error++;
+      if (seen[15:0] !== 16'h0)
+        fail_check($sformatf("%s: answered ERROR, but MASK reads 0x%04h (written 0x%04h, reset value 0)",
+                             what, seen[15:0], value[15:0]));
+    end else begin
+      count_okay++;
+      if (seen[15:0] !== value[15:0])
+        fail_check($sformatf("%s: answered OKAY, but MASK reads 0x%04h (written 0x%04h)", what, seen[15:0], value[15:0]));
+    end
+  endtask
+
+  task automatic test_bridge_stale_write();
+    real widths [3] = '{1.0, 2.0, 3.0};
+    real functional;
+
+    reset_counts();
+    foreach (widths[w])
+      for (int step = 0; step <= 280; step++)
+        stale_write_probe(widths[w], 11.0 + 0.25 * step, BRIDGE_GIVE_UP);
+    $display("functional mode: MASK write %0d times ERROR, %0d times OKAY, %0d stalls", count_error, count_okay, count_stalled);
+
+    // test_mode with scan_en low and both clocks at 40 ns, at four phases of vclk against hclk
+    functional = vperiod;
+    set_clocks(40.0, 40.0);
+    test_mode = 1'b1;
+    reset_counts();
+    for (int phase = 0; phase < 4; phase++) begin
+      foreach (widths[w])
+        for (int step = 0; step <= 40; step++)
+          stale_write_probe(widths[w], 161.0 + 4.0 * step, 4 * BRIDGE_GIVE_UP);
+      shift_vclk(10.0);
+    end
+    $display("test_mode, 40 ns clocks: MASK write %0d times ERROR, %0d times OKAY, %0d stalls", count_error, count_okay, count_stalled);
+    test_mode = 1'b0;
+    set_clocks(functional, 10.0);
+    write32(part_reg(0, P_MASK), 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fail log across MBIST
+  // --------------------------------------------------------------------------
+
+  // Vector 0 is a next and vector 1 jumps back with repeat 1, both comparing low everywhere.
+  // Slot 0 fails on every channel and slot 1 matches, which gives one record a cycle.
+  task automatic flog_mbist_run(int delay, string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit          done;
+    bit          failed;
+    int          started;
+    int          nonzero;
+    int          first_nonzero;
+
+    write32(A_EXPECT_DELAY, 32'(delay));
+    put_vector(0, uniform_word(2), instruction(OP_NEXT, 0, 0));
+    put_vector(1, uniform_word(2), instruction(OP_JUMP, 0, 1));
+    write32(A_START_ADDR, 32'h0);
+    force_pins(E_HIGH, E_LOW);
+    write32(A_CTRL, 32'h1);
+    started = vedge;
+    repeat (100) @(posedge vclk);
+    read32(A_FLOG_COUNT, data);
+    if (data[9:0] < 10'd40)
+      fail_check($sformatf("%s: only %0d records logged before MBIST", what, data[9:0]));
+    while (vedge - started < 150)
+      @(posedge vclk);
+    #1.3;
+    mbist_en   = 1'b1;
+    mbist_rise = vedge;
+
+    // During MBIST, once the stopped pattern has drained
+    repeat (100) @(posedge vclk);
+    read_status(status);
+    if (!status[S_STOPPED])
+      fail_check($sformatf("%s: STATUS 0x%03h 100 cycles into MBIST, STOPPED not set", what, status));
+    if (status[S_OVERFLOW])
+      fail_check($sformatf("%s: STATUS 0x%03h during MBIST, FLOG_OVERFLOW set", what, status));
+    expect_read(A_FLOG_COUNT, 32'h0, 32'h3FF, {what, ": FLOG_COUNT during MBIST"});
+    expect_read(A_FLOG_LOST, 32'h0, 32'hFFFF_FFFF, {what, ": FLOG_LOST during MBIST"});
+
+    run_mbist(20000, done, failed);
+    if (!done)
+      fail_check($sformatf("%s: mbist_done not set", what));
+    if (failed)
+      fail_check($sformatf("%s: mbist_fail set on fault-free SRAMs", what));
+    mbist_en = 1'b0;
+    repeat (20) @(posedge vclk);
+    release_pins();
+    watch_count = 0;
+
+    // After MBIST
+    wait_stopped(200, status);
+    if (status[S_OVERFLOW])
+      fail_check($sformatf("%s: STATUS 0x%03h after MBIST, FLOG_OVERFLOW set", what, status));
+    expect_read(A_FLOG_COUNT, 32'h0, 32'h3FF, {what, ": FLOG_COUNT after MBIST"});
+    expect_read(A_FLOG_LOST, 32'h0, 32'hFFFF_FFFF, {what, ": FLOG_LOST after MBIST"});
+    nonzero       = 0;
+    first_nonzero = -1;
+    for (int record = 0; record < TB_RECORDS; record++) begin
+      bit dirty;
+      dirty = 1'b0;
+      for (int word = 0; word < words_n; word++) begin
+        read32(A_FLOG + 16'(16 * record + 4 * word), data);
+        if (data !== 32'h0)
+          dirty = 1'b1;
+      end
+      if (dirty) begin
+        nonzero++;
+        if (first_nonzero < 0)
+          first_nonzero = record;
+      end
+    end
+    if (nonzero > 0)
+      fail_check($sformatf("%s: %0d fail log records hold data after MBIST, the first at record %0d", what, nonzero, first_nonzero));
+  endtask
+
+  task automatic test_mbist_flog();
+    flog_mbist_run(0, "expect delay 1");
+    flog_mbist_run(15, "expect delay 16, more failing slots in flight than the queue holds");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MBIST entered as a pattern starts
+  // --------------------------------------------------------------------------
+
+  localparam int STRAIGHT_LENGTH = 160;
+
+  task automatic load_straight();
+    order_total = 0;
+    for (int vector = 0; vector < STRAIGHT_LENGTH; vector++) begin
+      int repeats;
+      repeats = (vector % 7 == 6) ? 2 : 0;
+      put_vector(vector, plain_word(vector), instruction(OP_NEXT, 0, repeats));
+      order_add(vector, repeats + 1);
+    end
+    put_vector(STRAIGHT_LENGTH, plain_word(STRAIGHT_LENGTH), instruction(OP_HALT, 0, 0));
+    order_add(STRAIGHT_LENGTH, 1);
+    write32(A_START_ADDR, 32'h0);
+  endtask
+
+  // mbist_en rises 1 ns after the given vclk edge after the START write's OKAY
+  task automatic straight_mbist_run(int cycles);
+    logic [31:0] status;
+    bit          done;
+    bit          failed;
+    string       what;
+    what = $sformatf("MBIST entered %0d vclk cycles after START", cycles);
+    watch_count = 0;
+    load_straight();
+    watch_start();
+    write32(A_CTRL, 32'h1);
+    repeat (cycles) @(posedge vclk);
+    #1.0;
+    mbist_en   = 1'b1;
+    mbist_rise = vedge;
+    run_mbist(20000, done, failed);
+    if (!done || failed)
+      fail_check($sformatf("%s: mbist_done %b, mbist_fail %b", what, done, failed));
+    mbist_en = 1'b0;
+    repeat (20) @(posedge vclk);
+    wait_stopped(200, status);
+    watch_stop();
+    check_order(what, 1'b1);
+    $display("%s: %0d vectors presented before the stop", what, vectors_shown(0));
+  endtask
+
+  // Vectors 0 to 3, a wait at 4, then 5 to 12 and a halt at 13. The pins match from a known
+  // edge and MBIST is entered some cycles after it. MBIST is left 100 cycles later, before the
+  // march ends, to keep the run short, so the memories are loaded again for each run.
+  task automatic exit_mbist_run(int cycles);
+    logic [31:0] status;
+    int          sample;
+    string       what;
+    what = $sformatf("MBIST entered %0d cycles after the matching levels were sampled", cycles);
+    watch_count = 0;
+    order_total = 0;
+    for (int vector = 0; vector < 14; vector++) begin
+      if (vector == 4)
+        put_vector(vector, WAIT_LOW, instruction(OP_MATCH, 20, 400));
+      else
+        put_vector(vector, plain_word(vector), instruction(vector == 13 ? OP_HALT : OP_NEXT, 0, 0));
+      order_add(vector, vector == 4 ? 0 : 1);
+    end
+    put_vector(20, plain_word(20), instruction(OP_HALT, 0, 0));
+    write32(A_START_ADDR, 32'h0);
+    force_pins(E_HIGH, E_HIGH);
+    watch_start();
+    write32(A_CTRL, 32'h1);
+    wait_shown(4, 100);
+    repeat (20) @(negedge vclk);
+    force_pins(E_LOW, E_LOW);
+    sample = vedge + 1;
+    while (vedge < sample + cycles)
+      @(posedge vclk);
+    #1.0;
+    mbist_en   = 1'b1;
+    mbist_rise = vedge;
+    repeat (100) @(posedge vclk);
+    #2.3;
+    mbist_en = 1'b0;
+    repeat (20) @(posedge vclk);
+    wait_stopped(200, status);
+    watch_stop();
+    release_pins();
+    check_order(what, 1'b1);
+    $display("%s: %0d vectors presented, vector 5 at vclk %0d, sampled at vclk %0d", what, vectors_shown(0),
+             first_shown(0, 5), sample);
+  endtask
+
+  task automatic test_mbist_start();
+    straight_mbist_run(1);
+    straight_mbist_run(2);
+    for (int cycles = 0; cycles <= 14; cycles++)
+      exit_mbist_run(cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // EXPECT_DELAY written as a pattern ends
+  // --------------------------------------------------------------------------
+
+  localparam int DELAY_FIRST = 40;
+  localparam int DELAY_SLOTS = 21;
+
+  // With both slots failing, the fail log queue fills and STATUS.STOPPED waits for it to drain.
+  // With slot 0 alone failing, the queue stays short and the write is accepted sooner.
+  task automatic delay_change_run(real lead, bit both_slots);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] lost;
+    logic [31:0] word3;
+    logic [31:0] cycle;
+    logic [31:0] last_cycle;
+    bit          error;
+    bit          aborted;
+    int          refused;
+    int          accepted;
+    int          wrong;
+    int          first_wrong;
+    int          stored;
+    int          failing;
+    string       what;
+
+    failing = both_slots ? DELAY_SLOTS : (DELAY_SLOTS + 1) / 2;
+    what    = $sformatf("EXPECT_DELAY 15 written from %0.1f ns after START, %0s failing", lead,
+                        both_slots ? "both slots" : "slot 0");
+    write32(A_EXPECT_DELAY, 32'h0);
+    write32(A_START_ADDR, 32'(DELAY_FIRST));
+    force_pins(E_HIGH, both_slots ? E_HIGH : E_LOW);
+    watch_start();
+    write32(A_CTRL, 32'h1);
+    #(lead);
+    refused = 0;
+    forever begin
+      ahb_access(1'b1, A_EXPECT_DELAY, 32'hF, 3'd2, data, error, aborted);
+      if (aborted) begin
+        fail_check($sformatf("%s: write got no answer", what));
+        break;
+      end
+      if (!error) begin
+        accepted = vedge;
+        break;
+      end
+      refused++;
+      if (refused > 400) begin
+        fail_check($sformatf("%s: still refused after %0d writes", what, refused));
+        break;
+      end
+    end
+    repeat (40) @(posedge vclk);
+    wait_stopped(200, status);
+    watch_stop();
+    release_pins();
+    if (refused == 0)
+      fail_check($sformatf("%s: the first write was accepted, so it did not meet the end of the pattern", what));
+    expect_read(A_EXPECT_DELAY, 32'hF, 32'hF, {what, ": EXPECT_DELAY"});
+
+    // Counters
+    wrong       = 0;
+    first_wrong = -1;
+    for (int part = 0; part < parts_n; part++)
+      for (int channel = 0; channel < channels_n; channel++) begin
+        read32(part_reg(part, P_COUNT + 16'(4 * channel)), data);
+        if (data[15:0] != 16'(failing)) begin
+          if (wrong == 0)
+            first_wrong = int'(data[15:0]);
+          wrong++;
+        end
+      end
+    if (wrong > 0)
+      fail_check($sformatf("%s: %0d fail counters differ from %0d, the first reads %0d", what, wrong, failing, first_wrong));
+
+    // Each failing slot logged once
+    read32(A_FLOG_COUNT, data);
+    read32(A_FLOG_LOST, lost);
+    stored = int'(data[9:0]);
+    if (stored + int'(lost) != failing)
+      fail_check($sformatf("%s: FLOG_COUNT %0d + FLOG_LOST %0d = %0d, expected %0d", what, stored, lost,
+                           stored + int'(lost), failing));
+    last_cycle = 32'h0;
+    for (int record = 0; record < stored; record++) begin
+      read32(A_FLOG + 16'(16 * record + 8), cycle);
+      read32(A_FLOG + 16'(16 * record + 12), word3);
+      if (int'(word3[25:16]) < DELAY_FIRST || int'(word3[25:16]) >= DELAY_FIRST + DELAY_SLOTS)
+        fail_check($sformatf("%s: record %0d holds vector %0d", what, record, word3[25:16]));
+      if (record > 0 && (cycle < last_cycle || (cycle == last_cycle && !word3[26])))
+        fail_check($sformatf("%s: record %0d (cycle %0d slot %0d) repeats or precedes the one before it (cycle %0d)",
+                             what, record, cycle, word3[26], last_cycle));
+      last_cycle = cycle;
+    end
+    $display("%s: %0d writes refused, accepted write ended %0d cycles after the last vector, %0d counters wrong, %0d records and %0d lost",
+             what, refused, accepted - first_shown(0, DELAY_FIRST) - (DELAY_SLOTS - 1) / 2, wrong, stored, lost);
+  endtask
+
+  task automatic test_delay_change();
+    put_map(2, 7'h0C);
+    for (int vector = DELAY_FIRST; vector < DELAY_FIRST + DELAY_SLOTS; vector++)
+      put_vector(vector, uniform_word(2),
+                 instruction(vector == DELAY_FIRST + DELAY_SLOTS - 1 ? OP_HALT : OP_NEXT, 0, 0));
+    for (int lead = 0; lead <= 40; lead++)
+      delay_change_run(2.5 * lead, 1'b1);
+    for (int lead = 0; lead <= 40; lead++)
+      delay_change_run(2.5 * lead, 1'b0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2587,6 +3566,12 @@ module pgen_tb;
       "fix_pulse_after": test_fix_pulse_after();
       "fix_vreset":      test_fix_reset_alone(1'b0);
       "fix_hreset":      test_fix_reset_alone(1'b1);
+      "wait_backlog":       test_wait_backlog();
+      "bridge_stale_read":  test_bridge_stale_read();
+      "bridge_stale_write": test_bridge_stale_write();
+      "mbist_flog":         test_mbist_flog();
+      "mbist_start":        test_mbist_start();
+      "delay_change":       test_delay_change();
       default:       fail_check($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
