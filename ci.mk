@@ -49,13 +49,14 @@ ci-early: ci-flow
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_JOBS) \
 	    --early $(BUILD)/$(level)/placed.def --out $(CI_OUT)/early_$(level) &&) true
 
-# Area table, floorplan and scan targets, the SRAMs' A_BIST_EN bounds, and
-# equivalence of the last netlists
+# Area table, floorplan and scan targets, the SRAMs' A_BIST_EN bounds, their
+# write controls against a reset, and equivalence of the last netlists
 ci-checks: ci-flow
 	$(MAKE) area-table
 	$(MAKE) check-floorplan THREADS=$(THREADS)
 	$(MAKE) check-floorplan-bad THREADS=$(THREADS)
 	$(MAKE) bist-enable THREADS=$(THREADS)
+	$(MAKE) sram-inputs THREADS=$(THREADS)
 	$(foreach level,$(LEVELS),$(MAKE) equiv LEVEL=$(level) THREADS=$(THREADS) &&) true
 
 # -----------------------------------------------------------------------------
@@ -69,7 +70,7 @@ ci-checks: ci-flow
 
 SIGNOFF_CONFIGS := pgen_part pgen_top pgen_part_300 pgen_top_300
 SIGNOFF_CHECKS  := scan-sim-pgen_part scan-sim-pgen_top xcheck flat-timing flat-timing-300 area-table check-floorplan \
-                   bist-enable equiv-pgen_part equiv-pgen_top checks-bad power-table power-table-bad
+                   bist-enable sram-inputs equiv-pgen_part equiv-pgen_top checks-bad power-table power-table-bad
 
 .PHONY: signoff signoff-runs signoff-checks $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_CHECKS)
 

@@ -7,7 +7,7 @@ include tools/equiv.mk
 
 CHECKS       := $(BUILD)/checks
 
-.PHONY: scan-sim xcheck flat-timing equiv checks-bad
+.PHONY: scan-sim xcheck flat-timing equiv sram-inputs checks-bad
 
 # -----------------------------------------------------------------------------
 # Netlists
@@ -107,6 +107,36 @@ flat-timing:
 	cat $(CHECKS)/$(FLAT_NAME).txt; exit $$status
 
 # -----------------------------------------------------------------------------
+# SRAM write controls
+# -----------------------------------------------------------------------------
+# Every write enable and port select of the 22 SRAMs, on both synthesized
+# netlists, may only fall as a vclk reset clears its registers. The top reads
+# the partition's slow timing view for its four instances.
+
+STA            ?= sta
+STA_RUN         = $(STA) -no_init -exit
+SRAM_INPUTS_LIBS_pgen_part :=
+SRAM_INPUTS_LIBS_pgen_top  := $(BUILD)/pgen_part/abstract/pgen_part_slow.lib
+
+# $(1) top, $(2) netlist, $(3) block timing views, $(4) report
+sram_inputs_run = env TOP=$(1) NETLIST=$(2) BLOCK_LIBS="$(3)" REPORT=$(4) $(STA_RUN) checks/sram_inputs.tcl
+
+# The netlists and the view are read where the flow left them, never rebuilt
+sram-inputs:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for level in pgen_part pgen_top; do \
+	  rm -f $(CHECKS)/sram-inputs-$$level.txt; \
+	  libs=$$([ $$level = pgen_top ] && echo "$(SRAM_INPUTS_LIBS_pgen_top)"); \
+	  $(call sram_inputs_run,$$level,$(BUILD)/$$level/1_synth.v,$$libs,$(CHECKS)/sram-inputs-$$level.txt) \
+	      > $(CHECKS)/sram-inputs-$$level.log 2>&1; \
+	  grep -q "^sram_inputs $$level: PASS" $(CHECKS)/sram-inputs-$$level.txt 2>/dev/null || status=1; \
+	  grep "^sram_inputs $$level:" $(CHECKS)/sram-inputs-$$level.txt 2>/dev/null \
+	      || echo "sram_inputs $$level: FAIL (no report, $(CHECKS)/sram-inputs-$$level.log)"; \
+	done; \
+	echo "sram-inputs: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each check must fail on its case from tests/cases, and for the fault put
@@ -146,6 +176,10 @@ checks-bad:
 	    $(PYTHON) checks/mutate_netlist.py $(SCAN_PART_NETLIST) tests/cases/equiv_bad_pgen_part.txt $(BAD)/equiv_pgen_part.v && \
 	    ! ( $(call equiv_run,pgen_part,$(BAD)/equiv_pgen_part.v,$(BAD)/equiv,$(BAD)/equiv.txt) ) > /dev/null && \
 	    grep -q "FAIL (not equivalent)" $(BAD)/equiv.txt); \
+	$(call bad_case,sram-inputs (tests/cases/sram_inputs_bad.v),\
+	    $(call sram_inputs_run,sram_inputs_bad,tests/cases/sram_inputs_bad.v,,$(BAD)/sram-inputs.txt) > $(BAD)/sram-inputs.log 2>&1; \
+	    grep -q "^FAIL  memory .*A_WEN .*rises as 1 reset register" $(BAD)/sram-inputs.txt && \
+	    grep -q "^sram_inputs sram_inputs_bad: FAIL" $(BAD)/sram-inputs.txt); \
 	$(call bad_case,bist-enable (tests/cases/bist_enable_bad.txt),\
 	    ! $(PYTHON) flow/check_bist_enable.py $(addprefix --bound ,$(BIST_ENABLE_BOUNDS)) --report $(BAD)/bist-enable.txt \
 	        tests/cases/bist_enable_bad.txt > /dev/null && \
