@@ -68,8 +68,8 @@ plusargs = ["+test=fix_pulse_read",
             "+test=fix_hreset"]
 
 # The match-wait behind a backlog, the bridge's acknowledge after a short
-# vclk reset, MBIST entry against a running pattern and the fail log, and a
-# change of the expect delay
+# vclk reset, MBIST entry against a running pattern and the fail log, a
+# change of the expect delay, and MBIST exit
 
 [[extra_bench]]
 top      = "pgen_tb"
@@ -92,7 +92,16 @@ plusargs = ["+test=wait_backlog",
             "+test=bridge_stale_write",
             "+test=mbist_flog",
             "+test=mbist_start",
-            "+test=delay_change"]
+            "+test=delay_change",
+            "+test=mbist_exit"]
+
+# The partition alone across MBIST entry and exit, where its own mbist_done
+# and the bank reads next to A_BIST_EN are seen at its pins
+
+[[extra_bench]]
+top      = "pgen_part_tb"
+files    = ["tb/pgen_part_tb.sv"]
+plusargs = ["+test=part_mbist"]
 
 # ----------------------------------------------------------------------------
 # Modes

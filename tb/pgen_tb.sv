@@ -3532,6 +3532,172 @@ module pgen_tb;
       delay_change_run(2.5 * lead, 1'b0);
   endtask
 
+  // --------------------------------------------------------------------------
+  // MBIST left after the march and in mid-march
+  // --------------------------------------------------------------------------
+
+  // mbist_done must be low after the fourth vclk edge that samples mbist_en low. The
+  // partitions' flags fall one edge before the top controller's, so only this bound sees a
+  // partition that keeps its flag in the done state.
+  localparam int DONE_FALL_EDGES   = 4;
+  localparam int EXIT_MARCH_CYCLES = 120;
+  localparam int EXIT_VECTOR       = 1000;
+
+  int exit_earliest = 0;
+
+  // mbist_en falls here; the caller has placed this 1 ns after a vclk edge
+  task automatic leave_mbist(bit done_expected, string what);
+    int edges;
+    mbist_en = 1'b0;
+    edges    = 0;
+    do begin
+      @(posedge vclk);
+      edges++;
+      @(negedge vclk);
+      if (!done_expected && mbist_done !== 1'b0)
+        fail_check($sformatf("%s: mbist_done high after a march left early", what));
+    end while (mbist_done !== 1'b0 && edges < 20);
+    if (done_expected && edges > DONE_FALL_EDGES)
+      fail_check($sformatf("%s: mbist_done fell %0d vclk edges after mbist_en, at most %0d allowed",
+                           what, edges, DONE_FALL_EDGES));
+    if (done_expected)
+      $display("%s: mbist_done fell %0d vclk edges after mbist_en", what, edges);
+  endtask
+
+  // A vector write from start_ns after the fall of mbist_en, again after every ERROR, until
+  // one is answered OKAY; the read back must give the last value.
+  task automatic write_at_exit(int part, int vector, real start_ns, string what);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          attempts;
+    int          fell;
+    fell = vedge;
+    #(start_ns);
+    attempts = 0;
+    do begin
+      value = fresh_value();
+      ahb_access(1'b1, vector_addr(part, vector, 0), value, 3'd2, data, error, aborted);
+      attempts++;
+    end while (error && !aborted && attempts < 40);
+    if (error || aborted) begin
+      fail_check($sformatf("%s: vector write still refused %0d attempts after MBIST", what, attempts));
+      return;
+    end
+    if (exit_earliest == 0 || vedge - fell < exit_earliest)
+      exit_earliest = vedge - fell;
+    expect_read(vector_addr(part, vector, 0), value, 32'hFFFF_FFFF, what);
+  endtask
+
+  // A whole march, left with a vector write on the way
+  task automatic done_exit_run(int run, real start_ns);
+    bit    done;
+    bit    failed;
+    bit    dropped;
+    string what;
+    what = $sformatf("march %0d", run);
+    @(posedge vclk);
+    #1.0;
+    mbist_en   = 1'b1;
+    mbist_rise = vedge;
+    run_mbist(20000, done, failed);
+    if (!done || failed)
+      fail_check($sformatf("%s: mbist_done %b, mbist_fail %b", what, done, failed));
+
+    // Held while mbist_en stays high
+    dropped = 1'b0;
+    repeat (64) begin
+      @(negedge vclk);
+      dropped |= (mbist_done !== 1'b1);
+    end
+    if (dropped)
+      fail_check($sformatf("%s: mbist_done fell while mbist_en was high", what));
+    expect_read(A_STATUS, 32'h080, 32'h180, $sformatf("%s: STATUS MBIST bits before the exit", what));
+
+    @(posedge vclk);
+    #1.0;
+    fork
+      leave_mbist(1'b1, what);
+      write_at_exit(run % parts_n, EXIT_VECTOR + run, start_ns, $sformatf("%s: vector written at the exit", what));
+    join
+    expect_read(A_STATUS, 32'h000, 32'h180, $sformatf("%s: STATUS MBIST bits after the exit", what));
+  endtask
+
+  // mbist_en falls in mid-march and a vector write starts start_ns later. Over the sweep the
+  // first write that the top accepts meets the partition's hold-off at every phase of vclk
+  // and hclk.
+  task automatic early_exit_run(int step, real start_ns);
+    string what;
+    what = $sformatf("exit %0d, write %0.1f ns after mbist_en fell", step, start_ns);
+    @(posedge vclk);
+    #1.0;
+    mbist_en   = 1'b1;
+    mbist_rise = vedge;
+    repeat (EXIT_MARCH_CYCLES) @(posedge vclk);
+    #1.0;
+    fork
+      leave_mbist(1'b0, what);
+      write_at_exit(step % parts_n, EXIT_VECTOR + 8 + step % 16, start_ns, what);
+    join
+    repeat (8) @(posedge vclk);
+  endtask
+
+  // A write held through MBIST entry and released at the exit. The march is left before its
+  // first element reaches the word, so an OKAY write must read back and an ERROR write must
+  // leave the earlier value.
+  task automatic held_exit_run(real entry_ns, int cycles);
+    logic [31:0] earlier;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    logic [15:0] addr;
+    string       what;
+    what    = $sformatf("write held by an entry at %0.1f ns, exit after %0d cycles", entry_ns, cycles);
+    addr    = vector_addr(0, EXIT_VECTOR + 2, 1);
+    earlier = fresh_value();
+    value   = fresh_value();
+    write32(addr, earlier);
+    fork
+      ahb_access(1'b1, addr, value, 3'd2, data, error, aborted);
+      begin
+        @(posedge hclk);
+        #(entry_ns);
+        mbist_en   = 1'b1;
+        mbist_rise = vedge;
+        repeat (cycles) @(posedge vclk);
+        #1.0;
+        leave_mbist(1'b0, what);
+      end
+    join
+    repeat (8) @(posedge vclk);
+    if (aborted)
+      fail_check($sformatf("%s: no answer", what));
+    else
+      expect_read(addr, error ? earlier : value, 32'hFFFF_FFFF, $sformatf("%s (%s)", what, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic test_mbist_exit();
+    real entry_ns [5] = '{31.0, 35.0, 39.0, 43.0, 47.0};
+
+    // Done flag at the exit and in a second march
+    done_exit_run(1, 0.0);
+    repeat (16) @(posedge vclk);
+    done_exit_run(2, 3.0);
+
+    // Write against the exit in mid-march, in 2 ns steps over five hclk periods
+    exit_earliest = 0;
+    for (int step = 0; step < 25; step++)
+      early_exit_run(step, 2.0 * step);
+    $display("earliest vector write answered OKAY %0d vclk edges after mbist_en fell", exit_earliest);
+
+    // Held write released at the exit
+    foreach (entry_ns[i])
+      for (int cycles = 3; cycles <= 14; cycles++)
+        held_exit_run(entry_ns[i], cycles);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3572,6 +3738,7 @@ module pgen_tb;
       "mbist_flog":         test_mbist_flog();
       "mbist_start":        test_mbist_start();
       "delay_change":       test_delay_change();
+      "mbist_exit":         test_mbist_exit();
       default:       fail_check($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
