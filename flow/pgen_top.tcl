@@ -101,6 +101,7 @@ set place_beside_pins          {
   {u_rst.part_stage2[3]} u_part3 vrst_n
 }
 set place_output_buffer        sg13g2_buf_2
+set place_kept_port_buffers    {vrst_n hrst_n}
 set place_block_input_buffer   sg13g2_buf_8
 set place_route_adjustments    {Metal2 0.60 Metal3 0.45 Metal4 0.20 Metal5 0.15 TopMetal1 0.15}
 # Spare cells (specification, section 10.6): one cluster's mix, a regular

@@ -74,6 +74,18 @@ if {[llength $facing_nets] > 0} {
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $place_output_buffer
 
+# The reset ports keep their buffers: setup repair on the test-mode reset
+# bound otherwise took the buffer out and hung the first synchronizer flop
+# on the port itself
+if {[info exists place_kept_port_buffers]} {
+  foreach port $place_kept_port_buffers {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+  puts "place: the buffers of [join $place_kept_port_buffers {, }] are kept from later repairs"
+}
+
 # An input port that drives a partition pin, such as a chain's scan_in,
 # crosses the strip between the die's edge and the partition in one wire:
 # it gets a strong buffer, kept from later repairs, which otherwise sized
