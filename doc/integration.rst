@@ -219,9 +219,11 @@ routed top.
 ``vclk`` and ``hclk`` enter on the north edge and are asynchronous to each
 other. The chip must bring ``vclk`` from the card's vector clock at
 125 MHz (150 MHz in the 300 Mvector/s grade) and ``hclk`` from the host
-bus at 100 MHz, and both at 25 MHz in scan shift. ``vrst_n`` and ``hrst_n`` may be asserted at any time and
-alone. Either may be released asynchronously, because each is synchronized
-inside the block. In scan, ``test_mode`` connects the reset pins straight
+bus at 100 MHz, and both at 25 MHz in scan shift. ``vrst_n`` and
+``hrst_n`` may be asserted at any time and alone, and each must then stay
+low for at least 1 ns in every mode (specification, section 2.2). Either
+may be released asynchronously, because each is synchronized inside the
+block. In scan, ``test_mode`` connects the reset pins straight
 to every flop, so the tester must hold them high during shift.
 
 5. Floorplan

@@ -122,10 +122,11 @@ Accesses are refused with ERROR in these cases:
 
 * a size other than word, or an unmapped address,
 * a vclk target while the vclk side is in reset,
-* a vclk target whose access is in flight when ``vrst_n`` is asserted, or
-  whose request reaches the bridge's vclk half before that half has seen
-  the request low after a vclk reset of any width (specification,
-  section 7.2),
+* a vclk target whose access is in flight when ``vrst_n`` is asserted and
+  whose acknowledge has not reached the bridge's hclk half, or whose
+  request reaches the bridge's vclk half before that half has seen the
+  request low after a vclk reset of at least the least width of
+  specification, section 2.2 (specification, section 7.2),
 * a memory target while ``STATUS.STOPPED`` is 0 or MBIST is enabled,
 * a write to ``START_ADDR``, ``EXPECT_DELAY``, a state map entry,
   ``INVERT`` or ``MASK`` while ``STATUS.STOPPED`` is 0,
@@ -151,13 +152,16 @@ offset      name          access  content
 0x004       SCRATCH       RW      32 bits, reset 0
 0x008       IRQ_ENABLE    RW      bit 0 stopped, bit 1 error, bit 2 MBIST done
 0x00C       IRQ_STATUS    R/W1C   same bits, set on the rising edge of the
-                                  synchronized status bit
+                                  synchronized status bit. The synchronized
+                                  bits are 0 in reset, so a status bit that
+                                  is 1 when ``hrst_n`` ends sets its
+                                  ``IRQ_STATUS`` bit.
 0x010       HSTATUS       R       bit 0 vclk side in reset, bit 1 access in
-                                  flight
+                                  flight (a read always sees 0)
 ==========  ============  ======  =============================================
 
 ``irq`` is high while any bit is set in both ``IRQ_ENABLE`` and
-``IRQ_STATUS``.
+``IRQ_STATUS``. After a power-up reset ``IRQ_STATUS`` reads 0x1.
 
 4.2 Sequencer registers
 -----------------------
@@ -168,11 +172,14 @@ offset      name          access  content
 0x100       CTRL          W       bit 0 START, bit 1 STOP
 0x104       START_ADDR    RW      bits 9:0, first vector of the pattern
 0x108       STATUS        R       see below
-0x10C       ERROR         R       bits 3:0 code, bits 25:16 address
+0x10C       ERROR         R       bits 3:0 code, bits 25:16 address,
+                                  cleared by START
 0x110       EXPECT_DELAY  RW      bits 3:0, round trip minus one; a write is
                                   broadcast to every partition
-0x114       FLOG_COUNT    R       bits 9:0, records stored (0 to 512)
-0x118       FLOG_LOST     R       failing slots not logged, saturating
+0x114       FLOG_COUNT    R       bits 9:0, records stored (0 to 512),
+                                  0 after MBIST
+0x118       FLOG_LOST     R       failing slots not logged, saturating,
+                                  0 after MBIST
 0x11C       CYCLE_LO      R       cycle counter bits 31:0
 0x120       CYCLE_HI      R       cycle counter bits 47:32
 ==========  ============  ======  =============================================
@@ -205,7 +212,9 @@ word address on the pattern-load bus.
 offset          name          access  content
 ==============  ============  ======  =========================================
 0x000 - 0x03C   MAP0-MAP15    RW      state map entry, bits 6:0
-0x040           EXPECT_DELAY  R       bits 3:0, as written by broadcast
+0x040           EXPECT_DELAY  R       bits 3:0, written only by the top's
+                                      broadcast, a pattern-load write to
+                                      word 0x10
 0x044           PSTATUS       R       bit 0 FIFO overflow seen (never in use)
 0x080 - 0x0BC   COUNT0-15     R/W     fail counter of a channel, bits 15:0;
                                       any write clears it
@@ -231,15 +240,16 @@ case                                 outcome
 AHB access against a running         Memory accesses and configuration writes get
 pattern                              ERROR until ``STATUS.STOPPED``; register reads
                                      and fail counter reads are served at any time.
-Bridge against either reset          An access in flight at ``vrst_n`` of any
-                                     width ends with ERROR, unless its acknowledge
-                                     had reached the hclk half or, in
-                                     ``test_mode``, the pulse ended before its
-                                     request reached the vclk half; the next
-                                     access completes normally. At ``hrst_n`` the
-                                     access is dropped; a vclk access already
-                                     accepted finishes, and no other word is
-                                     written.
+Bridge against either reset          An access in flight at ``vrst_n`` ends with
+                                     ERROR, unless its acknowledge had reached
+                                     the hclk half or, in ``test_mode``, the pulse
+                                     ended before its request reached the vclk
+                                     half. Both halves agree on the outcome, a
+                                     write answered with ERROR is not carried out
+                                     after the reset, and the next access
+                                     completes normally. At ``hrst_n`` the access
+                                     is dropped; a vclk access already accepted
+                                     finishes, and no other word is written.
 Fail log reads against logging       Reads are accepted only while stopped, when
                                      the queue is empty and no record can arise.
 MBIST against functional access      AHB memory accesses and ``START`` get ERROR

@@ -51,13 +51,28 @@ partitions get the synchronized vclk reset over two further register
 stages of equal depth, so all four leave reset in the same cycle. In
 ``test_mode`` the reset pins reach the flops directly.
 
-Either reset can be asserted alone.
+Each reset pin must be held low for at least 1 ns, in every mode. The
+reset flops need 0.852 ns at the slow corner at an input slew of
+0.516 ns, and the slowest reset slew on the routed layout is 0.524 ns in
+the partition and 0.377 ns at the top (run 30). A shorter pulse can clear
+some flops of a synchronizer or a reset tree and leave others set.
+
+Either reset can be asserted alone, at any point of either clock's cycle.
+A ``vrst_n`` that clears each flop at its own point on the reset tree
+never forms a write at any of the 22 SRAMs. Every SRAM write enable,
+functional or BIST, and every BIST port select can only fall as a reset
+clears its registers. The address, data and bank select of a write come from
+registers without a reset, or through selects that are already at their
+reset value whenever a write enable can be high.
 
 * ``vrst_n`` alone stops a running pattern, empties the FIFOs, the packer
   and the expect delay, clears the fail counters, the fail log pointers,
   the cycle counter and every vclk register to its reset value, and keeps
-  the contents of every SRAM. While the vclk side is in reset the AHB
-  slave answers ERROR for every vclk target and serves the hclk registers.
+  the contents of every SRAM. The registers that give an SRAM write its
+  address, data, bit mask and bank have no reset and hold through it.
+  While the vclk side is in reset the AHB slave answers ERROR for every
+  vclk target and serves the hclk registers. The reset sets
+  ``STATUS.STOPPED``, and that rise sets ``IRQ_STATUS.0`` like any other.
 * ``hrst_n`` alone clears the AHB slave, the hclk registers and the hclk
   half of the bridge. A running pattern continues.
 
@@ -79,7 +94,10 @@ mode     test_mode  scan_en  mbist_en  clocks
 func     0          0        0         vclk 8 ns, hclk 10 ns
 mbist    0          0        1         vclk 8 ns, hclk 10 ns
 shift    1          1        0         vclk and hclk 40 ns
+test     1          0        0         vclk and hclk 40 ns
 =======  =========  =======  ========  ====================
+
+Host accesses are made in the func, mbist and test modes only.
 
 3. Vector and instruction memory
 ================================
@@ -155,7 +173,9 @@ on the same counter in one pair, a call with eight entries on the stack, a
 return with an empty stack, a loop set with field 0 and an opcode above 7.
 On an error the sequencer stops before issuing the pair, sets
 ``STATUS.ERROR`` and records the code and the address of the slot that
-caused it (slot 0 for a counter conflict).
+caused it (slot 0 for a counter conflict). When a pair holds more than one
+error, the first of slot 0's own error, a counter conflict and slot 1's
+error is recorded.
 
 =====  =========================
 code   error
@@ -219,7 +239,8 @@ An entry issued at edge i is read from the vector banks with the bank
 addresses latched at edge i + 3, registered at the SRAM pins at edge i + 4
 and written into the FIFO at edge i + 5. ``seq_start`` and ``seq_stop``
 travel with the same stages and act at edge i + 5, after every entry
-issued before them.
+issued before them. After ``seq_stop``, the slots registered at the
+``fmt_`` outputs at that edge are already fillers.
 
 4.3 Credits
 -----------
@@ -257,10 +278,16 @@ A match-wait vector is issued with ``seq_hold``. The packer presents it
 and then repeats it until the next entry reaches the FIFO. Every slot of a
 held vector, its first presentation included, carries a match mark through
 the expect delay. A marked slot matches when every channel compared in it
-meets its expected code in every partition. The sequencer counts a match
-only from the summary cycle that is E + 12 cycles after the issue of the
-match-wait, so that marks of an earlier wait still in the return path
-cannot end a new one.
+meets its expected code in every partition.
+
+The sequencer counts a match only in a marked slot that presents the held
+vector of the match-wait in progress. ``u_shadow`` tags each held vector
+with its wait, and the tag travels with the slot address to the summary.
+A marked slot of an earlier wait, still in the FIFO, the packer or the
+return path, therefore never ends a new wait, however long the backlog.
+For a match-wait pair latched at edge f, the held vector is presented at
+edge f + 9 at the earliest, and the summary of that slot at edge
+f + E + 13 is the earliest that can end the wait.
 
 The sequencer issues nothing while it waits. On a match it latches the
 pair at the next vector's address 6 edges after the edge that samples the
@@ -291,11 +318,14 @@ stops it at once and sends ``seq_stop``, which empties the FIFO and the
 packer. Every STOP sends ``seq_stop``, also when idle, and the rise of
 MBIST enable acts as a STOP. ``STATUS.ABORTED`` is set only when a pattern
 was running. An error in the pair after a match-wait exit leaves the held
-vector repeating until ``CTRL.STOP``. ``STATUS.STOPPED`` is set only when the sequencer is idle, the
-issue pipeline, the FIFO and the packer are empty, the last presented
-vector's compare result has returned and the fail log queue is written.
-Every access check, the status and the interrupt use this one condition.
-It is 1 after reset.
+vector repeating until ``CTRL.STOP``, which ends the repetition, keeps
+``STATUS.ERROR`` and does not set ``ABORTED``.
+
+``STATUS.STOPPED`` is set only when the sequencer is idle, the issue
+pipeline, the FIFO and the packer are empty, the last presented vector's
+compare result has returned and the fail log queue is written or emptied
+by MBIST. Every access check, the status and the interrupt use this one
+condition. It is 1 after reset.
 
 5. Partition pipeline
 =====================
@@ -372,6 +402,12 @@ t + E. A slot fails on a channel when its expected code, after inversion
 (section 5.7), is not "not compared" and differs from the sampled code,
 unless the channel is masked. The delay is one value for
 all partitions, written by a broadcast, and the top keeps a copy.
+
+A write of ``EXPECT_DELAY`` discards every slot held in the expect delay.
+From the edge that loads the new value, a partition compares only slots
+presented after that edge, and the top's slot-address ring counts an entry
+only once it was written after the change. No slot presented before the
+write is compared, counted, logged or taken as a match after it.
 
 5.5 Fail return
 ---------------
@@ -491,25 +527,37 @@ interface specification.
 The bridge carries one access at a time between hclk and vclk with a
 four-phase request and acknowledge through two-stage synchronizers. The
 address, write data and write flag are held in registers that no reset
-clears and that change only while the vclk half is idle. Either reset
-clears both halves, each through a synchronized copy of the other domain's
-reset. The vclk half takes that copy as a synchronous abort, so an access
-that the vclk half has accepted finishes and no other word is written. An
-access in flight when ``vrst_n`` is asserted ends with ERROR, and the hclk
-half starts a new request only from an idle handshake.
+clears and that change only while the vclk half is idle. The vclk half
+answers every request with an acknowledge. Its error flag has no reset and
+changes only as an acknowledge rises, so it stays valid for as long as the
+hclk half sees that acknowledge. Either reset clears both halves, each
+through a synchronized copy of the other domain's reset. The vclk half
+takes that copy as a synchronous abort, so an access that the vclk half
+has accepted finishes and no other word is written.
 
-This holds for a vclk reset of any width and in every mode. A reset that
-the hclk half sees through ``vclk_ready`` ends the access at once. A shorter
-one, such as a ``vrst_n`` pulse of less than one hclk period in
-``test_mode``, where the pin reaches the flops directly, can pass unseen by
-the hclk half. The vclk half then finds the request still high when it
-leaves reset, and refuses it: it acknowledges the request with its abort
-flag set, and the hclk half answers the access with ERROR. The vclk half
-refuses in the same way a request raised while ``vrst_n`` is low or in the
-first two vclk cycles after it rises, since it cannot tell such a request
-from one left over the reset.
+The hclk half raises a request only from an idle handshake and ends the
+access on the acknowledge of that request. It ends the access with ERROR
+before the acknowledge only when it sees the vclk side in reset five or
+more hclk cycles after it raised the request. ``vclk_ready`` reaches the
+hclk half within three hclk cycles and stays low for two vclk cycles after
+the vclk half leaves reset, so that half left the reset after the request
+rose. A view of the reset any earlier may be of a reset that ended before
+the request rose, and the access then waits for its acknowledge.
 
-The outcomes are these, for a read or a write to any vclk target:
+The vclk half refuses a request that it sees high as it leaves reset, and
+in the same way a request raised while ``vrst_n`` is low or in the first
+two vclk cycles after it rises, since it cannot tell such a request from
+one left over the reset. It acknowledges the request with the error flag
+set and does not carry it out. Such a refusal can reach the hclk half
+after that half has ended the access. When the vclk side is seen in reset
+within two hclk cycles of the end of an access and up again within four,
+the next request therefore waits until the vclk side has been seen up for
+three cycles. The late refusal then shows as a busy handshake and
+completes no request.
+
+The outcomes are these, for a read or a write to any vclk target, a
+``vrst_n`` pulse of any width from the least width of section 2.2 at any
+offset, and every mode in which host accesses are made:
 
 * An access in flight when ``vrst_n`` is asserted gets ERROR, with two
   exceptions. One that the vclk half had already acknowledged, with the
@@ -517,26 +565,20 @@ The outcomes are these, for a read or a write to any vclk target:
   clears what it wrote to a register. One whose request had not yet
   passed the vclk half's synchronizer when a pulse shorter than that
   synchronizer ended, which only ``test_mode`` allows, completes normally.
+  A write answered with ERROR may already have reached its target before
+  the reset, and a memory keeps it, so the host writes it again.
 * An access that starts while ``vrst_n`` is low, or in the first two vclk
   cycles after it rises, gets ERROR if the vclk side is still seen in reset
   or the request reaches the vclk half before it has seen the request low.
   Otherwise it completes normally.
 * An ERROR response comes no later than ten hclk cycles after ``vrst_n``
-  rises, an access that completes takes its normal time, and the next
-  access completes normally.
+  rises, an access that completes takes its normal time, apart from the
+  wait for a late refusal, and the next access completes normally.
 
-In the functional and MBIST modes an access answered with ERROR is not
-carried out after the reset. In ``test_mode`` the hclk half can answer
-ERROR on its delayed view of ``vclk_ready`` while the vclk half, already
-out of a short reset, accepts the same request, so a write answered with
-ERROR there may have taken effect. The host reads back what it needs after
-a vclk reset in ``test_mode``.
-
-The same outcomes hold for an access in the first hclk cycle after either
-reset ends. Release 1.0 lacked the refusal, so a reset unseen by the hclk
-half left the bridge waiting until the next reset. Release 1.1 fixed this
-in metal (section 10.6), and from release 2.0 on the refusal is part of the
-RTL.
+Both halves agree on every outcome. An access answered with OKAY was
+carried out once, and an access answered with ERROR is not carried out
+after the reset. The same outcomes hold for an access in the first hclk
+cycle after either reset ends.
 
 8. Memory BIST
 ==============
@@ -550,9 +592,21 @@ each controller. The controller holds the functional enable low, changes
 ``A_BIST_EN`` only with an idle cycle on each side, runs the test once
 after ``mbist_en`` rises, and then holds ``mbist_done`` and, for any
 mismatch, ``mbist_fail`` until ``mbist_en`` falls. The top's outputs
-combine its own controller with the four partitions'. Entering MBIST
-stops a running pattern, and AHB memory accesses during MBIST get ERROR.
-The SRAM contents after MBIST are all zeros.
+combine its own controller with the four partitions'. Every BIST pin of
+the vector SRAMs is driven from a register. AHB memory accesses during
+MBIST get ERROR. The SRAM contents after MBIST are all zeros.
+
+Entering MBIST stops a running pattern. Each partition acts on its own
+controller's synchronized ``mbist_en``: from that cycle until one cycle
+after ``A_BIST_EN`` has fallen, no entry enters the FIFO and the FIFO and
+packer are emptied, so no slot read while the BIST holds the banks
+reaches the ``fmt_`` outputs and only fillers follow. The sequencer's STOP
+arrives later and finds them empty. At the top, the synchronized rise of
+``mbist_en`` empties the fail log's queue and clears ``FLOG_COUNT``,
+``FLOG_LOST`` and ``STATUS.FLOG_OVERFLOW``, which read 0 during and after
+MBIST. Records of the stopped pattern still in the compare pipeline are
+dropped, and ``STATUS.STOPPED`` is set as soon as that pattern has
+drained, while MBIST still runs.
 
 9. Test
 =======
@@ -1251,6 +1305,19 @@ gate                          flops behind it               opens when
 ``u_plslave.u_invert_gate``   ``INVERT`` (16)               ``INVERT`` is written
 ``u_plslave.u_mask_gate``     ``MASK`` (16)                 ``MASK`` is written
 ``u_plslave.u_strobe_gate``   write selects (35)            a register write arrives or a select is set
+============================  ============================  ==========================================
+
+Release 2.3 adds four gates in the partition, in the same wrapper.
+
+============================  ============================  ==========================================
+gate                          flops behind it               opens when
+============================  ============================  ==========================================
+``u_edelay.u_written_gate``   entries written since the     ``EXPECT_DELAY`` is written, or the count
+                              last delay write (5)          is below its limit
+``u_plslave.u_payload_gate``  request address and data      a pattern-load access arrives; shut in
+                              (44)                          reset, so the payload holds
+``u_pbist.u_control_gate``    BIST enables (4)              MBIST is active
+``u_pbist.u_payload_gate``    BIST address and data (9)     MBIST is active; shut in reset
 ============================  ============================  ==========================================
 
 The slot-address ring keeps the shift register's value at every tap. Its
