@@ -298,3 +298,41 @@ the top against 121.18 mW and 143.80 mW against 145.32 mW, although the
 slot-address ring saved 372 uW less than its prediction. Finding 38 is
 closed on run 28's layout, whose instruction SRAMs lead by 0.740 to
 0.742 ns at the slow corner.
+
+8. Faults of release 2.2
+========================
+
+Release 2.2 broke six rules of its own specification. Five were shown in
+simulation and traced in the RTL, and the sixth, a reset-timing hazard,
+was found by reading the SRAM input logic. Release 2.3 mends each at its
+cause. The following table gives each fault with its repair and the run
+that shows it.
+
+===  ==========================================  ========  ==========================================  ==============================  ======
+no.  failing case                                severity  fix                                         covered by                      state
+===  ==========================================  ========  ==========================================  ==============================  ======
+41   A match-wait ended on the marked slots of   serious   ``u_shadow`` tags each held vector with its  bench run ``wait_backlog``      closed
+     an earlier wait that timed out behind a               wait, the slot-address ring carries the
+     repeat, and took the wrong branch.                    tag's match to the summary, and only the
+                                                           wait in progress counts (specification,
+                                                           section 4.5).
+42   After a short ``vrst_n`` pulse a read got   serious   The hclk half ends an access on its own     bench runs                      closed
+     OKAY with an earlier access's data, and a             acknowledge, the vclk half's outcome flag   ``bridge_stale_read`` and
+     write got ERROR but was carried out.                  holds through the reset, and early ERROR    ``bridge_stale_write``
+                                                           needs the reset seen five cycles after the
+                                                           request (specification, section 7.2).
+43   Records of a pattern that MBIST stopped     serious   MBIST empties the fail log's queue and      bench run ``mbist_flog``        closed
+     were written to the fail log after the                counts and drops records until the pattern
+     BIST.                                                 has drained (specification, section 8).
+44   MBIST entered as a pattern started showed   serious   An entry whose bank read was dropped for    bench run ``mbist_start``       closed
+     a slot read while the BIST held the                   the BIST goes no further, and the FIFO and
+     banks.                                                packer stay empty while the BIST holds the
+                                                           banks (specification, section 8).
+45   A larger ``EXPECT_DELAY`` written at        minor     A write of the delay discards every slot    bench run ``delay_change``      closed
+     ``STATUS.STOPPED`` compared the ended                 held in the expect delay and in the
+     pattern's slots again.                                top's ring (specification, section 5.4).
+46   A ``vrst_n`` at any point of the cycle      serious   Every SRAM write enable is an AND of        netlist structure, run 30       closed
+     could form a write at an SRAM from a                  registers that reset to 0, and the address
+     partly cleared address, data or enable.               and data of a write are not reset
+                                                           (specification, section 2.2).
+===  ==========================================  ========  ==========================================  ==============================  ======

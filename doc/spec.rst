@@ -52,10 +52,11 @@ stages of equal depth, so all four leave reset in the same cycle. In
 ``test_mode`` the reset pins reach the flops directly.
 
 Each reset pin must be held low for at least 1 ns, in every mode. The
-reset flops need 0.852 ns at the slow corner at an input slew of
-0.516 ns, and the slowest reset slew on the routed layout is 0.524 ns in
-the partition and 0.377 ns at the top (run 30). A shorter pulse can clear
-some flops of a synchronizer or a reset tree and leave others set.
+reset flops' minimum pulse width at the slow corner is 0.852 ns at an
+input slew of 0.516 ns and grows by 1.65 ns per ns of slew beyond it. The
+slowest reset slew on the routed layout is 0.524 ns in the partition and
+0.566 ns at the top (run 30), which needs 0.935 ns. A shorter pulse can
+clear some flops of a synchronizer or a reset tree and leave others set.
 
 Either reset can be asserted alone, at any point of either clock's cycle.
 A ``vrst_n`` that clears each flop at its own point on the reset tree

@@ -65,6 +65,41 @@ mbist_fault (coupling)  ``mbist_fail`` for a coupling fault in
                         to bit 5 of word 20 sets bit 5 of word 200
 ======================  ===================================================
 
+Release 2.3 adds six runs, one for each fault of release 2.2 that
+simulation can show (design review, section 8). Each fails on release
+2.2's RTL and passes on release 2.3's, at 8 ns and at 6.666 ns. The
+sign-off configurations run them as further bench runs.
+
+======================  ===================================================
+run                     checks
+======================  ===================================================
+wait_backlog            a match-wait behind a vector repeated five times,
+                        after a wait that timed out before its vector was
+                        shown: the second wait times out 303 edges after
+                        its pair, 411 is never shown and 510 follows;
+                        repeats 0 to 4 and a single wait's 14-edge exit
+delay_change            ``EXPECT_DELAY`` written again as soon as it is
+                        accepted after a failing pattern: every slot is
+                        counted and logged once, with one and with both
+                        slots failing
+mbist_flog              one failing record a cycle, MBIST entered after
+                        150 cycles: every record zero afterwards,
+                        ``FLOG_COUNT``, ``FLOG_LOST`` and the overflow flag
+                        0, ``STATUS.STOPPED`` set before ``mbist_en``
+                        falls
+mbist_start             MBIST entered one and two cycles after ``START``
+                        and after a match-wait exit: every slot is the
+                        pattern's next vector or a filler
+bridge_stale_read       a write to ``FLOG_COUNT`` and a pipelined
+                        instruction read across ``vrst_n`` pulses of 1 to
+                        12 ns at many offsets, in the functional mode and
+                        in ``test_mode`` at 40 ns: no read returns another
+                        access's data
+bridge_stale_write      1 to 3 ns pulses one hclk cycle ahead of a write to
+                        ``MASK``: a write answered with ERROR leaves the
+                        reset value, one answered with OKAY the data
+======================  ===================================================
+
 3. Surviving mutants
 ====================
 
