@@ -6,7 +6,7 @@ Hoyoso-PGEN integration notes
 =================
 
 The block is delivered as the top ``pgen_top`` with its four partitions
-placed and routed inside it. Release 2.2, like releases 2.0 and 2.1, ships
+placed and routed inside it. Release 2.3, like releases 2.0 to 2.2, ships
 one layout in two speed grades, 250 Mvector/s with vclk at 8 ns and
 300 Mvector/s with vclk at 6.666 ns (specification, section 11). The two
 grades differ only in their constraints. ``make handoff`` collects the views in
@@ -49,7 +49,32 @@ estimates use per-layer values fitted to the same extraction. In release
 1.1 the router's vias counted about 2 ohm and a single nominal SPEF went
 out; from release 2.0 on both corners' files are handed off.
 
-1.2 Changes in release 2.2
+1.2 Changes in release 2.3
+--------------------------
+
+Release 2.3 mends six functional faults of release 2.2 in the RTL
+(specification, sections 2.2, 4.5, 5.4, 7.2 and 8). No port, pin, pin
+order, mode or budget changes. The following changes reach chip
+integration.
+
+* Each reset pin must stay low for at least 1 ns (section 4).
+* An access to a vclk target in flight over a short vclk reset may take
+  up to three more hclk cycles before it starts, and both halves of the
+  bridge now agree on every outcome in every mode (specification,
+  section 7.2).
+* The partition is 880 x 1,397.3 um, one row shorter than in release 2.2.
+  Its north edge and pins stand at y = 1,429.65 um. The die is
+  3,600 x 1,816.9 um (6.541 mm2), one row taller, and its north edge and
+  pins stand at y = 1,816.9 um. The partitions' places, the x places of
+  every pin and the SRAMs' places relative to their edges stay.
+* At the slow corner the instruction SRAMs lead their registers by 0.738
+  to 0.744 ns and the fail log's SRAMs by 0.864 and 0.998 ns (run 30),
+  inside the specification's windows.
+* Window power is 25.39 mW for the partition and 121.12 mW for the top
+  with its four partitions at 8 ns, and 30.47 mW and 145.28 mW at
+  6.666 ns (run 30).
+
+1.3 Changes in release 2.2
 --------------------------
 
 Release 2.2 puts registers that hold behind clock gates (specification,
@@ -73,7 +98,7 @@ The following changes reach chip integration.
   partition's rails reach its TopMetal1 straps by via stacks at most two
   cuts wide; its pins and straps are unchanged.
 
-1.3 Changes in release 2.1
+1.4 Changes in release 2.1
 --------------------------
 
 Release 2.1 changes no RTL, port, pin order or mode. The following changes
@@ -95,7 +120,7 @@ reach chip integration.
   2.0, and the fail log SRAMs their read data registers by 0.98 to
   1.01 ns. The chip's clock still reaches the block's ``vclk`` pin only.
 
-1.4 Changes in release 2.0
+1.5 Changes in release 2.0
 --------------------------
 
 The following changes reach chip integration.
@@ -128,7 +153,7 @@ The following changes reach chip integration.
   (section 3).
 * Spare cell clusters stay in the base layers of both levels.
 
-1.5 Changes in release 1.1
+1.6 Changes in release 1.1
 --------------------------
 
 Release 1.1 added spare cell clusters to both levels, the release 1.0
@@ -159,17 +184,16 @@ its window of vectors streaming (34.8 to 48.6 us at 8 ns, 34.3 to 45.8 us
 at 6.666 ns), with the routed parasitics. The top's figure includes its
 four partitions, each at its own run's power. The static IR drop is at
 that power with ideal feeds on the block's pins. The following table gives
-release 2.2 (run 29) beside release 2.1 over the same window (run 27) and
-over the whole run (run 26).
+release 2.3 (run 30) beside release 2.2 over the same window (run 29).
 
-==============  ============  ============  ============  ==========
-configuration   2.2, window   2.1, window   2.1, run      IR, 2.2
-==============  ============  ============  ============  ==========
-pgen_part       25.01 mW      25.90 mW      12.47 mW      0.081%
-pgen_part_300   30.02 mW      31.08 mW      14.40 mW      0.098%
-pgen_top        119.24 mW     129.92 mW     66.84 mW      0.126%
-pgen_top_300    143.04 mW     155.71 mW     77.36 mW      0.151%
-==============  ============  ============  ============  ==========
+==============  ============  ============  ==========
+configuration   2.3, window   2.2, window   IR, 2.3
+==============  ============  ============  ==========
+pgen_part       25.39 mW      25.01 mW      0.077%
+pgen_part_300   30.47 mW      30.02 mW      0.092%
+pgen_top        121.12 mW     119.24 mW     0.098%
+pgen_top_300    145.28 mW     143.04 mW     0.117%
+==============  ============  ============  ==========
 
 The top's IR drop does not carry the partitions' current, which each
 partition's own figure covers.

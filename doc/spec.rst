@@ -643,7 +643,7 @@ at these sizes puts it between 61.0% and 62.0% (section 10.7).
 10.2 Partition
 --------------
 
-The partition is 880 x 1,404.9 um (1.236 mm2), with a core of 370 rows.
+The partition is 880 x 1,397.3 um (1.230 mm2), with a core of 368 rows.
 Its four 256x64 SRAMs are
 turned to stand as columns in the north part, the even pair facing each
 other across one channel and the odd pair across another, so that the
@@ -818,19 +818,20 @@ The partition's height and the top's strip then grow by the fewest whole
 rows that bring each start to 62% or below. The width, the channels, the
 keep-out, the south buffer strip, the layers, the pin order on every
 edge, the SRAMs' places relative to their edges, the grid's pitch and the
-spare cells stay. The following table gives both outlines.
+spare cells stay. The following table gives the outlines of releases 2.0,
+2.1 and 2.3.
 
-==========================  ==================  ==================
-figure                      release 2.0         release 2.1
-==========================  ==================  ==================
-partition                   880 x 1,392.3 um    880 x 1,404.9 um
-partition core rows         366                 370
-partition start             62.52%              61.85%
-top strip                   373.4 um            379.7 um
-die                         3,600 x 1,798 um    3,600 x 1,816.9 um
-die area                    6.473 mm2           6.541 mm2
-top start                   63.23%              61.98%
-==========================  ==================  ==================
+==========================  ==================  ==================  ==================
+figure                      release 2.0         release 2.1         release 2.3
+==========================  ==================  ==================  ==================
+partition                   880 x 1,392.3 um    880 x 1,404.9 um    880 x 1,397.3 um
+partition core rows         366                 370                 368
+partition start             62.52%              61.85%              61.98%
+top strip                   373.4 um            379.7 um            387.3 um
+die                         3,600 x 1,798 um    3,600 x 1,816.9 um  3,600 x 1,816.9 um
+die area                    6.473 mm2           6.541 mm2           6.541 mm2
+top start                   63.23%              61.98%              61.81%
+==========================  ==================  ==================  ==================
 
 The die-area goals are at most 1.24 mm2 for the partition and 6.6 mm2
 for the die. The floorplan stage of each level records the area that

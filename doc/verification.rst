@@ -21,7 +21,11 @@ sign-off limit of 40 s. From release 2.0 on, the bench also holds the
 runs of the expect inversion and mask and of the bridge's refusal, which
 came as bench patches in releases 1.0 and 1.1. The sign-off configurations
 run them as further bench runs beside the twelve. All 25 runs pass on
-release 2.0's RTL at 8 ns and at 6.666 ns.
+release 2.0's RTL at 8 ns and at 6.666 ns. Release 2.3 adds seven runs
+(section 2) and a bench of the partition alone, ``pgen_part_tb``, which
+drives its ports across MBIST entry and exit (section 3.5). All 32 runs
+of ``pgen_tb`` and the partition bench pass on release 2.3's RTL at both
+periods.
 
 2. Runs
 =======
@@ -66,9 +70,10 @@ mbist_fault (coupling)  ``mbist_fail`` for a coupling fault in
 ======================  ===================================================
 
 Release 2.3 adds six runs, one for each fault of release 2.2 that
-simulation can show (design review, section 8). Each fails on release
-2.2's RTL and passes on release 2.3's, at 8 ns and at 6.666 ns. The
-sign-off configurations run them as further bench runs.
+simulation can show (design review, section 8), and ``mbist_exit``. Each
+of the six fails on release 2.2's RTL and passes on release 2.3's, at 8 ns
+and at 6.666 ns. The sign-off configurations run them as further bench
+runs.
 
 ======================  ===================================================
 run                     checks
@@ -98,6 +103,11 @@ bridge_stale_read       a write to ``FLOG_COUNT`` and a pipelined
 bridge_stale_write      1 to 3 ns pulses one hclk cycle ahead of a write to
                         ``MASK``: a write answered with ERROR leaves the
                         reset value, one answered with OKAY the data
+mbist_exit              two whole marches with ``mbist_done`` held and
+                        released within four edges of ``mbist_en``, 25
+                        exits in mid-march each followed by a vector write
+                        retried from the fall, and 60 writes held through
+                        entry and released at exit, each read back
 ======================  ===================================================
 
 3. Surviving mutants
@@ -223,6 +233,37 @@ it set and gives one stray acknowledge, which the loader, reset by the
 same pin and idle, ignores, as for mutant 103 (104 in section 3.3). The
 bench has no such pulse during a read, and the mutant is not observable
 otherwise.
+
+3.5 Release 2.3
+---------------
+
+Release 2.3's RTL drew the partition's mutants again. The top's bench
+caught 25 of 30 over all modules and 17 of 20 in control logic. Two of the
+new survivors change only what the partition's own pins show, and the top
+hides both:
+
+* Mutant 0 loads the MBIST engine's ``done`` flag with 1 in the states
+  that keep it, so the partition's ``mbist_done`` is 1 while idle. The
+  top's ``mbist_done`` ANDs it with the top's own engines, which reach
+  their done state one edge later and leave it at the same edge.
+* Mutant 7 holds ``u_pbist.bist_en_last`` at 0, so the issue hold-off
+  ends one cycle early and an issue read can reach the banks in the cycle
+  after ``A_BIST_EN`` falls. The sequencer cannot issue that soon after
+  MBIST, since ``START`` is refused until the top's own hold ends.
+
+The partition bench ``pgen_part_tb`` drives the partition's ports alone
+across MBIST entry and exit and catches both: ``mbist_done`` must stay 0
+with ``mbist_en`` low, and the SRAM models report the early read. With it
+the sign-off's score is 27 of 30 and 17 of 20 (run 30). The survivors are
+mutant 1 (write count during a flush), 20 (FIFO overflow flag) and 27
+(fail counter 11 clocked every cycle), which are release 2.0's 1, 19 and
+25 of section 3.3, and in control logic 104 (``bank_vec_read`` without
+reset, section 3.3), 108 (``u_edelay.written`` without reset, whose
+entries read as empty until written, so the count's start value does not
+show) and 110 (``read_pending`` without reset, section 3.4). The design's
+own twelve runs, at the sign-off's limit of twelve, catch 25 of 30, and a
+release counts those alone, so the release bar of the partition misses
+by one mutant.
 
 4. Runs of the release 1.1 fix
 ==============================
