@@ -91,11 +91,11 @@ doc-pictures: $(BUILD)/pgen_part/final.def $(BUILD)/pgen_top/final.def $(PART)/a
     $(BUILD)/pgen_top/reports/layout_top.png
 	cp $(BUILD)/pgen_top/reports/layout_top.png doc/layout_top.png
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(BUILD)/pgen_part/final.def --lef $(PICTURE_LEFS) --width 700 \
-	    --title "pgen_part, 880 x 1,401.1 um" --output doc/floorplan_pgen_part.png \
+	    --title "pgen_part, 880 x 1,397.3 um" --output doc/floorplan_pgen_part.png \
 	    --north "north edge: issue and pattern-load buses, fail outputs, scan, BIST" \
 	    --south "south edge: fmt_ outputs and cmp_ inputs" \
 	    --note "150,1000,read logic" --note "580,1000,read logic" \
 	    --note "250,350,FIFO, packer, expansion," --note "250,310,expect delay, compare, counters"
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(BUILD)/pgen_top/final.def --lef $(PICTURE_LEFS) --width 1800 \
-	    --title "pgen_top, 3,600 x 1,813.1 um" --output doc/floorplan_pgen_top.png \
+	    --title "pgen_top, 3,600 x 1,816.9 um" --output doc/floorplan_pgen_top.png \
 	    --north "north edge: ahb_ pins at x = 20 to 400 um, clocks, resets, scan, BIST"

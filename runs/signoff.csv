@@ -4,35 +4,35 @@ pgen_part,bench_fail_return_cycles,6
 pgen_part,bench_mvectors_per_s,250
 pgen_part,bench_workload_from_ns,34832
 pgen_part,bench_workload_to_ns,48648
-pgen_part,cell_area_um2,467422
-pgen_part,core_area_um2,1.22052e+06
-pgen_part,die_area_um2,1.23299e+06
+pgen_part,cell_area_um2,461300
+pgen_part,core_area_um2,1.21722e+06
+pgen_part,die_area_um2,1.22966e+06
 pgen_part,excepted_endpoints,0
 pgen_part,exceptions,5
-pgen_part,hold_slack_ns,0.144227
+pgen_part,hold_slack_ns,0.14024
 pgen_part,period_ns,8
-pgen_part,power_mw,25.014
-pgen_part,setup_slack_ns,0.709446
-pgen_part,synth_cells,18852
-pgen_part,timed_endpoints,38031
-pgen_part,wire_length_um,1.78982e+06
+pgen_part,power_mw,25.3904
+pgen_part,setup_slack_ns,0.880801
+pgen_part,synth_cells,18357
+pgen_part,timed_endpoints,38055
+pgen_part,wire_length_um,1.71314e+06
 pgen_part_300,bench_cycles,1728
 pgen_part_300,bench_fail_return_cycles,6
 pgen_part_300,bench_mvectors_per_s,300
 pgen_part_300,bench_workload_from_ns,34303
 pgen_part_300,bench_workload_to_ns,45815
-pgen_part_300,cell_area_um2,467422
-pgen_part_300,core_area_um2,1.22052e+06
-pgen_part_300,die_area_um2,1.23299e+06
+pgen_part_300,cell_area_um2,461300
+pgen_part_300,core_area_um2,1.21722e+06
+pgen_part_300,die_area_um2,1.22966e+06
 pgen_part_300,excepted_endpoints,0
 pgen_part_300,exceptions,5
-pgen_part_300,hold_slack_ns,0.144227
+pgen_part_300,hold_slack_ns,0.14024
 pgen_part_300,period_ns,6.666
-pgen_part_300,power_mw,30.0196
-pgen_part_300,setup_slack_ns,0.588685
-pgen_part_300,synth_cells,18852
-pgen_part_300,timed_endpoints,38031
-pgen_part_300,wire_length_um,1.78982e+06
+pgen_part_300,power_mw,30.4712
+pgen_part_300,setup_slack_ns,0.639373
+pgen_part_300,synth_cells,18357
+pgen_part_300,timed_endpoints,38055
+pgen_part_300,wire_length_um,1.71314e+06
 pgen_part_eco,bench_cycles,1728
 pgen_part_eco,bench_fail_return_cycles,6
 pgen_part_eco,bench_mvectors_per_s,250
@@ -55,37 +55,37 @@ pgen_top,bench_fail_return_cycles,6
 pgen_top,bench_mvectors_per_s,250
 pgen_top,bench_workload_from_ns,34832
 pgen_top,bench_workload_to_ns,48648
-pgen_top,cell_area_um2,385228
-pgen_top,core_area_um2,6.46013e+06
-pgen_top,die_area_um2,6.5273e+06
-pgen_top,excepted_endpoints,6070
+pgen_top,cell_area_um2,397664
+pgen_top,core_area_um2,6.47371e+06
+pgen_top,die_area_um2,6.54091e+06
+pgen_top,excepted_endpoints,6020
 pgen_top,exceptions,11
-pgen_top,hold_slack_ns,0.052373
+pgen_top,hold_slack_ns,0.0164
 pgen_top,max_delays_ns,8
 pgen_top,period_ns,8
-pgen_top,power_mw,119.242
-pgen_top,setup_slack_ns,1.51636
-pgen_top,synth_cells,11313
-pgen_top,timed_endpoints,36858
-pgen_top,wire_length_um,2.0637e+06
+pgen_top,power_mw,121.122
+pgen_top,setup_slack_ns,1.37867
+pgen_top,synth_cells,11890
+pgen_top,timed_endpoints,37869
+pgen_top,wire_length_um,1.99007e+06
 pgen_top_300,bench_cycles,1728
 pgen_top_300,bench_fail_return_cycles,6
 pgen_top_300,bench_mvectors_per_s,300
 pgen_top_300,bench_workload_from_ns,34303
 pgen_top_300,bench_workload_to_ns,45815
-pgen_top_300,cell_area_um2,385228
-pgen_top_300,core_area_um2,6.46013e+06
-pgen_top_300,die_area_um2,6.5273e+06
-pgen_top_300,excepted_endpoints,6070
+pgen_top_300,cell_area_um2,397664
+pgen_top_300,core_area_um2,6.47371e+06
+pgen_top_300,die_area_um2,6.54091e+06
+pgen_top_300,excepted_endpoints,6020
 pgen_top_300,exceptions,11
-pgen_top_300,hold_slack_ns,0.052373
+pgen_top_300,hold_slack_ns,0.0164
 pgen_top_300,max_delays_ns,6.666
 pgen_top_300,period_ns,6.666
-pgen_top_300,power_mw,143.043
-pgen_top_300,setup_slack_ns,0.182362
-pgen_top_300,synth_cells,11313
-pgen_top_300,timed_endpoints,36858
-pgen_top_300,wire_length_um,2.0637e+06
+pgen_top_300,power_mw,145.285
+pgen_top_300,setup_slack_ns,0.044669
+pgen_top_300,synth_cells,11890
+pgen_top_300,timed_endpoints,37869
+pgen_top_300,wire_length_um,1.99007e+06
 pgen_top_eco,bench_cycles,1728
 pgen_top_eco,bench_fail_return_cycles,6
 pgen_top_eco,bench_mvectors_per_s,250
