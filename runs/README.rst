@@ -93,6 +93,10 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 29   pgen_part  300, PASS        +0.589  0       +0.144  1         0     467,420  r29_release_2_2_signoff.rst
 29   pgen_top   sign-off PASS    +1.516  0       +0.052  8         0     385,230  r29_release_2_2_signoff.rst
 29   pgen_top   300, PASS        +0.182  0       +0.052  8         0     385,230  r29_release_2_2_signoff.rst
+30   pgen_part  sign-off PASS    +0.881  0       +0.140  0         0     461,300  r30_release_2_3_signoff.rst
+30   pgen_part  300, PASS        +0.639  0       +0.140  0         0     461,300  r30_release_2_3_signoff.rst
+30   pgen_top   sign-off PASS    +1.379  0       +0.016  10        0     397,664  r30_release_2_3_signoff.rst
+30   pgen_top   300, PASS        +0.045  0       +0.016  10        0     397,664  r30_release_2_3_signoff.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -146,3 +150,7 @@ build and logs were lost with the machine (``r17_release_1_1.rst``).
 * ``r29_release_2_2_signoff.rst``: release 2.2, one ``make signoff`` from
   a clean clone, ``make release``, the hold ECO at both levels, and the
   partition's overflow attempts
+* ``r30_release_2_3_signoff.rst``: release 2.3, six faults of release
+  2.2 mended in the RTL, the bridge's forms judged against a pulse probe,
+  the SRAM write control check, the partition bench for the new mutants,
+  and one ``make signoff`` from a clean clone
