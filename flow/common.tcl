@@ -228,19 +228,26 @@ proc bound_reset_tree {} {
 # trimmed on the global routes. The die's fmt_ and cmp_ pins reach the
 # partitions without a top cell, so their hold rests on this alone.
 
-# Mean insertion delay of a block's clock pin, from its slow timing view
+# Mean clock arrival at a block's registers behind its clock pin, at the
+# pin's slow slew, from the table that the block's slow view comes with
 proc block_insertion {block pin} {
-  set channel [open [block_dir $block]/${block}_slow.lib]
-  set text [read $channel]
+  set slew [get_property $pin slew_max_rise]
+  set channel [open [block_dir $block]/${block}_slow_clock.txt]
+  set table [lmap line [split [read $channel] "\n"] {
+    expr {[regexp {^\s*([\d.]+)\s+([\d.]+)} $line -> x y] ? [list $x $y] : [continue]}
+  }]
   close $channel
-  set at [string first "pin(\"$pin\")" $text]
-  set delays {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set start [string first "timing_type : $kind;" $text $at]
-    regexp -start $start {values\("([\d.]+)} $text -> delay
-    lappend delays $delay
+  if {[llength $table] < 2} {
+    error "block_insertion: no clock table for $block"
   }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+  foreach lower [lrange $table 0 end-1] upper [lrange $table 1 end] {
+    lassign $lower x0 y0
+    lassign $upper x1 y1
+    if {$slew <= $x1} {
+      break
+    }
+  }
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
 # Rising arrival at a pin at the slow corner, midway between early and late
@@ -260,29 +267,93 @@ proc chain_buffers {inst} {
   }]]
 }
 
-proc add_chain_buffer {inst pin_name} {
+proc add_chain_buffer {inst pin_name cell} {
   set box [[$inst findITerm $pin_name] getBBox]
-  insert_buffer -buffer_cell $::cts_block_buffer -load_pins [get_pins [$inst getName]/$pin_name] \
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/$pin_name] \
     -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
     -buffer_name [$inst getName]_clock_wait -net_name [$inst getName]_clock_wait
 }
 
-# The chain's buffer at the pin goes, so the chain ends one earlier
-proc remove_chain_buffer {inst pin_name} {
+# The chain's buffer that drives the pin, or an empty name
+proc pin_chain_buffer {inst pin_name} {
   set pin_net [[$inst findITerm $pin_name] getNet]
   foreach name [chain_buffers $inst] {
     if {[[[[ord::get_db_block] findInst $name] findITerm X] getNet] eq $pin_net} {
-      remove_buffers [get_cells $name]
-      return 1
+      return $name
     }
   }
-  return 0
+  return ""
 }
 
-# A step is kept only where it brings the pin nearer its target, as one
-# buffer before the block's clock pin takes 0.1 to 0.3 ns
+# How late a block's registers stand against the top's mean and the lead
+proc block_clock_miss {clock block pin mean} {
+  return [expr {[slow_arrival $clock $pin] + [block_insertion $block $pin] + $::cts_block_lead - $mean}]
+}
+
+# One step of a chain: its last buffer resized to each chain cell or taken
+# out, or one more buffer of each chain cell. A buffer of the cell that the
+# first chains used took 0.28 ns with the slower edge it gives the
+# partition's tree, more than twice the tolerance, so every cell is tried.
+proc chain_step {inst pin_name parasitics apply} {
+  set last [pin_chain_buffer $inst $pin_name]
+  set moves {}
+  if {$last ne ""} {
+    set cell [[[ord::get_db_block] findInst $last] getMaster]
+    foreach choice $::cts_block_buffers {
+      if {$choice ne [$cell getName]} {
+        lappend moves [list resize $choice]
+      }
+    }
+    lappend moves [list remove {}]
+  }
+  foreach choice $::cts_block_buffers {
+    lappend moves [list add $choice]
+  }
+  if {$apply ne ""} {
+    set moves [list $apply]
+  }
+  set results {}
+  foreach move $moves {
+    lassign $move kind choice
+    switch $kind {
+      resize {
+        set before [[[[ord::get_db_block] findInst $last] getMaster] getName]
+        replace_cell $last $choice
+      }
+      remove {
+        set before [[[[ord::get_db_block] findInst $last] getMaster] getName]
+        remove_buffers [get_cells $last]
+      }
+      add {
+        add_chain_buffer $inst $pin_name $choice
+      }
+    }
+    estimate_parasitics -$parasitics
+    lappend results [list $move [block_clock_miss vclk [[$inst getMaster] getName] [get_pins [$inst getName]/$pin_name] $::chain_mean]]
+    if {$apply ne ""} {
+      break
+    }
+    switch $kind {
+      resize {
+        replace_cell $last $before
+      }
+      remove {
+        add_chain_buffer $inst $pin_name $before
+        set last [pin_chain_buffer $inst $pin_name]
+      }
+      add {
+        remove_buffers [get_cells [pin_chain_buffer $inst $pin_name]]
+      }
+    }
+    estimate_parasitics -$parasitics
+  }
+  return $results
+}
+
+# Each step takes the move that brings the pin nearest its target, while
+# one does so by more than 10 ps
 proc align_block_clocks {clock pin_name parasitics} {
-  set mean [mean_clock_arrival $clock [expr {[llength [sta::scenes]] > 1 ? "slow" : ""}]]
+  set ::chain_mean [mean_clock_arrival $clock [expr {[llength [sta::scenes]] > 1 ? "slow" : ""}]]
   set report {}
   foreach inst [macros_matching *] {
     set block [[$inst getMaster] getName]
@@ -290,35 +361,29 @@ proc align_block_clocks {clock pin_name parasitics} {
       continue
     }
     set pin [get_pins [$inst getName]/$pin_name]
-    set target [expr {$mean - [block_insertion $block $pin_name] - $::cts_block_lead}]
     for {set step 0} {$step < $::cts_block_chain_limit} {incr step} {
-      set miss [expr {[slow_arrival $clock $pin] - $target}]
+      set miss [block_clock_miss $clock $block $pin $::chain_mean]
       if {abs($miss) <= $::cts_block_tolerance} {
         break
       }
-      if {$miss < 0} {
-        add_chain_buffer $inst $pin_name
-        estimate_parasitics -$parasitics
-        if {abs([slow_arrival $clock $pin] - $target) >= abs($miss)} {
-          remove_chain_buffer $inst $pin_name
-          estimate_parasitics -$parasitics
-          break
-        }
-      } else {
-        if {![remove_chain_buffer $inst $pin_name]} {
-          break
-        }
-        estimate_parasitics -$parasitics
-        if {abs([slow_arrival $clock $pin] - $target) >= abs($miss)} {
-          add_chain_buffer $inst $pin_name
-          estimate_parasitics -$parasitics
-          break
+      set best {}
+      set best_miss $miss
+      foreach result [chain_step $inst $pin_name $parasitics {}] {
+        lassign $result move trial
+        if {abs($trial) < abs($best_miss) - 0.01} {
+          set best $move
+          set best_miss $trial
         }
       }
+      if {$best eq ""} {
+        break
+      }
+      chain_step $inst $pin_name $parasitics $best
     }
-    lappend report [format "%-24s %d buffers, pin %.3f ns, insertion %.3f ns, registers %.3f ns" \
-      "[$inst getName]_clock_wait" [llength [chain_buffers $inst]] [slow_arrival $clock $pin] \
-      [block_insertion $block $pin_name] $mean]
+    lappend report [format "%-24s %s, pin %.3f ns, insertion %.3f ns, registers %.3f ns" \
+      "[$inst getName]_clock_wait" \
+      [expr {[chain_buffers $inst] eq "" ? "no buffer" : [join [lmap name [chain_buffers $inst] {[[[ord::get_db_block] findInst $name] getMaster] getName}] " "]}] \
+      [slow_arrival $clock $pin] [block_insertion $block $pin] $::chain_mean]
   }
   return $report
 }
@@ -371,6 +436,7 @@ proc align_early_clocks {parasitics} {
     if {$rule ne "aim"} {
       continue
     }
+    set early [expr {$early + $::cts_early_aim_margin}]
     set registers [get_pins -of_objects [get_cells [dict get $::early_clock_captures $pattern]] -filter "name == CLK"]
     set total 0.0
     foreach pin $registers {

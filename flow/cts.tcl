@@ -99,6 +99,9 @@ foreach {pattern early rule} $cts_early_macros {
     error "early clock: no register matches $capture"
   }
   set before [mean_arrival $registers]
+  if {$rule eq "aim"} {
+    set early [expr {$early + $cts_early_aim_margin}]
+  }
   set least [expr {$rule eq "least" ? $early - $cts_early_tolerance : $early}]
   foreach inst [macros_matching $pattern] {
     set pins [lmap name $cts_early_clock_pins {$inst findITerm $name}]

@@ -127,16 +127,20 @@ set cts_max_skew               0.15
 set cts_max_fanout             8
 set cts_scan_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_block_clock_pin        vclk
-set cts_block_buffer           sg13g2_buf_4
-set cts_block_tolerance        0.07
-# The partitions' registers lead the top's by this much, since the south
-# pins' hold at the fast corner rests on it alone
-set cts_block_lead             0.08
+set cts_block_buffers          {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_block_tolerance        0.03
+# The partitions' registers meet the top's mean arrival, so that the port
+# budgets count from one arrival whether the partitions are timed as views
+# or flat
+set cts_block_lead             0.0
 set cts_block_chain_limit      8
 # Fail log macros at least 0.75 ns ahead of their capture registers, the
 # instruction macros aimed at the middle of their window at the slow corner
-# (specification, section 11)
-set cts_early_macros           {*u_flog_*.u_macro 1.00 least *u_iram_*.u_macro 0.74 aim}
+# (specification, section 11). The fail log's lead shrinks by about 0.1 ns
+# on the routes, and its earliest read data register stands 0.13 ns before
+# their mean: a lead of 1.00 ns at the tree left that register 0.64 ns of
+# skew against the 0.71 ns that the read needs.
+set cts_early_macros           {*u_flog_*.u_macro 1.10 least *u_iram_*.u_macro 0.74 aim}
 set cts_early_clock_pins       {A_CLK A_BIST_CLK}
 # Registers that each early macro group leads
 set early_clock_captures       {*u_flog_*.u_macro u_flog.read_data* *u_iram_*.u_macro u_seq.pair_*}
@@ -146,6 +150,10 @@ set cts_early_tolerance        0.05
 set cts_early_trim_buffer      sg13g2_buf_2
 set cts_early_trim_step        0.08
 set cts_early_trim_stages      4
+# The tree and the global routes set an aimed lead long by this much, since
+# the trim on the routed wires can only take a lead down, and detailed
+# routing shortened one by 0.03 ns below its window
+set cts_early_aim_margin       0.06
 
 # Repair after the tree and on global routes
 set repair_setup_margin        0.45
