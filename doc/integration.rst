@@ -67,12 +67,17 @@ integration.
   3,600 x 1,816.9 um (6.541 mm2), one row taller, and its north edge and
   pins stand at y = 1,816.9 um. The partitions' places, the x places of
   every pin and the SRAMs' places relative to their edges stay.
-* At the slow corner the instruction SRAMs lead their registers by 0.738
-  to 0.744 ns and the fail log's SRAMs by 0.864 and 0.998 ns (run 30),
+* At the slow corner the instruction SRAMs lead their registers by 0.739
+  to 0.743 ns and the fail log's SRAMs by 1.089 and 1.147 ns (run 31),
   inside the specification's windows.
-* Window power is 25.39 mW for the partition and 121.12 mW for the top
-  with its four partitions at 8 ns, and 30.47 mW and 145.28 mW at
-  6.666 ns (run 30).
+* Each partition's registers are balanced to the mean clock arrival at
+  the top's own registers (specification, section 11.6), so the port
+  budgets count from nearly the same arrival whether the block is timed
+  with the partitions' views or flat. In run 31 the partitions' means
+  stand 0.046 to 0.092 ns after the top's at the slow corner.
+* Window power is 25.39 mW for the partition and 121.17 mW for the top
+  with its four partitions at 8 ns, and 30.47 mW and 145.35 mW at
+  6.666 ns (run 31).
 
 1.3 Changes in release 2.2
 --------------------------
@@ -184,15 +189,16 @@ its window of vectors streaming (34.8 to 48.6 us at 8 ns, 34.3 to 45.8 us
 at 6.666 ns), with the routed parasitics. The top's figure includes its
 four partitions, each at its own run's power. The static IR drop is at
 that power with ideal feeds on the block's pins. The following table gives
-release 2.3 (run 30) beside release 2.2 over the same window (run 29).
+release 2.3 (run 31, whose partition is the layout of run 30) beside
+release 2.2 over the same window (run 29).
 
 ==============  ============  ============  ==========
 configuration   2.3, window   2.2, window   IR, 2.3
 ==============  ============  ============  ==========
 pgen_part       25.39 mW      25.01 mW      0.077%
 pgen_part_300   30.47 mW      30.02 mW      0.092%
-pgen_top        121.12 mW     119.24 mW     0.098%
-pgen_top_300    145.28 mW     143.04 mW     0.117%
+pgen_top        121.17 mW     119.24 mW     0.088%
+pgen_top_300    145.35 mW     143.04 mW     0.106%
 ==============  ============  ============  ==========
 
 The top's IR drop does not carry the partitions' current, which each

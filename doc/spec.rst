@@ -1126,18 +1126,32 @@ A_BIST_EN bound, vector banks                             5.44
   and one buffer beside the macro. It chooses the net on the registers'
   mean arrival, measures the lead as the buffer goes in, moves the buffer
   up the branch while the lead is short and puts trim buffers before it
-  while the lead is long, and trims again on the global routes. On the
-  routed top the trim stage gives an aimed lead outside its window a
-  detour on the early buffer's own output net, and takes out a trim
-  buffer in front of it while the lead is short. As built in run 28 the
-  instruction SRAMs lead by 0.740 to 0.742 ns at the slow corner, and
-  the fail log SRAMs by 0.917 and 0.994 ns (``make early-clocks``). In
-  run 26, before the trim stage, the instruction SRAMs led by 0.77 to
-  0.81 ns. Each
-  lead is measured before the buffers that go in after it on the same
-  branch load its nets, and the routed wires differ from the estimates,
-  so between the builds of run 25 the routed leads of the instruction
-  SRAMs ranged from 0.57 to 0.81 ns with the same settings.
+  while the lead is long, and trims again on the global routes. The fail
+  log SRAMs take a lead of at least 1.10 ns there, because the routed
+  wires shorten it by about 0.1 ns and their earliest read data register
+  stands about 0.13 ns before the registers' mean. The instruction SRAMs
+  are set 0.06 ns long on the tree and the global routes, because the
+  trim stage on the routed top can only shorten a lead. It gives an
+  aimed lead outside its window a detour on the early buffer's own
+  output net, and takes out a trim buffer in front of it while the lead
+  is short. As built in run 31 the instruction SRAMs lead by 0.739 to 0.743 ns
+  at the slow corner, and the fail log SRAMs by 1.089 and 1.147 ns
+  (``make early-clocks``). Each lead is measured before the buffers that
+  go in after it on the same branch load its nets, and the routed wires
+  differ from the estimates, so between the builds of run 25 the routed
+  leads of the instruction SRAMs ranged from 0.57 to 0.81 ns with the
+  same settings.
+* Each partition's clock pin is set so that the mean clock arrival at the
+  partition's registers meets the mean at the top's own registers within
+  0.03 ns at the slow corner, after the tree and again on the global
+  routes. The partition's mean behind its pin comes from its own routed
+  extraction, as a table against the pin's slew that is written beside
+  each timing view, because the view gives only the earliest and latest
+  register. Buffers of four sizes in front of the pin set the wait. The
+  port budgets therefore count from one arrival whether the partitions
+  are timed by their views or flat. In run 31, at the slow corner and on the
+  extracted wires, the partitions' means stand 0.046 to 0.092 ns after
+  the top's own.
 * A lead taken from the tree's own branches shrinks with the buffers'
   delay to about 0.44 of its slow value at the fast corner, so no fast
   figure can be set apart from the slow one. The rule at the fast corner

@@ -97,6 +97,14 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 30   pgen_part  300, PASS        +0.639  0       +0.140  0         0     461,300  r30_release_2_3_signoff.rst
 30   pgen_top   sign-off PASS    +1.379  0       +0.016  10        0     397,664  r30_release_2_3_signoff.rst
 30   pgen_top   300, PASS        +0.045  0       +0.016  10        0     397,664  r30_release_2_3_signoff.rst
+31   pgen_top   trial 1, final   -0.012  n/a     +0.009  n/a       0     n/a      r31_balanced_partition_clocks.rst
+31   pgen_top   trial 2, final   -0.007  n/a     +0.048  n/a       0     n/a      r31_balanced_partition_clocks.rst
+31   pgen_top   trial 3, final   +0.075  0       +0.044  n/a       0     n/a      r31_balanced_partition_clocks.rst
+31   pgen_top   trial 4, final   +0.016  0       +0.041  12        0     398,947  r31_balanced_partition_clocks.rst
+31   pgen_part  sign-off PASS    +0.881  0       +0.140  0         0     461,300  r31_balanced_partition_clocks.rst
+31   pgen_part  300, PASS        +0.639  0       +0.140  0         0     461,300  r31_balanced_partition_clocks.rst
+31   pgen_top   sign-off PASS    +1.530  0       +0.043  12        0     398,947  r31_balanced_partition_clocks.rst
+31   pgen_top   300, PASS        +0.196  0       +0.043  12        0     398,947  r31_balanced_partition_clocks.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -154,3 +162,7 @@ build and logs were lost with the machine (``r17_release_1_1.rst``).
   2.2 mended in the RTL, the bridge's forms judged against a pulse probe,
   the SRAM write control check, the partition bench for the new mutants,
   and one ``make signoff`` from a clean clone
+* ``r31_balanced_partition_clocks.rst``: the partitions' registers
+  balanced to the top's own clock arrival, the fail log and instruction
+  early clocks set again, flat timing closed at both grades, and one
+  ``make signoff`` from a clean clone
