@@ -116,10 +116,18 @@ the least reset width of 1 ns still covers it.
 
 ``make signoff`` took 65 minutes with CI beside it. CI passed in 2,268 s.
 
-5. Not run
-==========
+5. Release bars
+===============
 
-``make -k release`` was started on this build after sign-off and had not
-finished when this record was written. The sign-off's mutant score of the
-partition is 27 of 30, of which the design's own twelve runs catch 25,
-which is below the release bar of 26.
+``make -k release THREADS=8 SIGNOFF_JOBS=4`` ran on this build after
+sign-off. ``pgen_top`` and ``pgen_top_300`` give SIGNOFF PASS with 31
+checks each. ``pgen_part`` and ``pgen_part_300`` fail on mutants alone:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 689 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+A release counts the design's own twelve runs alone, which are at their
+limit and stay as they are. The partition bench that catches survivors 0
+and 7 counts only at sign-off, where the score is 27 of 30.

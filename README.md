@@ -38,7 +38,7 @@ live at its commit.
 
 Release 2.3 is built from commit `cd67c89` (run 31 in
 [runs/README.rst](runs/README.rst)): one `make signoff` from a clean clone,
-then `make release` in the same build. The partitions of both grades and
+then `make -k release` in the same build. The partitions of both grades and
 the tops of both grades give SIGNOFF PASS on one layout. Every figure below
 comes from run 31 unless it names another run. The partition's layout is
 run 30's, which run 31 rebuilt unchanged. Power is measured by
@@ -89,13 +89,11 @@ commit `cd67c89`.
 
 Open:
 
-- `make release` on run 31's build: not finished when this README was
-  written (run 31, section 5). In run 30 `pgen_top` passed its release
-  bars and `pgen_part` failed on mutants, 25 of 30 by the design's own
-  twelve runs, which a release counts alone and which are at their limit
-  (the partition bench that catches the two others counts only at
-  sign-off). Run 31 keeps the partition's RTL and bench, so its score is
-  the same.
+- `make -k release` on run 31's build: `pgen_top` and `pgen_top_300`
+  SIGNOFF PASS (31 checks each); `pgen_part` and `pgen_part_300` FAIL on
+  mutants alone, 25 of 30 by the design's own twelve runs, which a release
+  counts alone and which are at their limit (the partition bench that
+  catches the two others counts only at sign-off).
 - The window power rose with the repairs: the partition draws 25.39 mW
   and 30.47 mW, above release 2.2's target of 25.22 mW and 30.27 mW
   (specification, section 12.3), and the top 121.17 mW, within its
