@@ -95,6 +95,7 @@ module pgen_part
   logic                       vec_half;
   logic [31:0]                vec_wdata;
   logic                       vec_grant;
+  logic                       vec_drop;
   logic                       vec_rvalid;
   logic [31:0]                vec_rdata;
 
@@ -145,6 +146,7 @@ module pgen_part
     .vec_half      (vec_half),
     .vec_wdata     (vec_wdata),
     .vec_grant     (vec_grant),
+    .vec_drop      (vec_drop),
     .vec_rvalid    (vec_rvalid),
     .vec_rdata     (vec_rdata),
     .mbist_active  (mbist_active),
@@ -292,6 +294,7 @@ module pgen_part
     .vec_half      (vec_half),
     .vec_wdata     (vec_wdata),
     .vec_grant     (vec_grant),
+    .vec_drop      (vec_drop),
     .vec_rvalid    (vec_rvalid),
     .vec_rdata     (vec_rdata)
   );

@@ -28,6 +28,8 @@ module pgen_pbist (
 );
 
   logic       run;
+  logic [2:0] run_delay;
+  logic       march_run;
   logic       check;
   logic       expect_data;
   logic       bist_en_last;
@@ -48,6 +50,25 @@ module pgen_pbist (
     .q     (run)
   );
 
+  // ==========================================================================
+  // Entry
+  // ==========================================================================
+
+  // The loader refuses on the top's synchronized mbist_en, registered once,
+  // and that synchronizer can resolve a cycle after this one. A vector
+  // request that it still sends reaches vec_request at most three edges after
+  // run rises, so the engine starts three edges late and that request is
+  // granted before mbist_idle falls. The engine stops with run.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_delay <= '0;
+    end else begin
+      run_delay <= {run_delay[1:0], run};
+    end
+  end
+
+  assign march_run = run && run_delay[2];
+
   // One read latency more for the port register
   pgen_march #(
     .ADDR_W       (8),
@@ -55,7 +76,7 @@ module pgen_pbist (
   ) u_march (
     .clk         (clk),
     .rst_n       (rst_n),
-    .run         (run),
+    .run         (march_run),
     .bist_en     (march_en),
     .bist_men    (march_men),
     .bist_wen    (march_wen),
@@ -127,7 +148,7 @@ module pgen_pbist (
     end else begin
       mbist_fail   <= run && (mbist_fail || (check && mismatch));
       bist_en_last <= bist_en;
-      mbist_idle   <= !mbist_active;
+      mbist_idle   <= !(march_run || march_en || bist_en || bist_en_last);
     end
   end
 
@@ -135,10 +156,10 @@ module pgen_pbist (
   // Functional hold-off
   // ==========================================================================
 
-  // Issue reads stay off from the rise of the synchronized enable until one
-  // cycle after A_BIST_EN has fallen. mbist_idle, which grants the vector
-  // access, is the same window one cycle later, so that a reset can only
-  // lower it.
+  // Issue reads stay off from the rise of run until one cycle after
+  // A_BIST_EN has fallen. Vector accesses are granted until the engine starts
+  // and again one cycle after A_BIST_EN has fallen. mbist_idle is a register
+  // that resets to 0, so that a reset can only lower it.
   assign mbist_active = run || march_en || bist_en || bist_en_last;
 
 endmodule

@@ -36,6 +36,7 @@ module pgen_plslave
   output logic                        vec_half,
   output logic [31:0]                 vec_wdata,
   input  logic                        vec_grant,
+  input  logic                        vec_drop,
   input  logic                        vec_rvalid,
   input  logic [31:0]                 vec_rdata
 );
@@ -71,7 +72,7 @@ module pgen_plslave
       vec_pending <= 1'b0;
     end else begin
       req_valid   <= pl_valid;
-      vec_pending <= (pl_valid && pl_addr[VECTOR_SPACE]) || (vec_pending && !vec_grant);
+      vec_pending <= (pl_valid && pl_addr[VECTOR_SPACE]) || (vec_pending && !vec_grant && !vec_drop);
     end
   end
 
@@ -310,7 +311,9 @@ module pgen_plslave
   // the fail counters and the route to the north pins each get a cycle.
   // Register writes answer two cycles after the request and register reads
   // three, vector writes at the grant and vector reads when the data is
-  // registered at the SRAM pins (four cycles when the bank is free).
+  // registered at the SRAM pins (four cycles when the bank is free). A
+  // vector request that the BIST's window meets is answered two cycles after
+  // the request, a read with 0.
   logic        read_pending;
   logic [31:0] read_word;
   logic        read_gclk;
@@ -344,7 +347,7 @@ module pgen_plslave
     if (!rst_n) begin
       pl_ack <= 1'b0;
     end else begin
-      pl_ack <= reg_write || read_pending || (vec_grant && req_write) || vec_rvalid;
+      pl_ack <= reg_write || read_pending || (vec_grant && req_write) || vec_rvalid || vec_drop;
     end
   end
 

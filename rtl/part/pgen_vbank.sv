@@ -37,6 +37,7 @@ module pgen_vbank
   input  logic                vec_half,
   input  logic [31:0]         vec_wdata,
   output logic                vec_grant,
+  output logic                vec_drop,
   output logic                vec_rvalid,
   output logic [31:0]         vec_rdata,
 
@@ -147,8 +148,10 @@ module pgen_vbank
   // The grant and the write enable are ANDs of flops that reset to 0, so
   // that vrst_n can only lower them. During a vector access issue_valid is
   // 0, and the word, half and bank select come from request registers that
-  // are never reset.
+  // are never reset. A request that meets the BIST's window is answered
+  // without an SRAM access.
   assign vec_grant = vec_request && issue_idle && mbist_idle;
+  assign vec_drop  = vec_request && !mbist_idle;
   assign vec_odd   = vec_addr[0];
 
   assign word_even   = issue_valid ? issue_word_even : vec_addr[VADDR_W-1:1];
