@@ -139,6 +139,8 @@ module pgen_tb;
 
   initial begin
     string text;
+    if ($test$plusargs("test=mbist_access_full"))
+      watchdog_us = 10000.0;
     if ($value$plusargs("watchdog_us=%s", text))
       watchdog_us = text.atoreal();
     #(watchdog_us * 1000.0);
@@ -1448,55 +1450,6 @@ module pgen_tb;
       $display("MBIST done after %0d cycles, mbist_fail %b", vedge - started, mbist_fail);
     else
       $display("MBIST not done after %0d cycles", vedge - started);
-  endtask
-
-  // MBIST entered while a vector read is on its way to partition 0, then left in mid-march.
-  // The read is accepted before the synchronized enable refuses it and waits for the SRAMs.
-  // It must reach them only after the idle cycle that follows the fall of A_BIST_EN, which
-  // the SRAM models check. The entry time is tried at several offsets from the address phase
-  // until one read is answered only after MBIST was left.
-  task automatic mbist_entry_race();
-    real         entry_ns [5] = '{39.0, 35.0, 43.0, 31.0, 47.0};
-    logic [31:0] data;
-    bit          error;
-    bit          aborted;
-    bit          answered;
-    bit          held;
-
-    held = 1'b0;
-    foreach (entry_ns[i]) begin
-      answered = 1'b0;
-      fork
-        begin
-          ahb_access(1'b0, vector_addr(0, 9, 0), 32'h0, 3'd2, data, error, aborted);
-          answered = 1'b1;
-        end
-        begin
-          @(posedge hclk);
-          #(entry_ns[i]);
-          mbist_en = 1'b1;
-          repeat (100) @(posedge vclk);
-          held = !answered;
-          if (held) begin
-            repeat (1400) @(posedge vclk);
-            if (mbist_done !== 1'b0)
-              fail_check("mbist_done set 1500 cycles into March C-");
-          end
-          #2.3;
-          mbist_en = 1'b0;
-        end
-      join
-      if (held) begin
-        $display("vector read held through MBIST entry at %0.1f ns: %s", entry_ns[i],
-                 aborted ? "no answer" : error ? "ERROR" : "OKAY");
-        if (aborted)
-          fail_check("vector read held through MBIST got no answer");
-        break;
-      end
-      repeat (20) @(posedge vclk);
-    end
-    if (!held)
-      fail_check("no vector read was held through MBIST entry");
   endtask
 
   task automatic test_mbist();
@@ -3643,9 +3596,10 @@ module pgen_tb;
     repeat (8) @(posedge vclk);
   endtask
 
-  // A write held through MBIST entry and released at the exit. The march is left before its
-  // first element reaches the word, so an OKAY write must read back and an ERROR write must
-  // leave the earlier value.
+  // A write against MBIST entry, with the exit a few cycles later. The write is either refused
+  // or carried out before the BIST takes the banks, and the march is left before its first
+  // element reaches the word, so an OKAY write must read back and an ERROR write must leave
+  // the earlier value.
   task automatic held_exit_run(real entry_ns, int cycles);
     logic [31:0] earlier;
     logic [31:0] value;
@@ -3654,7 +3608,7 @@ module pgen_tb;
     bit          aborted;
     logic [15:0] addr;
     string       what;
-    what    = $sformatf("write held by an entry at %0.1f ns, exit after %0d cycles", entry_ns, cycles);
+    what    = $sformatf("write against an entry at %0.1f ns, exit after %0d cycles", entry_ns, cycles);
     addr    = vector_addr(0, EXIT_VECTOR + 2, 1);
     earlier = fresh_value();
     value   = fresh_value();
@@ -3692,10 +3646,259 @@ module pgen_tb;
       early_exit_run(step, 2.0 * step);
     $display("earliest vector write answered OKAY %0d vclk edges after mbist_en fell", exit_earliest);
 
-    // Held write released at the exit
+    // Write against the entry, exit soon after
     foreach (entry_ns[i])
       for (int cycles = 3; cycles <= 14; cycles++)
         held_exit_run(entry_ns[i], cycles);
+  endtask
+
+  // ==========================================================================
+  // MBIST entry against vector accesses
+  // ==========================================================================
+
+  // Bank word 255 (vectors 1022 and 1023) is the last that the march's first element writes,
+  // so an exit ACCESS_EXIT_CYCLES after the rise leaves it untouched.
+  localparam int  ACCESS_EXIT_CYCLES = 200;
+  localparam real ACCESS_LEAD_NS     = 20.0;
+  localparam real ACCESS_SPAN_NS     = 200.0;
+  localparam int  ACCESS_STEPS_MAX   = 64;
+
+  // One hclk cycle over the longest plain access measured, for a phase of the
+  // crossing that the measurement did not meet
+  localparam int  ACCESS_MARGIN_CYCLES = 1;
+
+  // Longest plain vector access, in hclk cycles from the start of the address phase to the
+  // end of the data phase
+  int  vector_limit = 0;
+  real vclk_rose_at = 0.0;
+
+  always @(posedge vclk) vclk_rose_at = $realtime;
+
+  task automatic timed_vector(bit write, logic [15:0] addr, logic [31:0] wdata, output access_t access,
+                              output int cycles);
+    real started;
+    fork
+      timed_access(write, addr, wdata, access);
+      begin
+        @(posedge hclk);
+        started = $realtime;
+      end
+    join
+    cycles = hclk_cycles(started, access.end_at);
+  endtask
+
+  // Writes and reads over all partitions, each begun 0 to 11 hclk cycles after the last, so
+  // that the address phase meets vclk in every phase that recurs
+  task automatic measure_vector_time();
+    access_t     access;
+    int          cycles;
+    int          shortest;
+    logic [15:0] addr;
+    logic [31:0] value;
+    vector_limit = 0;
+    shortest     = 1000;
+    for (int gap = 0; gap < 12; gap++)
+      for (int write = 1; write >= 0; write--) begin
+        addr  = vector_addr(gap % parts_n, 1000 + gap, gap % 2);
+        value = 32'h5A00_0000 | 32'(gap);
+        repeat (gap) @(posedge hclk);
+        timed_vector(write[0], addr, value, access, cycles);
+        if (access.error || access.aborted)
+          fail_check($sformatf("plain vector %s at 0x%04h got %s", write ? "write" : "read", addr,
+                               access.aborted ? "no answer" : "ERROR"));
+        else if (!write && access.rdata !== value)
+          fail_check($sformatf("plain vector read at 0x%04h gave 0x%08h, written 0x%08h", addr, access.rdata, value));
+        if (cycles > vector_limit)
+          vector_limit = cycles;
+        if (cycles < shortest)
+          shortest = cycles;
+      end
+    $display("plain vector accesses take %0d to %0d hclk cycles from the address phase to the end of the data phase",
+             shortest, vector_limit);
+  endtask
+
+  // Known words of every partition, checked 0 after a whole march
+  int sample_vectors [4] = '{0, 300, 641, 1021};
+
+  task automatic fill_samples();
+    for (int part = 0; part < parts_n; part++)
+      foreach (sample_vectors[i])
+        write32(vector_addr(part, sample_vectors[i], i % 2), 32'hC3A5_0000 | 32'(16 * part + i));
+  endtask
+
+  task automatic check_samples(string what);
+    for (int part = 0; part < parts_n; part++)
+      foreach (sample_vectors[i])
+        expect_read(vector_addr(part, sample_vectors[i], i % 2), 32'h0, 32'hFFFF_FFFF,
+                    $sformatf("%s, vector %0d of partition %0d", what, sample_vectors[i], part));
+  endtask
+
+  // One vector access with mbist_en rising step vclk periods after ACCESS_LEAD_NS before the
+  // address phase. The rise is moved to at least 0.5 ns from a rising vclk edge, so that the
+  // edge that samples it is the same in every simulator. MBIST is left early, or after
+  // mbist_done when march is set.
+  task automatic access_entry_run(bit write, int step, bit march, output bit error, output int cycles,
+                                  output real offset);
+    logic [15:0] addr;
+    logic [31:0] earlier;
+    logic [31:0] value;
+    access_t     access;
+    real         phase_at;
+    bit          done;
+    bit          failed;
+    string       what;
+
+    addr    = vector_addr(step % parts_n, 1022 + (step / 2) % 2, step % 2);
+    earlier = fresh_value() | 32'h1;
+    value   = fresh_value() | 32'h2;
+    write32(addr, earlier);
+    if (march)
+      fill_samples();
+    what = $sformatf("%s step %0d%s", write ? "write" : "read", step, march ? ", whole march" : "");
+
+    // The address phase begins 1 ns after the fourth hclk edge from here
+    align_phase(0);
+    phase_at = $realtime + 4.0 * hperiod + 1.0;
+    fork
+      begin
+        repeat (3) @(posedge hclk);
+        timed_vector(write, addr, value, access, cycles);
+      end
+      begin
+        #(phase_at - $realtime - ACCESS_LEAD_NS + step * vperiod);
+        if ($realtime - vclk_rose_at < 0.5)
+          #0.5;
+        else if (vclk_rose_at + vperiod - $realtime < 0.5)
+          #1.0;
+        mbist_en   = 1'b1;
+        mbist_rise = vedge;
+        offset     = $realtime - phase_at;
+        if (march) begin
+          run_mbist(20000, done, failed);
+          if (!done || failed)
+            fail_check($sformatf("%s: mbist_done %b, mbist_fail %b", what, done, failed));
+        end else begin
+          repeat (ACCESS_EXIT_CYCLES) @(posedge vclk);
+        end
+        @(posedge vclk);
+        #1.0;
+        leave_mbist(march, what);
+      end
+    join
+    error = access.error;
+
+    $display("%s mbist_en %7.2f ns from the address phase: %s %2d hclk cycles%s", write ? "write" : "read ",
+             offset, access.aborted ? "none " : access.error ? "ERROR" : "OKAY ", cycles, march ? ", whole march" : "");
+    if (access.aborted)
+      fail_check($sformatf("%s: no answer", what));
+    else if (cycles > vector_limit + ACCESS_MARGIN_CYCLES)
+      fail_check($sformatf("%s: answered after %0d hclk cycles, plain accesses take at most %0d", what, cycles, vector_limit));
+    if (!write && !access.aborted && !access.error && access.rdata !== earlier)
+      fail_check($sformatf("%s: OKAY read gave 0x%08h, stored 0x%08h", what, access.rdata, earlier));
+
+    // Contents after the exit
+    repeat (20) @(posedge vclk);
+    if (march) begin
+      expect_read(addr, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: the word after MBIST", what));
+      check_samples($sformatf("%s: after MBIST", what));
+    end else begin
+      expect_read(addr, (write && !access.error && !access.aborted) ? value : earlier, 32'hFFFF_FFFF,
+                  $sformatf("%s: the word after an early exit", what));
+    end
+  endtask
+
+  // The rise is swept from ACCESS_LEAD_NS before to ACCESS_SPAN_NS after the address phase.
+  // Without every_march, whole marches are run again at the ERROR step and the two OKAY steps
+  // next to it, where the access comes closest to the BIST.
+  task automatic access_sweep(bit write, bit every_march);
+    bit  error [ACCESS_STEPS_MAX];
+    int  cycles;
+    real offset;
+    int  steps;
+    int  edge_step;
+
+    steps = int'($floor((ACCESS_LEAD_NS + ACCESS_SPAN_NS) / vperiod)) + 1;
+    for (int step = 0; step < steps; step++)
+      access_entry_run(write, step, every_march, error[step], cycles, offset);
+    if (every_march)
+      return;
+
+    edge_step = -1;
+    for (int step = 1; step < steps; step++)
+      if (error[step - 1] && !error[step]) begin
+        edge_step = step;
+        break;
+      end
+    if (edge_step < 0) begin
+      fail_check($sformatf("%s sweep: no ERROR step followed by an OKAY one", write ? "write" : "read"));
+      return;
+    end
+    for (int step = edge_step - 1; step <= edge_step + 1 && step < steps; step++)
+      access_entry_run(write, step, 1'b1, error[step], cycles, offset);
+  endtask
+
+  // MBIST entered while a vector read of a known word is on its way to partition 0, then left
+  // in mid-march. At every entry time the read must end within the plain access time, with
+  // ERROR or with the word as stored before MBIST, because no vector access waits for the BIST.
+  task automatic mbist_entry_race();
+    real         entry_ns [9] = '{23.0, 27.0, 31.0, 35.0, 39.0, 43.0, 47.0, 51.0, 55.0};
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] status;
+    access_t     access;
+    int          cycles;
+    real         started;
+    string       what;
+
+    addr = vector_addr(0, 9, 0);
+    wait_stopped(200, status);
+    measure_vector_time();
+    foreach (entry_ns[i]) begin
+      what  = $sformatf("vector read against MBIST entry at %0.1f ns", entry_ns[i]);
+      value = fresh_value() | 32'h1;
+      write32(addr, value);
+      fork
+        begin
+          fork
+            timed_access(1'b0, addr, 32'h0, access);
+            begin
+              @(posedge hclk);
+              started = $realtime;
+            end
+          join
+        end
+        begin
+          @(posedge hclk);
+          #(entry_ns[i]);
+          mbist_en   = 1'b1;
+          mbist_rise = vedge;
+          repeat (100) @(posedge vclk);
+          #2.3;
+          mbist_en = 1'b0;
+        end
+      join
+      cycles = hclk_cycles(started, access.end_at);
+      $display("%s: %s after %0d hclk cycles", what, access.aborted ? "no answer" : access.error ? "ERROR" : "OKAY", cycles);
+      if (access.aborted)
+        fail_check($sformatf("%s: no answer", what));
+      else if (cycles > vector_limit + ACCESS_MARGIN_CYCLES)
+        fail_check($sformatf("%s: answered after %0d hclk cycles, plain accesses take at most %0d", what, cycles, vector_limit));
+      if (!access.aborted && !access.error && access.rdata !== value)
+        fail_check($sformatf("%s: OKAY with 0x%08h, stored 0x%08h", what, access.rdata, value));
+      repeat (20) @(posedge vclk);
+    end
+  endtask
+
+  task automatic test_mbist_access(bit every_march);
+    logic [31:0] status;
+    wait_stopped(200, status);
+    measure_vector_time();
+    access_sweep(1'b0, every_march);
+    access_sweep(1'b1, every_march);
+
+    // Instruction and fail log accesses after the sweep
+    expect_read(A_IMEM + 16'h4, 32'h0, 32'h0, "instruction read after the sweep");
+    expect_read(A_FLOG + 16'h10, 32'h0, 32'h0, "fail log read after the sweep");
   endtask
 
   // ==========================================================================
@@ -3739,6 +3942,8 @@ module pgen_tb;
       "mbist_start":        test_mbist_start();
       "delay_change":       test_delay_change();
       "mbist_exit":         test_mbist_exit();
+      "mbist_access":       test_mbist_access(1'b0);
+      "mbist_access_full":  test_mbist_access(1'b1);
       default:       fail_check($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
