@@ -17,7 +17,8 @@ BENCH_COUPLING := +sram_coupling=u_part0*u_vram_e1:20:200:5
 BENCH_RUNS     := workload short match flow flog random vreset hreset loadback mbist mbist_fault mbist_coupling \
                   eco_invert_each eco_mask_each eco_masked eco_invert eco_return eco_access eco_resets \
                   fix_pulse_read fix_pulse_write fix_pulse_width fix_pulse_after fix_vreset fix_hreset \
-                  wait_backlog bridge_stale_read bridge_stale_write mbist_flog mbist_start delay_change mbist_exit
+                  wait_backlog bridge_stale_read bridge_stale_write mbist_flog mbist_start delay_change mbist_exit \
+                  mbist_access mbist_access_full
 
 .PHONY: bench-build bench-verilator bench-poppy bench-all
 
