@@ -69,7 +69,8 @@ plusargs = ["+test=fix_pulse_read",
 
 # The match-wait behind a backlog, the bridge's acknowledge after a short
 # vclk reset, MBIST entry against a running pattern and the fail log, a
-# change of the expect delay, and MBIST exit
+# change of the expect delay, MBIST exit, and vector accesses against MBIST
+# entry
 
 [[extra_bench]]
 top      = "pgen_tb"
@@ -93,15 +94,18 @@ plusargs = ["+test=wait_backlog",
             "+test=mbist_flog",
             "+test=mbist_start",
             "+test=delay_change",
-            "+test=mbist_exit"]
+            "+test=mbist_exit",
+            "+test=mbist_access"]
 
 # The partition alone across MBIST entry and exit, where its own mbist_done
-# and the bank reads next to A_BIST_EN are seen at its pins
+# and the bank reads next to A_BIST_EN are seen at its pins, and its
+# pattern-load requests against MBIST entry
 
 [[extra_bench]]
 top      = "pgen_part_tb"
 files    = ["tb/pgen_part_tb.sv"]
-plusargs = ["+test=part_mbist"]
+plusargs = ["+test=part_mbist",
+            "+test=part_load"]
 
 # ----------------------------------------------------------------------------
 # Modes

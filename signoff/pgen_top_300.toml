@@ -45,7 +45,8 @@ plusargs = ["+test=fix_pulse_read",
 
 # The match-wait behind a backlog, the bridge's acknowledge after a short
 # vclk reset, MBIST entry against a running pattern and the fail log, a
-# change of the expect delay, and MBIST exit
+# change of the expect delay, MBIST exit, and vector accesses against MBIST
+# entry
 
 [[extra_bench]]
 top      = "pgen_tb"
@@ -57,7 +58,8 @@ plusargs = ["+test=wait_backlog",
             "+test=mbist_flog",
             "+test=mbist_start",
             "+test=delay_change",
-            "+test=mbist_exit"]
+            "+test=mbist_exit",
+            "+test=mbist_access"]
 
 # ----------------------------------------------------------------------------
 # Modes
