@@ -152,7 +152,73 @@ proc block_input_nets {} {
       lappend names $net
     }
   }
+
+  # Input port nets that feed only buffers in front of those nets, since
+  # hold repair otherwise pads the port's side of the input buffer: a
+  # scan_in port took a delay cell there and missed setup in flat timing
+  set block_nets [dict create]
+  foreach net $names {
+    dict set block_nets [$net getName] 1
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set feeds_blocks [expr {[llength [$net getITerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      set outputs [lsearch -all -inline -exact [lmap term [[$iterm getInst] getITerms] {$term isOutputSignal}] 1]
+      set output_net "NULL"
+      foreach term [[$iterm getInst] getITerms] {
+        if {[$term isOutputSignal]} {
+          set output_net [$term getNet]
+        }
+      }
+      if {[llength $outputs] != 1 || $output_net eq "NULL" || ![dict exists $block_nets [$output_net getName]]} {
+        set feeds_blocks 0
+        break
+      }
+    }
+    if {$feeds_blocks} {
+      lappend names $net
+    }
+  }
   return $names
+}
+
+# Input pins of the cells that drive the output ports named by
+# hold_eco_ports, where the hold ECO pads those ports
+proc port_driver_inputs {} {
+  set inputs {}
+  if {![info exists ::hold_eco_ports]} {
+    return $inputs
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $::hold_eco_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach term [[$iterm getInst] getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && ![[$term getNet] isDoNotTouch]} {
+          lappend inputs $term
+        }
+      }
+    }
+  }
+  return $inputs
 }
 
 proc save_design {} {

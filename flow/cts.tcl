@@ -120,6 +120,10 @@ foreach {pattern early rule} $cts_early_macros {
   }
 }
 
+proc clock_loads {net} {
+  return [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? 1 : [continue]}}]]
+}
+
 proc placed_buffer {master name x y} {
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $buffer setLocation $x $y
@@ -146,13 +150,24 @@ foreach choice $choices {
   # Every lead is measured: the buffer moves up its branch while short, and
   # an aimed one then trims while long. A lead at least its amount, taken by
   # the estimate alone, was 0.44 ns against 0.95 ns once the buffer was in.
+  # A tree net already at the fanout limit passes the buffer further up,
+  # since four instruction SRAMs on one net gave its buffer nine loads.
   set pin_name [get_pins [$inst getName]/[[$first getMTerm] getName]]
   set short_of [expr {$rule eq "aim" ? $early - $cts_early_trim_step / 2 : $early - $cts_early_tolerance}]
   set above [lmap step [branch_above [$buffer findITerm A]] {lindex $step 0}]
-  foreach feed [lrange $above 1 end] {
+  set position 0
+  while {[clock_loads [lindex $above $position]] > $cts_max_fanout && $position + 1 < [llength $above]} {
+    incr position
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $above $position]
+  }
+  foreach feed [lrange $above [expr {$position + 1}] end] {
     estimate_parasitics -placement
     if {$before - [slow_arrival vclk $pin_name] >= $short_of} {
       break
+    }
+    if {[clock_loads $feed] >= $cts_max_fanout} {
+      continue
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed

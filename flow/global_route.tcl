@@ -27,6 +27,9 @@ if {[info exists cts_early_macros]} {
 }
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
+# The setup repair can leave a new net long behind its buffer: one drove
+# 2.7 mm of a partition's fail mask output at a 3.5 ns slew
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # Hold at the partitions' input pins waits for the routed wires
 # (hold_eco.tcl): padded here for the margin, a scan_in pin took a 0.77 ns
 # delay cell and then missed setup at the slow corner

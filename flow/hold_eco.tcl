@@ -42,8 +42,14 @@ proc short_pins {} {
       }
       set slack [get_property $pin slack_min]
       if {[string is double -strict $slack] && $slack < $::hold_eco_margin} {
-        lappend short [list $iterm $slack]
+        lappend short [list $iterm $slack $::hold_eco_margin]
       }
+    }
+  }
+  foreach iterm [port_driver_inputs] {
+    set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_min]
+    if {[string is double -strict $slack] && $slack < $::hold_eco_port_margin} {
+      lappend short [list $iterm $slack $::hold_eco_port_margin]
     }
   }
   return $short
@@ -70,13 +76,13 @@ if {[dict size $setup_slack] == 0} {
   error "hold eco: no setup slacks in $::env(SETUP_SLACKS)"
 }
 
-proc eco_cell {name slack} {
+proc eco_cell {name slack margin} {
   if {![dict exists $::setup_slack $name]} {
     error "hold eco: no setup slack for $name"
   }
   set room [expr {[dict get $::setup_slack $name] - $::hold_eco_setup_margin}]
   set cells {}
-  if {$::hold_eco_margin - $slack > $::hold_eco_small_shortfall} {
+  if {$margin - $slack > $::hold_eco_small_shortfall} {
     lappend cells $::hold_eco_buffer $::hold_eco_buffer_slow_delay
   }
   lappend cells $::hold_eco_small_buffer $::hold_eco_small_buffer_slow_delay
@@ -132,12 +138,12 @@ for {set round 1} {$round <= $hold_eco_rounds} {incr round} {
   global_route -start_incremental
   set padded 0
   foreach entry $short {
-    lassign $entry iterm slack
+    lassign $entry iterm slack margin
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     if {[dict exists $no_room $pin_name]} {
       continue
     }
-    set cell [eco_cell $pin_name $slack]
+    set cell [eco_cell $pin_name $slack $margin]
     if {$cell eq ""} {
       dict set no_room $pin_name $slack
       puts [format "hold eco: %s keeps its hold of %.3f ns, with no setup for a cell" $pin_name $slack]

@@ -28,6 +28,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr count
   }
 }
+foreach iterm [port_driver_inputs] {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set slack [get_property [get_pins $name] slack_max]
+  if {![string is double -strict $slack]} {
+    set slack INF
+  }
+  puts $channel "$name $slack"
+  incr count
+}
 close $channel
 if {$count == 0} {
   error "hold eco setup: no block or SRAM input pin"

@@ -212,6 +212,13 @@ set hold_eco_buffer_slow_delay 0.35
 set hold_eco_small_buffer_slow_delay 0.15
 set hold_eco_setup_margin      0.10
 set hold_eco_rounds            3
+# Flat timing counts a scan_out port's hold from the register nearest the
+# mean of both levels, a partition register that the fast corner clocks
+# later than the top's own reference. That read scan_out[27] 0.171 ns
+# below the top's view (run 32's first build), and every scan_out port has
+# over 2 ns of setup, so the ports are padded to 0.25 ns in the top's view.
+set hold_eco_ports             {scan_out*}
+set hold_eco_port_margin       0.25
 
 # Final
 set final_fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
