@@ -336,3 +336,23 @@ no.  failing case                                severity  fix                  
      partly cleared address, data or enable.               and data of a write are not reset
                                                            (specification, section 2.2).
 ===  ==========================================  ========  ==========================================  ==============================  ======
+
+9. Fault of release 2.3
+=======================
+
+Release 2.3 broke the rule that memory accesses during MBIST get ERROR
+and that the SRAMs hold zeros after it, for a vector access that met the
+rise of ``mbist_en``. Release 2.4 mends it in the partition. The
+following table gives the fault with its repair and the runs that show
+it.
+
+===  ==========================================  ========  ==========================================  ==============================  ======
+no.  failing case                                severity  fix                                         covered by                      state
+===  ==========================================  ========  ==========================================  ==============================  ======
+47   A vector access that the loader sent just   serious   The partition's engine starts three cycles  bench runs ``mbist_access``,    closed
+     before its synchronized ``mbist_en`` rose             after its synchronized rise, so the last    ``mbist`` and ``part_load``
+     waited in the partition through the whole             request that the loader sends is granted
+     BIST and was then carried out, and the                before ``A_BIST_EN`` rises, and a request
+     AHB transfer waited as long.                          that meets the BIST is answered without an
+                                                           SRAM access (specification, section 8).
+===  ==========================================  ========  ==========================================  ==============================  ======

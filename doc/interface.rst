@@ -94,6 +94,17 @@ The vector banks serve the issue bus first. A vector access waits while
 the bank is read for the issue bus, which does not happen in normal use,
 since the top sends vector accesses only while the pattern is stopped.
 
+Let e be the first vclk edge at which the partition's synchronizer takes
+``mbist_en`` as high, and g the first edge at which it takes it as low
+again. A vector request whose ``pl_valid`` is sampled at edge e + 4 or
+earlier is carried out before the BIST takes the banks. A vector request
+that is sampled later, while the BIST holds the banks, is answered two
+cycles after ``pl_valid`` without an SRAM access, a read with 0. The
+banks are free again from edge g + 2 after a complete march, and from
+edge g + 7 at the latest after a march left early. The top sends no
+vector request that arrives while the BIST holds the banks
+(specification, section 8).
+
 3. Address map
 ==============
 
@@ -253,7 +264,12 @@ Bridge against either reset          An access in flight at ``vrst_n`` ends with
 Fail log reads against logging       Reads are accepted only while stopped, when
                                      the queue is empty and no record can arise.
 MBIST against functional access      AHB memory accesses and ``START`` get ERROR
-                                     while ``mbist_en`` is high; entering MBIST
+                                     while ``mbist_en`` is high. A memory access
+                                     that meets its rise gets ERROR and is not
+                                     carried out, or it is carried out before
+                                     the BIST takes its SRAM and answered OKAY,
+                                     within the access's normal time. Every
+                                     SRAM word is 0 after MBIST. Entering MBIST
                                      stops a running pattern.
 Pattern-load bus against issue bus   Vector accesses are sent only while stopped;
                                      a bank read for the issue bus goes first.

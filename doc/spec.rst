@@ -597,6 +597,18 @@ combine its own controller with the four partitions'. Every BIST pin of
 the vector SRAMs is driven from a register. AHB memory accesses during
 MBIST get ERROR. The SRAM contents after MBIST are all zeros.
 
+The loader refuses memory accesses from the cycle after the top's
+controller has synchronized the rise of ``mbist_en``. A memory access that
+meets the rise is therefore refused with ERROR and not carried out, or it
+was sent before the refusal and is carried out before any controller
+takes its SRAM. Either way it is answered within the normal time of the
+access, no access waits for the BIST, and none is carried out after it.
+A partition's engine starts three cycles after its own synchronized rise,
+because the top's synchronizer can resolve one cycle after the
+partition's, so the last vector request that the loader sends reaches
+the partition up to three cycles after that rise and is granted in the
+next cycle. ``A_BIST_EN`` then rises two cycles after that grant.
+
 Entering MBIST stops a running pattern. Each partition acts on its own
 controller's synchronized ``mbist_en``: from that cycle until one cycle
 after ``A_BIST_EN`` has fallen, no entry enters the FIFO and the FIFO and

@@ -23,9 +23,11 @@ came as bench patches in releases 1.0 and 1.1. The sign-off configurations
 run them as further bench runs beside the twelve. All 25 runs pass on
 release 2.0's RTL at 8 ns and at 6.666 ns. Release 2.3 adds seven runs
 (section 2) and a bench of the partition alone, ``pgen_part_tb``, which
-drives its ports across MBIST entry and exit (section 3.5). All 32 runs
-of ``pgen_tb`` and the partition bench pass on release 2.3's RTL at both
-periods.
+drives its ports across MBIST entry and exit (section 3.5). Release 2.4
+adds ``mbist_access`` and ``mbist_access_full`` to ``pgen_tb`` and
+``part_load`` to the partition bench (section 2.1). All 34 runs of
+``pgen_tb`` and both runs of the partition bench pass on release 2.4's RTL
+at both periods.
 
 2. Runs
 =======
@@ -60,8 +62,10 @@ loadback                register reset values and read-back, memory at
                         and ``CTRL.STOP``
 mbist                   entry during a pattern, refusals during MBIST, a
                         fault-free verdict, status and interrupt, zero
-                        contents afterwards, and an early exit with a
-                        vector read held through the entry
+                        contents afterwards, and nine vector reads against
+                        the entry, each left in mid-march and answered
+                        within the plain access time with ERROR or the
+                        stored word
 mbist_fault (stuck)     ``mbist_fail`` for bit 37 of word 19 stuck at 1 in
                         ``u_part2.u_vbank.u_vram_o1``
 mbist_fault (coupling)  ``mbist_fail`` for a coupling fault in
@@ -106,9 +110,66 @@ bridge_stale_write      1 to 3 ns pulses one hclk cycle ahead of a write to
 mbist_exit              two whole marches with ``mbist_done`` held and
                         released within four edges of ``mbist_en``, 25
                         exits in mid-march each followed by a vector write
-                        retried from the fall, and 60 writes held through
-                        entry and released at exit, each read back
+                        retried from the fall, and 60 writes against the
+                        entry with an exit 3 to 14 cycles later, each read
+                        back
 ======================  ===================================================
+
+2.1 Vector accesses against MBIST entry
+---------------------------------------
+
+Release 2.4 adds three runs for the fault of release 2.3 (design review,
+section 9). Each fails on release 2.3's RTL and passes on release 2.4's at
+8 ns and at 6.666 ns. ``mbist_access`` and ``part_load`` are further bench
+runs of the sign-off configurations. ``mbist_access_full`` is the
+project's own long run (about 15 s) and is left out of sign-off, whose
+gate-level and mutant checks repeat every run many times.
+
+The top's limit is the longest of 24 plain vector accesses begun at 12
+hclk phases, plus one hclk cycle: 14 + 1 hclk cycles at 8 ns and 13 + 1
+at 6.666 ns, from the start of the address phase to the end of the data
+phase. A refused access takes 9 or 10 cycles. The following table gives
+the runs.
+
+======================  ===================================================
+run                     checks
+======================  ===================================================
+mbist_access            a vector write and a vector read of a stored word
+                        of bank word 255, with ``mbist_en`` rising at each
+                        vclk step from 20 ns before to 200 ns after the
+                        address phase and left after 200 cycles: each
+                        answered within the limit, an OKAY read with the
+                        stored word, an OKAY write read back and an ERROR
+                        write leaving the stored word; at the last ERROR
+                        step and the two OKAY steps after it a whole march,
+                        after which the word and 16 stored words of the
+                        four partitions read 0
+mbist_access_full       the same sweep with a whole march at every step
+part_load               the partition alone: plain writes answered after
+                        2 cycles and reads after 4; a read and a write
+                        with ``pl_valid`` sampled from 6 edges before to
+                        10 edges after the first edge that samples
+                        ``mbist_en`` high (e): up to e + 4 a read returns
+                        the stored word in 4 cycles, from e + 5 the
+                        answer comes after 2 cycles with 0; a read and a
+                        write in mid-march answered after 2 cycles; after
+                        each march the words read 0, and requests are
+                        carried out again after the exit
+======================  ===================================================
+
+At 8 ns the sweep gives ERROR up to 20 ns after the address phase and
+OKAY from 28 ns. The top's synchronizers resolve together in simulation,
+so there the last request reaches a partition at e + 3. The case that the
+partition's engine start allows for, a request at e + 4 when the top's
+synchronizer resolves one cycle after the partition's, is shown only by
+``part_load``.
+
+The runs leave three things unshown. ``part_load`` does not show that a
+write sampled up to e + 4 took effect before the march, only that it was
+answered in its plain time and that the word is 0 afterwards. At 8 ns the
+sweep meets one hclk phase only, while at 6.666 ns the phase drifts from
+step to step. Instruction and fail log accesses after the sweep are
+checked only for an OKAY answer, neither timed nor read for 0.
 
 3. Surviving mutants
 ====================
