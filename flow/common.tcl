@@ -536,7 +536,28 @@ proc align_early_clocks {parasitics} {
           }
         }
       }
-      lappend report [format "%-24s lead %.3f ns, registers %.3f ns" [$inst getName] [early_lead $before $inst] $before]
+      # A trim buffer moves a lead by about 0.11 ns, over twice what two
+      # instruction SRAMs were long by, so the early buffer's size then
+      # takes the nearest lead
+      set best_cell [[$buffer getMaster] getName]
+      set best_miss [expr {abs([early_lead $before $inst] - $early)}]
+      if {$best_miss > $::cts_early_trim_step / 4} {
+        foreach cell $::cts_early_buffer_sizes {
+          if {$cell eq [[$buffer getMaster] getName]} {
+            continue
+          }
+          replace_cell [$buffer getName] $cell
+          estimate_parasitics -$parasitics
+          set miss [expr {abs([early_lead $before $inst] - $early)}]
+          if {$miss < $best_miss} {
+            set best_cell $cell
+            set best_miss $miss
+          }
+        }
+        replace_cell [$buffer getName] $best_cell
+        estimate_parasitics -$parasitics
+      }
+      lappend report [format "%-24s lead %.3f ns, registers %.3f ns, %s" [$inst getName] [early_lead $before $inst] $before $best_cell]
     }
   }
   return $report

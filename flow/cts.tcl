@@ -167,16 +167,24 @@ foreach choice $choices {
       break
     }
     if {[clock_loads $feed] >= $cts_max_fanout} {
+      puts "early clock: [$inst getName] passes [$feed getName], at the fanout limit"
       continue
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
   }
+  estimate_parasitics -placement
+  puts [format "early clock: %s fed from %s, lead %.3f ns" [$inst getName] \
+    [[[$buffer findITerm A] getNet] getName] [expr {$before - [slow_arrival vclk $pin_name]}]]
+  # A macro with a least lead trims too, but never below its amount: one
+  # step up a branch took a fail log lead from below 1.05 ns to 1.36 ns,
+  # over its window's 1.25 ns
   set stages 0
-  while {$rule eq "aim" && $stages < $cts_early_trim_stages} {
+  set trim_above [expr {$rule eq "aim" ? $early + $cts_early_trim_step / 2 : $early + $cts_early_trim_step}]
+  while {$stages < $cts_early_trim_stages} {
     estimate_parasitics -placement
     set lead [expr {$before - [slow_arrival vclk $pin_name]}]
-    if {$lead <= $early + $cts_early_trim_step / 2} {
+    if {$lead <= $trim_above} {
       break
     }
     incr stages
@@ -189,6 +197,20 @@ foreach choice $choices {
     $input connect $trim_net
     [$trim findITerm X] connect $trim_net
     [$trim findITerm A] connect $feed
+    estimate_parasitics -placement
+    if {$rule ne "aim" && $before - [slow_arrival vclk $pin_name] < $early} {
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $trim_net
+      incr stages -1
+      break
+    }
+  }
+  if {$stages > 0} {
+    estimate_parasitics -placement
+    puts [format "early clock: %s after %d trim buffers, lead %.3f ns" [$inst getName] $stages \
+      [expr {$before - [slow_arrival vclk $pin_name]}]]
   }
   incr early_index
   lappend early_report [list $inst $before $pins]

@@ -163,6 +163,14 @@ for {set round 1} {$round <= $early_trim_rounds} {incr round} {
     set target [expr {max(0.0, min($early_trim_detour_limit, $length + $miss / $rate))}]
     if {$target <= $length && $miss > 0} {
       puts [format "early trim: %s at the detour limit of %.0f um, lead %.3f ns" $name $early_trim_detour_limit $lead]
+      # A buffer faster than the slower size, as the global route may leave
+      # one, takes that size before the lead is left long
+      if {[regexp {_(\d+)$} [[$buffer getMaster] getName] -> drive] && [regexp {_(\d+)$} $early_trim_buffer -> slower] &&
+          $drive > $slower && [private_input $buffer]} {
+        lappend resized [list $name $buffer]
+        dict set history $name {}
+        continue
+      }
       lappend limited $name
       continue
     }

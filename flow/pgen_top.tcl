@@ -145,6 +145,7 @@ set cts_early_clock_pins       {A_CLK A_BIST_CLK}
 # Registers that each early macro group leads
 set early_clock_captures       {*u_flog_*.u_macro u_flog.read_data* *u_iram_*.u_macro u_seq.pair_*}
 set cts_early_buffer           sg13g2_buf_8
+set cts_early_buffer_sizes     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_early_buffer_delay     0.15
 set cts_early_tolerance        0.05
 set cts_early_trim_buffer      sg13g2_buf_2
