@@ -22,7 +22,7 @@ include tools/tools.mk
 # Kit
 # -----------------------------------------------------------------------------
 
-PDK_ROOT     ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
 KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
