@@ -4,35 +4,35 @@ pgen_part,bench_fail_return_cycles,6
 pgen_part,bench_mvectors_per_s,250
 pgen_part,bench_workload_from_ns,34832
 pgen_part,bench_workload_to_ns,48648
-pgen_part,cell_area_um2,461300
+pgen_part,cell_area_um2,464953
 pgen_part,core_area_um2,1.21722e+06
 pgen_part,die_area_um2,1.22966e+06
 pgen_part,excepted_endpoints,0
 pgen_part,exceptions,5
-pgen_part,hold_slack_ns,0.14024
+pgen_part,hold_slack_ns,0.148164
 pgen_part,period_ns,8
-pgen_part,power_mw,25.3904
-pgen_part,setup_slack_ns,0.880801
-pgen_part,synth_cells,18357
-pgen_part,timed_endpoints,38055
-pgen_part,wire_length_um,1.71314e+06
+pgen_part,power_mw,25.5803
+pgen_part,setup_slack_ns,0.76929
+pgen_part,synth_cells,18314
+pgen_part,timed_endpoints,38082
+pgen_part,wire_length_um,1.71388e+06
 pgen_part_300,bench_cycles,1728
 pgen_part_300,bench_fail_return_cycles,6
 pgen_part_300,bench_mvectors_per_s,300
 pgen_part_300,bench_workload_from_ns,34303
 pgen_part_300,bench_workload_to_ns,45815
-pgen_part_300,cell_area_um2,461300
+pgen_part_300,cell_area_um2,464953
 pgen_part_300,core_area_um2,1.21722e+06
 pgen_part_300,die_area_um2,1.22966e+06
 pgen_part_300,excepted_endpoints,0
 pgen_part_300,exceptions,5
-pgen_part_300,hold_slack_ns,0.14024
+pgen_part_300,hold_slack_ns,0.148164
 pgen_part_300,period_ns,6.666
-pgen_part_300,power_mw,30.4712
-pgen_part_300,setup_slack_ns,0.639373
-pgen_part_300,synth_cells,18357
-pgen_part_300,timed_endpoints,38055
-pgen_part_300,wire_length_um,1.71314e+06
+pgen_part_300,power_mw,30.6991
+pgen_part_300,setup_slack_ns,0.27359
+pgen_part_300,synth_cells,18314
+pgen_part_300,timed_endpoints,38082
+pgen_part_300,wire_length_um,1.71388e+06
 pgen_part_eco,bench_cycles,1728
 pgen_part_eco,bench_fail_return_cycles,6
 pgen_part_eco,bench_mvectors_per_s,250
@@ -55,37 +55,37 @@ pgen_top,bench_fail_return_cycles,6
 pgen_top,bench_mvectors_per_s,250
 pgen_top,bench_workload_from_ns,34832
 pgen_top,bench_workload_to_ns,48648
-pgen_top,cell_area_um2,398947
+pgen_top,cell_area_um2,397622
 pgen_top,core_area_um2,6.47371e+06
 pgen_top,die_area_um2,6.54091e+06
 pgen_top,excepted_endpoints,6020
 pgen_top,exceptions,11
-pgen_top,hold_slack_ns,0.043193
+pgen_top,hold_slack_ns,0.073963
 pgen_top,max_delays_ns,8
 pgen_top,period_ns,8
-pgen_top,power_mw,121.174
-pgen_top,setup_slack_ns,1.53019
+pgen_top,power_mw,121.572
+pgen_top,setup_slack_ns,1.50169
 pgen_top,synth_cells,11890
 pgen_top,timed_endpoints,37869
-pgen_top,wire_length_um,1.97998e+06
+pgen_top,wire_length_um,1.98409e+06
 pgen_top_300,bench_cycles,1728
 pgen_top_300,bench_fail_return_cycles,6
 pgen_top_300,bench_mvectors_per_s,300
 pgen_top_300,bench_workload_from_ns,34303
 pgen_top_300,bench_workload_to_ns,45815
-pgen_top_300,cell_area_um2,398947
+pgen_top_300,cell_area_um2,397622
 pgen_top_300,core_area_um2,6.47371e+06
 pgen_top_300,die_area_um2,6.54091e+06
 pgen_top_300,excepted_endpoints,6020
 pgen_top_300,exceptions,11
-pgen_top_300,hold_slack_ns,0.043193
+pgen_top_300,hold_slack_ns,0.073963
 pgen_top_300,max_delays_ns,6.666
 pgen_top_300,period_ns,6.666
-pgen_top_300,power_mw,145.347
-pgen_top_300,setup_slack_ns,0.19619
+pgen_top_300,power_mw,145.827
+pgen_top_300,setup_slack_ns,0.167688
 pgen_top_300,synth_cells,11890
 pgen_top_300,timed_endpoints,37869
-pgen_top_300,wire_length_um,1.97998e+06
+pgen_top_300,wire_length_um,1.98409e+06
 pgen_top_eco,bench_cycles,1728
 pgen_top_eco,bench_fail_return_cycles,6
 pgen_top_eco,bench_mvectors_per_s,250
