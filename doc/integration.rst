@@ -6,7 +6,7 @@ Hoyoso-PGEN integration notes
 =================
 
 The block is delivered as the top ``pgen_top`` with its four partitions
-placed and routed inside it. Release 2.3, like releases 2.0 to 2.2, ships
+placed and routed inside it. Release 2.4, like releases 2.0 to 2.3, ships
 one layout in two speed grades, 250 Mvector/s with vclk at 8 ns and
 300 Mvector/s with vclk at 6.666 ns (specification, section 11). The two
 grades differ only in their constraints. ``make handoff`` collects the views in
@@ -49,7 +49,27 @@ estimates use per-layer values fitted to the same extraction. In release
 1.1 the router's vias counted about 2 ohm and a single nominal SPEF went
 out; from release 2.0 on both corners' files are handed off.
 
-1.2 Changes in release 2.3
+1.2 Changes in release 2.4
+--------------------------
+
+Release 2.4 mends one functional fault of release 2.3 in the partition's
+RTL (specification, section 8). No port, pin, pin order, mode, outline
+or budget changes. The following changes reach chip integration.
+
+* An AHB memory access that meets the rise of ``mbist_en`` is answered
+  in its normal time, with ERROR or carried out before the BIST. No
+  access waits for the BIST any longer.
+* Each partition's BIST starts three vclk cycles after its synchronized
+  rise of ``mbist_en``. The top's ``mbist_done`` waits for the top's own,
+  longer test of the fail log SRAMs, so it comes when it did in release
+  2.3.
+* At the slow corner the instruction SRAMs lead their registers by 0.736
+  to 0.742 ns and the fail log's SRAMs by 1.147 and 1.176 ns (run 32).
+* Window power is 25.58 mW for the partition and 121.57 mW for the top
+  with its four partitions at 8 ns, and 30.70 mW and 145.83 mW at
+  6.666 ns (run 32).
+
+1.3 Changes in release 2.3
 --------------------------
 
 Release 2.3 mends six functional faults of release 2.2 in the RTL
@@ -79,7 +99,7 @@ integration.
   with its four partitions at 8 ns, and 30.47 mW and 145.35 mW at
   6.666 ns (run 31).
 
-1.3 Changes in release 2.2
+1.4 Changes in release 2.2
 --------------------------
 
 Release 2.2 puts registers that hold behind clock gates (specification,
@@ -103,7 +123,7 @@ The following changes reach chip integration.
   partition's rails reach its TopMetal1 straps by via stacks at most two
   cuts wide; its pins and straps are unchanged.
 
-1.4 Changes in release 2.1
+1.5 Changes in release 2.1
 --------------------------
 
 Release 2.1 changes no RTL, port, pin order or mode. The following changes
@@ -125,7 +145,7 @@ reach chip integration.
   2.0, and the fail log SRAMs their read data registers by 0.98 to
   1.01 ns. The chip's clock still reaches the block's ``vclk`` pin only.
 
-1.5 Changes in release 2.0
+1.6 Changes in release 2.0
 --------------------------
 
 The following changes reach chip integration.
@@ -158,7 +178,7 @@ The following changes reach chip integration.
   (section 3).
 * Spare cell clusters stay in the base layers of both levels.
 
-1.6 Changes in release 1.1
+1.7 Changes in release 1.1
 --------------------------
 
 Release 1.1 added spare cell clusters to both levels, the release 1.0
@@ -189,16 +209,15 @@ its window of vectors streaming (34.8 to 48.6 us at 8 ns, 34.3 to 45.8 us
 at 6.666 ns), with the routed parasitics. The top's figure includes its
 four partitions, each at its own run's power. The static IR drop is at
 that power with ideal feeds on the block's pins. The following table gives
-release 2.3 (run 31, whose partition is the layout of run 30) beside
-release 2.2 over the same window (run 29).
+release 2.4 (run 32) beside release 2.3 (run 31) over the same window.
 
 ==============  ============  ============  ==========
-configuration   2.3, window   2.2, window   IR, 2.3
+configuration   2.4, window   2.3, window   IR, 2.4
 ==============  ============  ============  ==========
-pgen_part       25.39 mW      25.01 mW      0.077%
-pgen_part_300   30.47 mW      30.02 mW      0.092%
-pgen_top        121.17 mW     119.24 mW     0.088%
-pgen_top_300    145.35 mW     143.04 mW     0.106%
+pgen_part       25.58 mW      25.39 mW      0.086%
+pgen_part_300   30.70 mW      30.47 mW      0.103%
+pgen_top        121.57 mW     121.17 mW     0.109%
+pgen_top_300    145.83 mW     145.35 mW     0.131%
 ==============  ============  ============  ==========
 
 The top's IR drop does not carry the partitions' current, which each

@@ -1137,18 +1137,21 @@ A_BIST_EN bound, vector banks                             5.44
 * The tree builds each early clock from a net of the macro's own branch
   and one buffer beside the macro. It chooses the net on the registers'
   mean arrival, measures the lead as the buffer goes in, moves the buffer
-  up the branch while the lead is short and puts trim buffers before it
-  while the lead is long, and trims again on the global routes. The fail
+  up the branch while the lead is short or the net already drives eight
+  loads, and puts trim buffers before it while the lead is long, never
+  taking a lead under its least amount. On the global routes it trims
+  again and takes the early buffer's size that gives the nearest lead. The fail
   log SRAMs take a lead of at least 1.10 ns there, because the routed
   wires shorten it by about 0.1 ns and their earliest read data register
   stands about 0.13 ns before the registers' mean. The instruction SRAMs
   are set 0.06 ns long on the tree and the global routes, because the
   trim stage on the routed top can only shorten a lead. It gives an
   aimed lead outside its window a detour on the early buffer's own
-  output net, and takes out a trim buffer in front of it while the lead
-  is short. As built in run 31 the instruction SRAMs lead by 0.739 to 0.743 ns
-  at the slow corner, and the fail log SRAMs by 1.089 and 1.147 ns
-  (``make early-clocks``). Each lead is measured before the buffers that
+  output net, a slower buffer size once the detour is at its 500 um
+  limit, and takes out a trim buffer in front of it while the lead is
+  short. As built in run 32 the instruction SRAMs lead by 0.736 to
+  0.742 ns at the slow corner, and the fail log SRAMs by 1.147 and
+  1.176 ns (``make early-clocks``). Each lead is measured before the buffers that
   go in after it on the same branch load its nets, and the routed wires
   differ from the estimates, so between the builds of run 25 the routed
   leads of the instruction SRAMs ranged from 0.57 to 0.81 ns with the
@@ -1161,8 +1164,8 @@ A_BIST_EN bound, vector banks                             5.44
   each timing view, because the view gives only the earliest and latest
   register. Buffers of four sizes in front of the pin set the wait. The
   port budgets therefore count from one arrival whether the partitions
-  are timed by their views or flat. In run 31, at the slow corner and on the
-  extracted wires, the partitions' means stand 0.046 to 0.092 ns after
+  are timed by their views or flat. In run 32, at the slow corner and on the
+  extracted wires, the partitions' means stand 0.056 to 0.102 ns after
   the top's own.
 * A lead taken from the tree's own branches shrinks with the buffers'
   delay to about 0.44 of its slow value at the fast corner, so no fast

@@ -119,8 +119,9 @@ mbist_exit              two whole marches with ``mbist_done`` held and
 ---------------------------------------
 
 Release 2.4 adds three runs for the fault of release 2.3 (design review,
-section 9). Each fails on release 2.3's RTL and passes on release 2.4's at
-8 ns and at 6.666 ns. ``mbist_access`` and ``part_load`` are further bench
+section 9). Each passes on release 2.4's RTL at 8 ns and at 6.666 ns and
+fails on release 2.3's, where ``mbist_access_full`` was run at 8 ns
+only. ``mbist_access`` and ``part_load`` are further bench
 runs of the sign-off configurations. ``mbist_access_full`` is the
 project's own long run (about 15 s) and is left out of sign-off, whose
 gate-level and mutant checks repeat every run many times.
@@ -325,6 +326,16 @@ show) and 110 (``read_pending`` without reset, section 3.4). The design's
 own twelve runs, at the sign-off's limit of twelve, catch 25 of 30, and a
 release counts those alone, so the release bar of the partition misses
 by one mutant.
+
+3.6 Release 2.4
+---------------
+
+Release 2.4's RTL leaves the partition's draw as it was, and none of its
+mutants falls in the new logic. The sign-off's score is again 27 of 30
+and 17 of 20 (run 32), with the same survivors; mutant 109 (``bist_wen``
+of the BIST port without reset, which changes only the SRAMs' idle pins)
+was set aside by the sign-off's rule and another drawn in its place. The
+design's own twelve runs still catch 25 of 30.
 
 4. Runs of the release 1.1 fix
 ==============================

@@ -105,6 +105,15 @@ run  level      stage reached    WNS     TNS     hold    overflow  DRC   area   
 31   pgen_part  300, PASS        +0.639  0       +0.140  0         0     461,300  r31_balanced_partition_clocks.rst
 31   pgen_top   sign-off PASS    +1.530  0       +0.043  12        0     398,947  r31_balanced_partition_clocks.rst
 31   pgen_top   300, PASS        +0.196  0       +0.043  12        0     398,947  r31_balanced_partition_clocks.rst
+32   pgen_top   b1, sign-off    +0.092  0       +0.072  21        0     n/a      r32_release_2_4_signoff.rst
+32   pgen_top   b2, sign-off    +0.159  0       +0.055  20        0     n/a      r32_release_2_4_signoff.rst
+32   pgen_top   b3, sign-off    +0.152  0       +0.064  3         0     n/a      r32_release_2_4_signoff.rst
+32   pgen_top   b4, sign-off    +0.145  0       +0.082  7         0     n/a      r32_release_2_4_signoff.rst
+32   pgen_top   b9, sign-off    +0.168  0       +0.074  4         0     n/a      r32_release_2_4_signoff.rst
+32   pgen_part  sign-off PASS    +0.769  0       +0.148  0         0     464,953  r32_release_2_4_signoff.rst
+32   pgen_part  300, PASS        +0.274  0       +0.148  0         0     464,953  r32_release_2_4_signoff.rst
+32   pgen_top   sign-off PASS    +1.502  0       +0.074  4         0     397,622  r32_release_2_4_signoff.rst
+32   pgen_top   300, PASS        +0.168  0       +0.074  4         0     397,622  r32_release_2_4_signoff.rst
 ===  =========  ===============  ======  ======  ======  ========  ====  =======  ================================
 
 An "e" marks a count of congested gcell edges from the trial route after
@@ -166,3 +175,8 @@ build and logs were lost with the machine (``r17_release_1_1.rst``).
   balanced to the top's own clock arrival, the fail log and instruction
   early clocks set again, flat timing closed at both grades, and one
   ``make signoff`` from a clean clone
+* ``r32_release_2_4_signoff.rst``: release 2.4, a vector access that meets
+  the rise of ``mbist_en`` served before the BIST takes the banks, nine
+  builds of both levels on the repaired RTL with the flow's fixes for
+  flat timing, slew, clock fanout and early clocks, and one ``make
+  signoff`` from a clean clone
